@@ -1,0 +1,124 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  -  faults found in the plan and their fixes
+.. ---------------------------------------------------------------------------
+
+======================================
+Fetch-Block Predictor: Design Review
+======================================
+
+1. Review of the plan
+=====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each looking for one kind of fault: ordinary
+operation, limits and mode changes, and budgets. Each finding below was shown
+with a failing case. Eleven were fixed in the plan. One (DR-03) is kept as a
+known limit, because the redirect interface that the requirements give
+carries no exit type. No requirement was eased.
+
+The following table gives the findings, their fixes and the test or run that
+covers each. Bench runs are named by their plusargs (see the testbench
+README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 7 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Block 0x4000 predicted under history H is trained under a different
+       history, because neither descriptor nor record carried H, so three
+       unrelated counters move.
+     - high
+     - The record carries the checkpoint tag, and training reads the history
+       before the block from the checkpoint store.
+     - bench run ``test=training`` (one conditional block trained under two
+       histories)
+   * - DR-02
+     - A pass of thread T reads copy A in r-1 and copy B in r and leaves in
+       r+1 after the FTQ flushed in r; a credit reset plus a return gives 10
+       credits for 8 entries.
+     - high
+     - The FTQ returns every freed entry within one cycle of the redirect;
+       the block never resets a count, drops the thread's passes from r+1 and
+       refunds their credits.
+     - bench run ``test=redirects``; FTQ overflow assertion in every run
+   * - DR-03
+     - Block 0x1000 misses but holds a call; the redirect to its target
+       restores the stack without the push, so the later returns are one
+       entry off.
+     - high
+     - None: the redirect interface carries no exit type. Every misprediction
+       of a known block is repaired, and the specification lists the case as
+       a known limit.
+     - bench run ``test=redirects`` (call in an unknown block against the
+       documented behavior)
+   * - DR-04
+     - With 32 checkpoints, checkpoint 0 is rewritten in cycle 32 and a
+       redirect for its block in cycle 40 restores the wrong state.
+     - high
+     - 64 checkpoints per thread; the integration notes require at most 64
+       unresolved blocks per thread.
+     - bench run ``test=redirects`` (redirect to the oldest of 64 blocks)
+   * - DR-05
+     - With records for 60% of blocks, back-pressure caps prediction near
+       1.67 blocks per cycle.
+     - medium
+     - Counter updates go straight to the write ports; ``resolve_ready``
+       drops only in reset or when the four-entry write queue could overflow.
+     - bench run ``test=workload`` (FIGURE blocks_per_cycle)
+   * - DR-06
+     - With an asynchronous reset and a synchronizer, a redirect in the first
+       cycle after reset was dropped and the thread never started.
+     - high
+     - Synchronous reset; the port-facing registers use ``rst_n`` directly,
+       and a captured redirect waits for the rest of the block.
+     - bench run ``test=reset`` (transfers in each of the first four cycles,
+       reset in mid-traffic)
+   * - DR-07
+     - Gated output-valid, queue and checkpoint registers kept power-up values
+       during reset, giving X at ``predict_valid``.
+     - high
+     - Every clock gate's enable includes the reset.
+     - four-state simulation after reset; sign-off gate simulations from
+       random starts
+   * - DR-08
+     - A queued write landed in the middle of the reset sweep, so one set
+       kept power-up data in one copy.
+     - high
+     - A sweep owns every table and counter write port; records during a
+       sweep are discarded and the queue is emptied when a sweep starts.
+     - bench run ``test=sweep`` (records and packets during both sweeps,
+       then lookups of many sets)
+   * - DR-09
+     - The west end could not hold both threads' state (3,690 um2 free
+       against about 3,400 um2 of cells plus scan).
+     - high
+     - Thread 0's state goes west, thread 1's east, and the outline estimate
+       was redone.
+     - density by region at the first placement (run record)
+   * - DR-10
+     - The macro views draw 47.5 mW for all 14 macros against the 22 mW
+       assumed.
+     - high
+     - The grid is sized for the views' power, which already exceeds the
+       requirement's figures; no extra macro power is added.
+     - sign-off power and drop checks at SS (run record)
+   * - DR-11
+     - The loop budget missed the 5% derate, a 200 um wire, 20 macro clock
+       pins and hold buffers after the address mux.
+     - medium
+     - Budget redone; hold fixed ahead of the address mux; the macro clock
+       pins get a balanced branch.
+     - placed timing of both loops at SS (run record)
+   * - DR-12
+     - Only depth 32 comes near 50,000 cells, and the count had no
+       definition.
+     - medium
+     - The count is the synthesized cell count; the depth is set from the
+       first synthesis at depths 16 and 32.
+     - run record of the first synthesis

@@ -1,0 +1,334 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  -  predictor architecture, floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+========================================
+Fetch-Block Predictor: Specification
+========================================
+
+1. Design
+=========
+
+The fetch-block predictor (level and top module ``fetch_predictor``) is the
+zero-bubble first-level predictor of one core of a two-thread server
+processor. It predicts two chained fetch blocks per cycle. A fetch block
+starts at a block start address and runs for up to 16 four-byte instructions,
+past any not-taken branches, to its exit instruction. For each block the
+predictor gives the exit slot, the exit type and the successor start address.
+A larger direction predictor later in the core overrides it.
+
+The design follows the fetch target buffer with skewed-index (gskew) direction
+counters and the one-thread-per-cycle fetch policy of the reference paper on
+SMT fetch units (sections 3.1, 3.3 and 4). Everything seen at the ports is
+defined cycle by cycle in the Fetch-Block Predictor Interface Definition,
+which is the reference for verification.
+
+The block is implemented flat, as one level, in ASAP7 at 850 MHz (1176 ps).
+The two one-cycle loops between the table copies cross the whole macro row,
+so a partition boundary on them would cost more than the run time that it
+saves at about 50,000 instances.
+
+2. Main figures
+===============
+
+The following table gives the main figures. Measured values and the runs that
+gave them are in the project README.
+
+===================================  =========================================
+Item                                 Value
+===================================  =========================================
+Clock                                ``clk``, 1176 ps (850 MHz), one domain
+Scan shift clock                     10 ns (100 MHz), mode ``shift`` only
+Throughput, both threads active      1.8 blocks per cycle or more, training
+                                     included
+Lookup spacing per thread            2 cycles
+Redirect to first two blocks         4 cycles, at most 6
+Fetch-block table                    1024 descriptors, two ways, per copy
+Direction counters                   3 banks of 2048 two-bit counters per copy
+Return stack                         RETURN_STACK_DEPTH entries per thread
+Checkpoints                          64 per thread
+Memories                             8 fakeram_256x64, 6 fakeregfile_64x64
+===================================  =========================================
+
+3. Passes and pipeline
+======================
+
+A pass looks up two chained blocks of one thread. Block 0 is read from copy A
+and its successor, block 1, from copy B in the next cycle. Block 1's successor
+starts the thread's next pass on copy A in the cycle after that, so each
+thread starts a pass every two cycles. With both threads active the threads
+interleave: copy A serves one thread while copy B serves the other, and both
+copies are busy in every cycle.
+
+The following table gives one pass of thread T that starts on copy A in
+cycle n.
+
+======  ===================================  ==================================
+Cycle   Copy A                               Copy B
+======  ===================================  ==================================
+n-1     address of T at the macro pins       (other thread's block 1)
+n       read block 0, compare, vote,         (other thread's block 1)
+        select successor, hash B's indices
+n+1     (other thread's block 0)             read block 1, compare, vote,
+                                             select successor, hash A's indices
+n+2     T's next pass may start              descriptors on the port
+======  ===================================  ==================================
+
+A redirect on the port in cycle r is registered at the end of cycle r. In
+cycle r+1 its checkpoint is restored and copy A's indices are hashed, copy A
+is read in r+2, copy B in r+3, and both blocks are on the port in r+4. The
+limit of 6 cycles leaves one cycle for a late credit return and one for the
+other thread's redirect.
+
+4. Units
+========
+
+The RTL has one module per file. The following table lists the units, with
+the instance names that the floorplan scripts use.
+
+==========================  ===================  ==============================
+Instance                    Module               Function
+==========================  ===================  ==============================
+u_copy_a, u_copy_b          lookup_stage         tag compare, vote, way and
+                                                 successor select, next-index
+                                                 hash, for one copy
+u_copy_*.u_table            block_table          four table macros, address,
+                                                 enable and write-data muxes
+u_copy_*.u_counters         counter_banks        three counter macros, write
+                                                 masks, same-row bypass
+(in the lookup stages)      index_hash           seeded set, tag and counter
+                                                 indices
+u_thread0, u_thread1        thread_state         next start address, history,
+                                                 run state, pending redirect,
+                                                 checkpoint tags
+u_thread*.u_stack           return_stack         RETURN_STACK_DEPTH entries of
+                                                 46 bits
+u_thread*.u_checkpoints     checkpoint_store     64 checkpoints, one write and
+                                                 two reads per cycle
+u_select                    thread_select        slot arbitration and credits
+u_train                     train_pipeline       record intake, configuration,
+                                                 counter updates, write queue,
+                                                 sweep
+u_output                    predict_output       output register and drop of
+                                                 redirected passes
+(wrappers)                  table_ram,           kit memories and the kit's
+                            counter_ram,         integrated clock gate
+                            clock_gate
+==========================  ===================  ==============================
+
+RETURN_STACK_DEPTH is the sizing parameter of the block (12 to 32 allowed,
+16 planned). It is set after the first synthesis to bring the synthesized
+cell count nearest the planned 50,000 instances. The value chosen and the
+counts behind it are in the run record of the first synthesis.
+
+5. Memories
+===========
+
+Each copy holds the whole fetch-block table (512 sets of two ways) in four
+``fakeram_256x64`` single-port macros, one per way and index half, and its
+three counter banks in three ``fakeregfile_64x64`` macros with a bit write
+mask and separate read and write ports. The copies are written together and
+always hold the same contents. The withdrawn 256x128 shape is not used, and
+the macro-set script leaves it out of the views that the flow reads.
+
+The following table gives the macro instances.
+
+====================================  ==================  =====  ============================
+Instances                             Shape               Count  Use
+====================================  ==================  =====  ============================
+u_copy_{a,b}.u_table.way{0,1}_half    fakeram_256x64      8      one descriptor per row; set
+{0,1}.u_macro                                                    bit 8 selects the half
+u_copy_{a,b}.u_counters.bank{0,1,2}   fakeregfile_64x64   6      32 two-bit counters per row
+.u_macro
+====================================  ==================  =====  ============================
+
+A lookup enables only the two table macros of the selected half. The macro
+clocks run in every cycle. A table write takes one pass slot, because the
+table macros have one port. A counter bank reads and writes in the same
+cycle. When the two rows are equal, the memory model gives unknown data on
+the written bits, so the counter banks return the written counter through a
+bypass whose select comes from registers.
+
+The project writes its own simulation models of both macros, because the
+kit's model of the table macro ORs a write into the old data and its model
+of the register file has the wrong ports.
+
+6. Formats, lookup and training
+===============================
+
+The descriptor, record and packet formats, the hash functions, the lookup
+rules, the return stack, the checkpoints and the training rules are given in
+the Interface Definition, sections 3 to 8. The choices behind them are these.
+
+- A checkpoint holds the return-stack pointer, count and top after the
+  block's predicted exit, the path history before the block and the four
+  address bits that update it. A redirect restores the checkpoint and then
+  hashes the redirect address, which repairs every direction and target
+  misprediction of a block that the table knew.
+- Training reads the path history of a block from the checkpoint store by
+  the record's tag, so it needs no table or counter read. The record carries
+  the prediction record (hit, way or victim way, and the three counter
+  values), and the counter update is computed from it.
+- A record that changes no descriptor updates the counters of both copies in
+  the cycle after it is taken and never waits. A record that allocates or
+  changes a descriptor also enters a table-write queue of four entries, and
+  a queued write takes one pass slot, ahead of a new pass once it has waited
+  8 cycles, but never ahead of a redirected thread. ``resolve_ready`` drops
+  only in reset and while the queue could overflow, so the link takes one
+  record in every cycle.
+- With one training record in every cycle and one in 16 writing the table,
+  the table writes take one pass slot in 16 cycles, and the block delivers
+  2 - 2/16 = 1.875 blocks per cycle.
+
+7. Reset and configuration
+==========================
+
+The reset ``rst_n`` is active low and synchronous to ``clk``. The registers
+that take transfers at the ports (redirect capture, credit counters, record
+intake, ``resolve_ready`` and ``predict_valid``) use it directly, so a
+redirect or a credit in the first cycle after ``rst_n`` rises is taken. The
+rest of the block uses a registered copy. Every clock gate's enable includes
+the reset, so gated registers are reset too. After reset the block sweeps
+the tables for 256 cycles, because the macros power up with random data. All
+checkpoints are empty after reset, each thread is idle until its first
+redirect, and both credit counts are 16. Section 9 of the Interface
+Definition gives the cycles.
+
+8. Clocks, modes and test
+=========================
+
+One clock, ``clk``, runs at 1176 ps in mode ``func`` and at 10 ns in mode
+``shift``, where ``scan_enable`` is held at 1 and ``rst_n`` at 1. The
+uncertainty is 35 ps for setup and 8 ps for hold, with 5% on-chip variation
+on cells and nets and 10% on the macros, whose views are typical only. Timing
+is signed off at SS (0.63 V, 100 C) and FF.
+
+Full scan uses eight chains (``scan_in[i]`` to ``scan_out[i]``). The flip-flops
+are swapped to scan flip-flops after the floorplan and stitched by location
+after global placement. The clock gates (``clock_gate`` around the kit's
+integrated clock gate) enable the return-stack, checkpoint, training and
+output registers, and their test enable is driven by ``scan_enable``.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a 4:1 strip between decode and branch resolution to the north
+and instruction fetch to the south, at a starting utilization of 52%. The
+short edges carry only clock, reset and scan. The outline is fixed at RTL
+freeze from the measured cell area. The following table gives the estimate
+from the plan.
+
+==================================================  ===========
+Item                                                um2
+==================================================  ===========
+Flip-flops and their scan muxes                     5,050
+Logic cells                                         2,250
+Buffer, hold and tap cells                          490
+14 macros                                           7,022
+Core at 52% utilization, about 340 x 84 um          28,500
+==================================================  ===========
+
+9.2 Macro row
+-------------
+
+All 14 macros stand in one row along the north edge of the core, in its
+middle 240 um, with copy A to the west and copy B to the east as mirror
+images. Their pins are on one vertical side, so macros face each other in
+pairs across seven pin channels of about 8 um that hold no cells. The two ways
+of one index half face each other, and the counter banks sit at the inner
+ends. The row width is 8 x 16.72 + 6 x 8.36 + 7 x 8 = 240 um. The read-data
+pins are at the lower end of each macro, next to the logic.
+
+9.3 Logic band and pins
+-----------------------
+
+The band of about 42 um under the macro row holds both lookup stages, copy
+A's under copy A and copy B's under copy B, with the thread selector,
+training pipeline and output register between them. The output register lies
+along the south edge, under the prediction pins. Thread 0's return stack and
+checkpoint store fill the west end and the western part of the band, and
+thread 1's the east end and the eastern part.
+
+The redirect and record pins sit on the north edge above the logic that first
+registers them, and cross the macro row on M5 and M7. The prediction outputs
+and credit inputs are on the south edge. The clock and reset enter at the
+middle of the west edge, with the scan inputs, and the scan outputs leave on
+the east edge.
+
+9.4 Power grid
+--------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps (M5 also crossing the macros'
+M4 supply pins), M7 straps, and M8 and M9 straps that carry power only, with
+the block's supply pins on M9. Signals route on M2 to M7. The grid is sized
+for the macro power of the kit's views, about 2.4 mW for each table macro and
+4.7 mW for each counter bank at 850 MHz (47.5 mW for all 14), which is above
+the 2.0 and 1.0 mW that the drop limit assumes, so the sign-off drop check
+uses the views' power alone. The static drop limit is 3% of the supply on
+each rail.
+
+10. Clock tree
+==============
+
+The clock enters at the middle of the west edge. One tree serves the
+flip-flops and the 20 macro clock pins (the counter banks have separate read
+and write clocks). The macro clock pins get a branch of their own, balanced
+so that the macro-to-macro loops see the least skew.
+
+11. Timing budget of the loops
+==============================
+
+Each loop runs from one copy's macro clock to the other copy's address pins,
+across about 200 um of the macro row. The following table gives the planned
+budget at SS.
+
+=======================================================  =====
+Item                                                     ps
+=======================================================  =====
+Period                                                   1176
+Setup uncertainty                                        -35
+Macro clock-to-output, 218 ps with 10% derate            -240
+Macro address setup, 50 ps with 10% derate               -55
+Clock skew between macros                                -40
+Left for logic and wire                                  806
+Planned logic: read wire 20, compare and vote 150,       330
+successor select 120, address mux 40
+Planned wire: 200 um buffered at 0.8 ps/um               160
+Planned path with 5% derate                              515
+=======================================================  =====
+
+The fall-through, full-block, return and target candidates and their hashed
+indices are computed beside the tag compare, so only a select follows the
+compare. Hold on the register-driven inputs of the address mux is fixed
+ahead of the mux, so that no hold buffer sits between the mux and the macro
+pins.
+
+12. Port budgets
+================
+
+Port budgets count from the mean clock arrival at the registers. The
+following table gives them in mode ``func``. In mode ``shift`` every port has
+3.0 ns.
+
+=====================================  =========  =========  ====================
+Ports                                  Input ps   Output ps  Edge
+=====================================  =========  =========  ====================
+``redirect_*``                         590        -          north
+``resolve_*``                          530        530        north
+``predict_*``                          470        470        south
+``rst_n``                              590        -          west
+``scan_*``                             590        470        west, east
+=====================================  =========  =========  ====================
+
+13. Known limits
+================
+
+A redirect carries no exit type, so a call or return in a block that the
+table did not know leaves the return stack as predicted, and the next return
+of that thread can mispredict. A target whose bits 47..40 differ from its
+block's start address cannot be held in the table, so such blocks are never
+written. ``resolve_ready`` comes from registers, so it falls only in the
+second cycle of a reset. No record is taken while ``rst_n`` is low.
