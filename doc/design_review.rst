@@ -122,3 +122,80 @@ README).
      - The count is the synthesized cell count; the depth is set from the
        first synthesis at depths 16 and 32.
      - run record of the first synthesis
+
+2. Review of the interface definition
+=====================================
+
+The interface definition adds cycle rules that the plan left open (one-credit
+passes, the selection order, the record format, the register timing of
+``resolve_ready``). It was reviewed in the same way, by a reviewer who had
+only the requirements, the specification and the interface definition. The
+following table gives the findings and their fixes. Ambiguities that the
+review found were settled in the text (when a write leaves the queue, the
+record's target of a conditional, the cycle in which a redirect reads its
+checkpoint, and a redirect that replaces another).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 7 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - IR-01
+     - Two redirects of one thread in cycles r and r+1: the pass dropped by
+       the first is counted again by the second, so 18 entries can reach a
+       16-entry FTQ.
+     - high
+     - A pass is dropped at most once and refunded once.
+     - bench run ``test=redirects``; FTQ overflow assertion
+   * - IR-02
+     - Dropped blocks use up checkpoint tags, so an unresolved block's
+       checkpoint is overwritten while the core meets its 64-block rule.
+     - medium
+     - A redirect sets the tag counter one past its checkpoint, and the
+       core's rule counts the blocks that its credits allow.
+     - bench run ``test=redirects`` (redirect to the oldest of 64 blocks)
+   * - IR-03
+     - A table write selected in an invalidate packet's training cycle meets
+       the sweep on copy B's port in the next cycle.
+     - medium
+     - No table write is selected in the training cycle of an invalidate or
+       seed packet.
+     - bench run ``test=sweep``
+   * - IR-04
+     - The 1.8 blocks per cycle hold only while at most one record in 10
+       writes the table.
+     - medium
+     - None in the design: the condition is stated in the specification,
+       section 6, and the workload uses the plan's one in 16.
+     - bench run ``test=workload``
+   * - IR-05
+     - A pass on the port in the first cycle of a reset, or credits for
+       entries from before the reset, overfill the FTQ.
+     - medium
+     - The FTQ ignores the link while ``rst_n`` is low and returns credits
+       only for entries received after the reset.
+     - bench run ``test=reset``
+   * - IR-06
+     - The reset value of the checkpoint tag counter was not given.
+     - low
+     - It is 0 after reset.
+     - bench run ``test=reset``
+   * - IR-07
+     - ``resolve_ready`` can be high in the first cycle of a reset, so the
+       sender counts a transfer that is discarded.
+     - low
+     - None in the design: a gate on ``rst_n`` would need a path of 56 ps
+       from input to output. The sender treats the link as idle while
+       ``rst_n`` is low.
+     - bench run ``test=reset``
+   * - IR-08
+     - An FTQ that keeps older entries after a redirect can hold the
+       redirected pass back without bound.
+     - low
+     - A redirect flushes every entry of its thread, with credits returned
+       by the next cycle.
+     - bench run ``test=redirects`` (latency assertion)

@@ -142,7 +142,8 @@ kind         116       0 for a record
 thread       115       thread of the block
 checkpoint   114:109   checkpoint tag the block was predicted with
 start        108:63    block start address bits 47..2
-target       62:17     resolved target address bits 47..2
+target       62:17     target of the exit instruction, bits 47..2 (for a
+                       conditional, its taken target, whatever the outcome)
 exit_slot    16:13     resolved exit slot
 exit_type    12:10     resolved exit type
 taken        9         a conditional exit was taken
@@ -259,7 +260,9 @@ only while ``count`` is above 0.
 
 Every block that changes its thread's state (section 6.4) is given the
 thread's next checkpoint tag, and the tag counter of the thread then
-advances by one (modulo 64). The checkpoint with that tag is written at the
+advances by one (modulo 64). The tag counter is 0 after reset, and a
+redirect sets it to one past the checkpoint that it names (section 7), so the
+tags of dropped blocks are used again. The checkpoint with that tag is written at the
 end of the lookup cycle with the following fields.
 
 ==========  =======================================================
@@ -316,15 +319,18 @@ following definitions hold in cycle c.
   not redirect-waiting, was not selected in cycle c-1 and has ``C_T`` of 1 or
   more.
 - The head of the table-write queue is "urgent" when its wait count is 8.
+- Table writes are "held" in a cycle in which an invalidate or seed packet is
+  in its training cycle, because the sweep that the packet starts needs every
+  table port from the next cycle on. A held write is not selected.
 
 The slot is given by the first rule that applies.
 
 1. A redirect-waiting thread with ``C_T`` of 2 or more. When both threads
    qualify, the one with the larger ``C_T``, and thread 0 on a tie.
-2. An urgent table write.
+2. An urgent table write that is not held.
 3. A ready thread. When both are ready, the one with the larger ``C_T``
    (fewer FTQ entries), and thread 0 on a tie.
-4. The table write at the head of the queue.
+4. The table write at the head of the queue, unless held.
 5. Nothing.
 
 A redirected thread's pass is an ordinary pass that starts at the redirect
@@ -344,7 +350,9 @@ is 16 after reset and changes at the end of every cycle c as follows.
 while ``rst_n`` is low). ``reserved_T(c)`` is 2 when a pass of T is selected
 in cycle c with ``C_T`` of 2 or more, 1 when it is selected with ``C_T`` of 1,
 else 0. ``returned_T(c)`` is the sum of the credits reserved by the passes of
-T that are dropped by a redirect taken in cycle c-1 (section 7). The count
+T that a redirect taken in cycle c-1 drops (section 7). A pass is dropped at
+most once, so a pass that an earlier redirect already dropped is not counted
+again. The count
 never goes below zero, credits returned beyond 16 are lost, and the count is
 set to 16 at the end of every cycle in which ``rst_n`` is low.
 
@@ -365,16 +373,20 @@ A redirect of thread T taken in cycle r (on the port in cycle r) has the
 following effects.
 
 1. Every pass of T whose descriptors would be on the port in cycle r+1 or
-   later is dropped. These are the passes of T selected in cycles r-2, r-1
-   and r. ``predict_valid`` stays low for them, and their reserved credits
-   come back at the end of cycle r+1 (``returned_T(r+1)``).
+   later, and that is not dropped already, is dropped. These are the passes
+   of T selected in cycles r-2, r-1 and r. ``predict_valid`` stays low for
+   them, and their reserved credits come back at the end of cycle r+1
+   (``returned_T(r+1)``).
 2. Blocks of those passes looked up in cycle r or earlier have changed T's
    state as usual. Blocks looked up after cycle r change nothing.
 3. At the end of cycle r+1, T's state is restored from the checkpoint named
-   by ``redirect_checkpoint``: ``ptr``, ``count`` and ``entry[ptr] := top``
-   from the checkpoint, the history ``update`` of the checkpoint's history
-   and bits, and the next start address ``redirect_address``. T is then
-   running.
+   by ``redirect_checkpoint`` (k), as written up to the end of cycle r:
+   ``ptr``, ``count`` and ``entry[ptr] := top`` from the checkpoint, the
+   history ``update`` of the checkpoint's history and bits, the tag counter
+   ``(k + 1) mod 64``, and the next start address ``redirect_address``. T is
+   then running. This restore takes place even when a later redirect of T
+   arrives in cycle r+1, whose own restore then follows at the end of cycle
+   r+2.
 4. T is redirect-waiting from cycle r+1 until it is selected. If it is
    selected in cycle r+1, its pass looks up block 0 in cycle r+2 with the
    restored state and is on the port in cycle r+4.
@@ -451,8 +463,8 @@ The set and tag are computed from ``start`` and the seed in the training
 cycle. The write enters the table-write queue at the end of the training
 cycle. An entry's wait count is 0 in the first cycle it is in the queue,
 grows by one in each later cycle and stops at 8. Only the head of the queue
-can be selected (section 6.2). A write selected in cycle c writes both
-copies: every pass selected in cycle c+1 or later reads the new descriptor
+can be selected (section 6.2), and a selected write leaves the queue at the
+end of its selection cycle. A write selected in cycle c writes both copies: every pass selected in cycle c+1 or later reads the new descriptor
 in both copies, and every pass selected in cycle c-1 or earlier reads the
 old one in both copies.
 
@@ -534,6 +546,9 @@ Record and redirect naming the same        Both read the checkpoint as written
 checkpoint                                 before their cycle.
 Checkpoint write and read of the same      A read in the block's lookup cycle
 tag                                        sees the old contents.
+Table write and an invalidate or seed      No write is selected in the packet's
+packet                                     training cycle; queued writes are
+                                           dropped at its end.
 Configuration packet during a sweep        Applied. Invalidate and seed restart
                                            the sweep.
 Record during a sweep                      Discarded, and ``resolve_ready``
@@ -547,11 +562,17 @@ Transfers in the first cycle after reset   Redirect and credits taken;
 
 The predictor relies on the following behavior of its neighbors.
 
-- The FTQ returns a credit only for an entry that it received, and returns
-  the credits of every entry that a redirect in cycle r flushes no later than
-  cycle r+1.
-- Each thread has at most 64 predicted blocks unresolved, and every
-  redirect and record names one of its thread's last 64 checkpoints.
+- The FTQ returns a credit only for an entry that it received in cycle z or
+  later after the last reset (section 9). A redirect of thread T flushes
+  every entry of T, and the FTQ returns their credits no later than the
+  cycle after the redirect.
+- The FTQ ignores ``predict_valid`` and the record sender treats the link as
+  idle in every cycle in which ``rst_n`` is low.
+- For each thread, the blocks from its oldest unresolved block to its newest
+  predicted one, together with the blocks that its unused credits allow,
+  number at most 64. The core keeps this by holding back credits. Every
+  redirect and record then names a checkpoint that has not been reused. A
+  redirect before the thread's first prediction may name any checkpoint.
 - ``rst_n`` is held low for at least two cycles.
 
 12. Known limits

@@ -176,9 +176,14 @@ the Interface Definition, sections 3 to 8. The choices behind them are these.
   8 cycles, but never ahead of a redirected thread. ``resolve_ready`` drops
   only in reset and while the queue could overflow, so the link takes one
   record in every cycle.
-- With one training record in every cycle and one in 16 writing the table,
-  the table writes take one pass slot in 16 cycles, and the block delivers
-  2 - 2/16 = 1.875 blocks per cycle.
+- Each table write takes one copy A slot, which is one pass of two blocks,
+  so with w table writes per cycle the block delivers 2(1 - w) blocks per
+  cycle. The throughput of 1.8 blocks per cycle therefore holds while at
+  most one record in 10 writes the table. The sustained workload offers a
+  record in every cycle with one in 16 writing the table, as the plan
+  assumes, which gives 2 - 2/16 = 1.875 blocks per cycle. Right after a
+  sweep most records allocate, and throughput drops until the table is warm.
+  With every record writing, it falls to about 1.27 blocks per cycle.
 
 7. Reset and configuration
 ==========================
