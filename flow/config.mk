@@ -1,0 +1,116 @@
+# ============================================================================
+# config.mk  -  flow settings of fetch_predictor
+# ============================================================================
+
+export DESIGN_NAME  = fetch_predictor
+export PLATFORM     = asap7
+
+export FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export MACRO_DIR    = $(PROJECT_DIR)/build/macros
+
+# ============================================================================
+# Netlist and constraints
+# ============================================================================
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(DESIGN_NAME).v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow times the scan paths too, so that they get hold repair; sign-off
+# holds the enable by case analysis in each mode.
+export SCAN_ENABLE_FREE = 1
+
+# Kept under a name of our own, since the flow drops SDC_FILE after synthesis
+export FLOW_SDC_FILE    = $(SDC_FILE)
+
+# ============================================================================
+# Libraries, macros and corners
+# ============================================================================
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+
+export ADDITIONAL_LEFS = $(MACRO_DIR)/lef/fakeram_256x64.lef $(MACRO_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(MACRO_DIR)/lib/fakeram_256x64.lib $(MACRO_DIR)/lib/fakeregfile_64x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The kit ships no layout of either SRAM, so the stream-out leaves both empty
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform sets its own list later; override keeps ours. DFFHQx4 has no
+# scan twin, and the scan and clock-gate cells are placed by script only.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline: 4:1 core at 52% of the standard cells and macros. A core size in
+# um ("W H") given here replaces the computed one once the RTL is frozen.
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT      = 4
+export FLOORPLAN_MARGIN      = 2.16
+export FLOORPLAN_CORE_SIZE   =
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
+
+# Scan flops replace the plain ones before anything is placed
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+
+# Macro row, pin channels and their keep-outs
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
+export MACRO_CHANNEL_WIDTH   = 8.0
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+
+# Taps: the kit asks for a tap within 30 um along each well
+export TAPCELL_TCL           = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE          = 25
+
+# Power grid, then the checks of macros and supply pins
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/layout_checks.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY                = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS                  = 8
+
+# Pins: north and south edges take vertical layers, the short edges
+# horizontal ones
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+
+# Checks of constraints, macros and supplies, then the placement reports
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The macro clock pins get a branch of their own
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+
+# Port budgets follow the tree, so timing repair waits for the SDC to be read
+# again after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl

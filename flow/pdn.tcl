@@ -1,0 +1,58 @@
+# ============================================================================
+# pdn.tcl  -  power grid from the M1 rails to the M9 pins
+# ============================================================================
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails under the cell rows
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Straps     layer  width  spacing  pitch  offset
+foreach {layer width spacing pitch offset} {
+             M5     0.120  0.072     5.400  0.300
+             M6     0.288  0.096     5.400  0.513
+             M7     0.544  0.480    10.800  1.000
+             M8     1.600  1.600    21.600  2.000
+             M9     1.600  1.600    21.600  2.000
+} {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+        -pitch $pitch -offset $offset
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Default via arrays break the kit's cut spacing on V6 and the stream-out of
+# V8: give both cut pitches of their own.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# SRAM grid
+# ============================================================================
+
+# The macros' supply pins are M4 rails across their full width. The core
+# grid's M5 straps cross them, and this grid joins the two.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+    -cells {fakeram_256x64 fakeregfile_64x64} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
