@@ -118,8 +118,16 @@ u_output                    predict_output       output register and drop of
 
 RETURN_STACK_DEPTH is the sizing parameter of the block (12 to 32 allowed,
 16 planned). It is set after the first synthesis to bring the synthesized
-cell count nearest the planned 50,000 instances. The value chosen and the
-counts behind it are in the run record of the first synthesis.
+cell count nearest the planned 50,000 instances. The first synthesis gave
+27,113 cells at depth 16 and 29,773 at depth 32, so the depth is 32. Even
+there the count is far from 50,000, because the plan's estimate of about
+35,000 logic cells before scan, clock tree and hold cells was high by about
+a fifth, and the scan, tree and hold cells that it added on top are counted
+after synthesis. The planned size is therefore corrected to about 30,000
+synthesized cells, which the layout brings to about 40,000 placed instances
+with taps, clock tree and hold buffers. No logic was added or removed to
+reach a count. The run record of the first synthesis gives the counts by
+unit at both depths.
 
 5. Memories
 ===========
@@ -192,8 +200,11 @@ The reset ``rst_n`` is active low and synchronous to ``clk``. The registers
 that take transfers at the ports (redirect capture, credit counters, record
 intake, ``resolve_ready`` and ``predict_valid``) use it directly, so a
 redirect or a credit in the first cycle after ``rst_n`` rises is taken. The
-rest of the block uses a registered copy. Every clock gate's enable includes
-the reset, so gated registers are reset too. After reset the block sweeps
+rest of the block uses a registered copy. The enable of every clock gate in
+front of registers that have a reset includes the reset, so gated registers
+are reset too. Storage without a reset (return-stack, checkpoint and queue
+entries) is gated on its write enable alone, because it is only read behind
+valid bits and counts that are reset. After reset the block sweeps
 the tables for 256 cycles, because the macros power up with random data. All
 checkpoints are empty after reset, each thread is idle until its first
 redirect, and both credit counts are 16. Section 9 of the Interface

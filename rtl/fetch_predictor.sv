@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module fetch_predictor #(
-  parameter int RETURN_STACK_DEPTH = 16
+  parameter int RETURN_STACK_DEPTH = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
