@@ -17,21 +17,60 @@
     "rtl/fetch_predictor.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "fetch_predictor_tb",
-    "files": ["model/fetch_predictor_model.sv", "tb/fetch_predictor_tb.sv"],
+    "files": [
+      "model/fetch_predictor_model.sv",
+      "tb/fetch_predictor_env.sv",
+      "tb/fetch_predictor_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=redirects",
+      "+test=reset",
+      "+test=training",
+      "+test=sweep",
+      "+test=credits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fetch_predictor_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_blocks_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_blocks_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh                        Build the testbench and run every case
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/tb
+mkdir -p "$build"
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+cases=(
+  "+test=workload"
+  "+test=redirects"
+  "+test=reset"
+  "+test=training"
+  "+test=sweep"
+  "+test=credits"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=random +seed=3"
+)
+if [ $# -gt 0 ]; then
+  cases=("$*")
+fi
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+if [ -f rtl/files.f ]; then
+  rtl=(-f rtl/files.f)
+else
+  rtl=(rtl/*.sv)
+fi
+
+verilator --binary --timing -j 3 --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --x-initial unique --x-assign unique \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --top-module fetch_predictor_tb --Mdir "$build/obj" -o fetch_predictor_tb \
+  "${rtl[@]}" models/*.v tb/cells/icg_cell.v \
+  model/fetch_predictor_model.sv tb/fetch_predictor_env.sv tb/fetch_predictor_tb.sv \
+  > "$build/build.log" 2>&1 || { grep -m 5 "%Error" "$build/build.log"; echo "build failed, see $build/build.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+failed=0
+printf "%-26s %-6s %8s %8s  %s\n" "case" "result" "cycles" "seconds" "figures"
+for case in "${cases[@]}"; do
+  name=$(echo "$case" | tr -d '+' | tr ' =' ',_')
+  log="$build/run.$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/fetch_predictor_tb" +verilator+seed+1 $case +period_ns=1.176 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
+  cycles=$(sed -n 's/^FIGURE cycles //p' "$log" | tail -n 1)
+  figures=$(sed -n 's/^FIGURE \(blocks_per_cycle\) /\1 /p' "$log" | tr '\n' ' ')
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    result=pass
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  printf "%-26s %-6s %8s %8.2f  %s\n" "$case" "$result" "${cycles:--}" "$seconds" "$figures"
+  if [ "$result" = FAIL ]; then
+    grep -B 3 -m 1 "BENCH FAIL" "$log" | head -n 3 | sed 's/^/    /'
+  fi
+done
+
+echo "$(( ${#cases[@]} - failed )) passed, $failed failed"
+[ "$failed" -eq 0 ]
