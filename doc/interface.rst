@@ -84,6 +84,9 @@ While ``predict_valid`` is low, the ``predict_*`` data outputs keep the values
 of the last delivered pass (all zero after reset). In a delivered pass with
 ``predict_block1_valid`` low, every ``predict_block1_*`` data output is zero.
 In functional mode ``scan_enable`` is low and ``scan_in`` is not used.
+``scan_out`` is tied low in the RTL and shows the last flip-flop of each scan
+chain in the layout, so it carries no function and is not compared in
+functional mode.
 
 3. Formats
 ==========
