@@ -587,7 +587,9 @@ package fetch_predictor_model_pkg;
         queue_count++;
       end
 
-      // sweep and configuration
+      // Sweep and configuration. A lookup in the cycle after a packet's
+      // training cycle still reads the old tables, since no sweep was active
+      // in the cycle before it (literal reading).
       read_before = enable && !sweep_now;
       seed_before = seed;
       if (sweep_now) begin
@@ -654,7 +656,8 @@ package fetch_predictor_model_pkg;
         selected_before[t] = selected.valid && selected.thread == t;
       end
 
-      // output register
+      // Output register. predict_thread and predict_block1_valid are held with
+      // the data outputs while no pass is delivered (literal reading).
       if (stage1.valid && !stage1.dropped) begin
         predict_valid        = 1'b1;
         predict_thread       = stage1.thread;

@@ -24,7 +24,6 @@ package fetch_predictor_env_pkg;
     logic        predict_block1_valid;
     port_block_t block0;
     port_block_t block1;
-    logic [7:0]  scan_out;
   } outputs_t;
 
   class predictor_environment;
@@ -240,8 +239,8 @@ package fetch_predictor_env_pkg;
     function void check_outputs();
       bit judge_predict;
 
+      // scan_out shows the chains' last flops in the layout, so it is not judged
       compare("resolve_ready", 128'(ports.resolve_ready), 128'(model.resolve_ready));
-      compare("scan_out",      128'(ports.scan_out),    128'(0));
 
       // From the second cycle of a reset until the first cycle after it the
       // prediction outputs are not defined, so they are not judged there.
@@ -322,8 +321,10 @@ package fetch_predictor_env_pkg;
     endfunction
 
     function bit [45:0] near_address(bit [45:0] start);
+      bit        thread;
       bit [45:0] target;
-      target = hot[random_bit()][below(8)];
+      thread = random_bit();
+      target = hot[thread][below(8)];
       return {start[45:38], target[37:0]};
     endfunction
 
@@ -367,20 +368,30 @@ package fetch_predictor_env_pkg;
       return record;
     endfunction
 
+    // Every draw is a statement of its own, so that the sequence does not
+    // hang on the order in which a simulator evaluates arguments.
     function bit [116:0] random_record();
       bit        thread;
+      bit [5:0]  checkpoint;
       bit [45:0] start;
       bit [45:0] target;
+      bit [3:0]  exit_slot;
+      bit [2:0]  exit_type;
+      bit [3:0]  flags;
+      bit [5:0]  counters;
       thread = random_bit();
       if (last_block_valid && chance(600))
         start = last_block.start;
       else
         start = home_address(thread);
-      target = chance(100) ? far_address(start) : near_address(start);
-      return make_record(thread, chance(800) ? recent_checkpoint(thread) : 6'(below(64)), start, target,
-                         4'(below(16)), 3'(below(8)),
-                         random_bit(), random_bit(), random_bit(), random_bit(),
-                         6'(random_word()));
+      target     = chance(100) ? far_address(start) : near_address(start);
+      checkpoint = chance(800) ? recent_checkpoint(thread) : 6'(below(64));
+      exit_slot  = 4'(below(16));
+      exit_type  = 3'(below(8));
+      flags      = 4'(below(16));
+      counters   = 6'(random_word());
+      return make_record(thread, checkpoint, start, target, exit_slot, exit_type,
+                         flags[3], flags[2], flags[1], flags[0], counters);
     endfunction
 
     function void choose_record();
@@ -572,14 +583,18 @@ package fetch_predictor_env_pkg;
     endfunction
 
     function void resolve_block(bit thread, block_t block, longint allocation);
-      bit [45:0] address;
+      bit [45:0]  address;
+      bit [3:0]   exit_slot;
+      bit [2:0]   exit_type;
       bit [116:0] record;
       if (redirect_per_mille > 0 && chance(redirect_per_mille)) begin
         address = chance(far_per_mille) ? far_address(home_address(thread)) : home_address(thread);
         want_redirect[thread]   = 1'b1;
         want_address[thread]    = address;
         want_checkpoint[thread] = block.checkpoint;
-        record = make_record(thread, block.checkpoint, block.start, address, 4'(below(16)), random_exit(),
+        exit_slot = 4'(below(16));
+        exit_type = random_exit();
+        record = make_record(thread, block.checkpoint, block.start, address, exit_slot, exit_type,
                              1'b1, 1'b1, block.hit, block.way, block.counters);
       end else begin
         record = agreeing_record(thread, block);

@@ -104,7 +104,6 @@ module fetch_predictor_tb;
     sampled.block1 = {predict_block1_start, predict_block1_successor, predict_block1_exit_slot,
                       predict_block1_exit_type, predict_block1_checkpoint, predict_block1_hit,
                       predict_block1_way, predict_block1_counters};
-    sampled.scan_out = scan_out;
     return sampled;
   endfunction
 
@@ -158,6 +157,18 @@ module fetch_predictor_tb;
 
   task automatic redirect(bit thread, bit [45:0] address, bit [5:0] checkpoint);
     env.redirect_now(thread, address, checkpoint);
+    step();
+  endtask
+
+  // redirect to a hot address, naming one of the thread's unresolved blocks
+  function automatic void request_home(bit thread);
+    bit [45:0] address;
+    address = env.home_address(thread);
+    env.redirect_now(thread, address, env.recent_checkpoint(thread));
+  endfunction
+
+  task automatic redirect_home(bit thread);
+    request_home(thread);
     step();
   endtask
 
@@ -398,15 +409,15 @@ module fetch_predictor_tb;
     for (int first = 0; first < 2; first++) begin
       run(9);
       redirect(1'(first), env.home_address(1'(first)), env.last_of[first].checkpoint);
-      redirect(1'(!first), env.home_address(1'(!first)), env.recent_checkpoint(1'(!first)));
+      redirect_home(1'(!first));
       run(12);
     end
 
     // both threads waiting at once: thread 0 has no credit when redirected
     env.fetch_enable[0] = 1'b0;
     run(40);
-    redirect(0, env.home_address(0), env.recent_checkpoint(0));
-    redirect(1, env.home_address(1), env.recent_checkpoint(1));
+    redirect_home(0);
+    redirect_home(1);
     env.fetch_enable[0] = 1'b1;
     run(20);
 
@@ -414,13 +425,13 @@ module fetch_predictor_tb;
     // replaces a redirected pass already started
     env.fetch_enable[1] = 1'b0;
     run(40);
-    redirect(1, env.home_address(1), env.recent_checkpoint(1));
-    redirect(1, env.home_address(1), env.recent_checkpoint(1));
+    redirect_home(1);
+    redirect_home(1);
     env.fetch_enable[1] = 1'b1;
     run(1);
-    redirect(1, env.home_address(1), env.recent_checkpoint(1));
+    redirect_home(1);
     run(2);
-    redirect(1, env.home_address(1), env.recent_checkpoint(1));
+    redirect_home(1);
     run(30);
 
     // busy redirect traffic
@@ -435,8 +446,14 @@ module fetch_predictor_tb;
 
   // redirect, record and credits in each of the first four cycles after reset
   task automatic transfers_after_reset();
+    bit        thread;
+    bit [45:0] address;
+    bit [5:0]  checkpoint;
     for (int index = 0; index < 4; index++) begin
-      env.redirect_now(1'(index % 2), env.home_address(1'(index % 2)), 6'(env.below(64)));
+      thread     = index % 2 == 1;
+      address    = env.home_address(thread);
+      checkpoint = 6'(env.below(64));
+      env.redirect_now(thread, address, checkpoint);
       env.request_credit_extra[0] = 1 + env.below(3);
       env.request_credit_extra[1] = 1 + env.below(3);
       if (index == 1)
@@ -448,6 +465,37 @@ module fetch_predictor_tb;
       step();
     end
     env.send_packet(2'd0, 1'b1, '0);
+  endtask
+
+  // A thread idle since the reset is redirected naming tag 7, so tags 8 and
+  // up are written while 0 to 7 stay unwritten. Records and redirects must
+  // read the written checkpoints in full and the unwritten ones as zero.
+  task automatic unwritten_checkpoints(bit thread, bit [45:0] conditional);
+    block_t    found;
+    bit [45:0] leading;
+
+    leading = conditional - 46'd16;
+    env.fetch_enable[thread] = 1'b0;
+    install(conditional, 4'd5, EXIT_CONDITIONAL, conditional + 46'h80);
+    wait_records(40);
+    redirect(thread, leading, 6'd7);
+    wait_block(thread, conditional, 20, found);
+    // bank 2 does not see the low history bits, so only banks 0 and 1 are new
+    env.expect_true(found.hit && found.checkpoint == 6'd9 && found.counters[5:2] == 4'b0101,
+                    "block after a redirect naming tag 7 has tag 9 and untrained counters");
+    queue_record(make_record(thread, found.checkpoint, conditional, conditional, 4'd5, EXIT_CONDITIONAL,
+                             1'b1, 1'b0, 1'b1, found.way, 6'b101010));
+    queue_record(make_record(thread, 6'd3, conditional, conditional, 4'd5, EXIT_CONDITIONAL,
+                             1'b1, 1'b0, 1'b1, found.way, 6'b101010));
+    wait_records(40);
+    redirect(thread, leading, 6'd7);
+    wait_block(thread, conditional, 20, found);
+    env.expect_true(found.counters == 6'b111111, "record read its written checkpoint");
+    redirect(thread, conditional, 6'd5);
+    wait_block(thread, conditional, 20, found);
+    env.expect_true(found.counters == 6'b111111, "record and redirect read unwritten checkpoints as zero");
+    env.fetch_enable[thread] = 1'b1;
+    run(20);
   endtask
 
   task automatic test_reset();
@@ -464,15 +512,21 @@ module fetch_predictor_tb;
         queue_record(env.reshape_record(env.random_record(), 1'b1));
       run(round);
       if (round == 1)
-        env.redirect_now(0, env.home_address(0), env.recent_checkpoint(0));
+        request_home(0);
       env.request_reset = 1'b1;
       step();
       reset_for(1 + round);
       transfers_after_reset();
-      if (round < 2)
-        run(40 + env.below(40));
+      run(40 + env.below(40));
     end
+
+    // both threads idle through the sweep of a last reset
+    reset_for(2);
+    env.records_on = 1'b0;
     wait_sweep_end();
+    unwritten_checkpoints(0, env.region[0] + 46'h2460);
+    unwritten_checkpoints(1, env.region[1] + 46'h3570);
+    env.records_on = 1'b1;
     run(400);
     env.expect_event(env.rule_count[3], "passes after reset");
   endtask
@@ -807,15 +861,23 @@ module fetch_predictor_tb;
       env.random_phase();
       for (int index = 0; index < 150; index++) begin
         if (env.chance(20)) begin
-          bit thread;
-          thread = env.random_bit();
-          env.redirect_now(thread, env.chance(100) ? env.random_wide() : env.home_address(thread),
-                           env.recent_checkpoint(thread));
+          bit        thread;
+          bit [45:0] address;
+          thread  = env.random_bit();
+          address = env.chance(100) ? env.random_wide() : env.home_address(thread);
+          env.redirect_now(thread, address, env.recent_checkpoint(thread));
         end
         if (env.chance(4))
           env.send_packet(2'd0, env.chance(700), '0);
-        if (env.chance(1))
-          env.send_packet(2'(env.below(4)), env.chance(700), env.chance(500) ? env.random_word() : model.seed);
+        if (env.chance(1)) begin
+          bit [1:0]  operation;
+          bit        enable;
+          bit [31:0] hash_seed;
+          operation = 2'(env.below(4));
+          enable    = env.chance(700);
+          hash_seed = env.chance(500) ? env.random_word() : model.seed;
+          env.send_packet(operation, enable, hash_seed);
+        end
         if (!model.running[1] && env.chance(200))
           env.request_credit_extra[1] = env.below(32);
         env.credit_hold[0] = env.chance(50) ? !env.credit_hold[0] : env.credit_hold[0];

@@ -1,3 +1,6 @@
+// ============================================================================
+// four_state.f                  Files of the short four-state run
+// ============================================================================
 --timescale 1ns/1ps
 -f rtl/files.f
 models/fakeram_256x64.v
