@@ -44,3 +44,13 @@ prove = bash tools/eqcheck.sh $(1) $(2) $(3)
 
 # The picture is drawn by OpenROAD, which reads the layout tool's DEF
 VIEWER := openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# ============================================================================
+# Four-state simulation
+# ============================================================================
+
+# The command alone, for scripts that add files, top and plusargs
+simulator := poppy sim --seed 1 --threads 4
+
+# $(call simulate,FILELIST,TOP,PLUSARGS): one run, its log on stdout
+simulate = $(simulator) -f $(1) --top $(2) $(3)
