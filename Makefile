@@ -248,9 +248,69 @@ ci-flow: place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# The project's own sign-off scripts (scan flush, four-state reset and the
-# targets that the command does not measure) are listed here.
-SIGNOFF_SCRIPTS :=
+# ============================================================================
+# Project sign-off scripts
+# ============================================================================
+
+# Targets that the sign-off command does not measure, each judged by its own
+# verdict line. Every script also runs once on a bad input (checks-selftest).
+SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final
+
+CHECKS      := build/checks
+CELL_MODELS := $(CHECKS)/cells.v
+FINAL_V     := $(RESULTS)/6_final.v
+FINAL_DEF   := $(RESULTS)/6_final.def
+
+$(CELL_MODELS): checks/cell_models.py
+	mkdir -p $(CHECKS)
+	python3 checks/cell_models.py $(KIT)/verilog/stdcell $@
+
+# Layout picture of the README, drawn from the final DEF
+.PHONY: picture
+picture: doc/layout.png
+
+doc/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def PICTURE=$@ PICTURE_WIDTH=1200 \
+	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER) flow/picture.tcl > $(LOGS)/6_picture.log
+
+.PHONY: scan-shift four-state slvt-share withdrawn-final checks-selftest
+scan-shift: $(CELL_MODELS) $(FINAL_V)
+	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(FINAL_V) $(CHECKS)/scan_shift $(CELL_MODELS)
+
+# Control outputs known in every cycle after reset, from an unknown start
+four-state: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/four_state
+	printf '%s\n' $(CELL_MODELS) models/fakeram_256x64.v models/fakeregfile_64x64.v \
+	    $(RTL_FILES) checks/four_state/control_known_tb.sv > $(CHECKS)/four_state/files.f
+	$(call simulate,$(CHECKS)/four_state/files.f,control_known_tb,) > $(CHECKS)/four_state/sim.log 2>&1 || true
+	grep -E '^(control outputs|BENCH)' $(CHECKS)/four_state/sim.log
+	grep -qx 'BENCH PASS' $(CHECKS)/four_state/sim.log
+	! grep -qx 'BENCH FAIL' $(CHECKS)/four_state/sim.log
+
+slvt-share: $(FINAL_DEF)
+	python3 checks/slvt_share.py $(FINAL_DEF)
+
+withdrawn-final: $(FINAL_V)
+	tclsh scripts/check_withdrawn.tcl $(FINAL_V)
+	tclsh scripts/check_withdrawn.tcl $(FINAL_DEF)
+
+# Each own sign-off script must fail on a bad input
+checks-selftest: $(CELL_MODELS) $(FINAL_V)
+	mkdir -p $(CHECKS)/selftest
+	python3 checks/slvt_share.py tests/cases/slvt_over_limit.def > $(CHECKS)/selftest/slvt.txt || true
+	grep -q '^FAIL: SLVT share' $(CHECKS)/selftest/slvt.txt
+	sed -f tests/cases/scan_chain_cut.sed $(FINAL_V) > $(CHECKS)/selftest/cut.v
+	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(CHECKS)/selftest/cut.v $(CHECKS)/selftest/scan \
+	    $(CELL_MODELS) > $(CHECKS)/selftest/scan.txt 2>&1 || true
+	grep -q '^FAIL: ' $(CHECKS)/selftest/scan.txt
+	sed -f tests/cases/output_gate_without_reset.sed rtl/predict_output.sv > $(CHECKS)/selftest/predict_output.sv
+	! cmp -s rtl/predict_output.sv $(CHECKS)/selftest/predict_output.sv
+	printf '%s\n' $(CELL_MODELS) models/fakeram_256x64.v models/fakeregfile_64x64.v \
+	    $(subst rtl/predict_output.sv,$(CHECKS)/selftest/predict_output.sv,$(RTL_FILES)) \
+	    checks/four_state/control_known_tb.sv > $(CHECKS)/selftest/four_state.f
+	$(call simulate,$(CHECKS)/selftest/four_state.f,control_known_tb,) > $(CHECKS)/selftest/four_state.log 2>&1 || true
+	grep -qx 'BENCH FAIL' $(CHECKS)/selftest/four_state.log
+	@echo "checks-selftest: every own sign-off script failed on its bad input" 
 
 signoff:
 	rm -rf build/*

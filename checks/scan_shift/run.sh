@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# run.sh  -  scan shift simulation of one netlist
+# ---------------------------------------------------------------------------
+set -euo pipefail
+
+netlist=$1
+out=$2
+cells=$3
+: "${SIMULATE:?SIMULATE must name the four-state simulator command}"
+
+mkdir -p "$out"
+flops=$(grep -cE '^\s*SDFH' "$netlist" || true)
+printf '%s\n' -nospecify "$cells" models/fakeram_256x64.v models/fakeregfile_64x64.v \
+    "$netlist" checks/scan_shift/scan_shift_tb.sv > "$out/files.f"
+
+status=0
+$SIMULATE -f "$out/files.f" --top scan_shift_tb "+flops=$flops" > "$out/sim.log" 2>&1 || status=$?
+grep -E '^(chain|chains|FIGURE|PASS|FAIL)' "$out/sim.log" || true
+if [ "$status" -ne 0 ]; then
+    echo "FAIL: the simulation ended with status $status"
+    exit 1
+fi
+grep -q '^PASS: every chain shifts' "$out/sim.log"

@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# fetch_predictor.toml  -  sign-off configuration of the predictor
+# ---------------------------------------------------------------------------
+
+include = "signoff/fetch_predictor.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/fetch_predictor.v"
+def   = "build/flow/results/asap7/fetch_predictor/base/6_final.def"
+gds   = "build/flow/results/asap7/fetch_predictor/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Macros: views from the macro set, models of the project's own
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "build/macros/lef/fakeram_256x64.lef"
+lib   = { slow = "build/macros/lib/fakeram_256x64.lib", typical = "build/macros/lib/fakeram_256x64.lib", fast = "build/macros/lib/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "build/macros/lef/fakeregfile_64x64.lef"
+lib   = { slow = "build/macros/lib/fakeregfile_64x64.lib", typical = "build/macros/lib/fakeregfile_64x64.lib", fast = "build/macros/lib/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.v"]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Scan, added in the layout
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
