@@ -2,9 +2,9 @@
 .. design_review.rst  -  faults found in the plan and their fixes
 .. ---------------------------------------------------------------------------
 
-======================================
+====================================
 Fetch-Block Predictor: Design Review
-======================================
+====================================
 
 1. Review of the plan
 =====================

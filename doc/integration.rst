@@ -2,9 +2,9 @@
 .. integration.rst  -  notes for chip integration
 .. ---------------------------------------------------------------------------
 
-==========================================
+========================================
 Fetch-Block Predictor: Integration Notes
-==========================================
+========================================
 
 1. Placement in the core
 ========================

@@ -2,9 +2,9 @@
 .. specification.rst  -  predictor architecture, floorplan and clocking
 .. ---------------------------------------------------------------------------
 
-========================================
+====================================
 Fetch-Block Predictor: Specification
-========================================
+====================================
 
 1. Design
 =========
@@ -247,7 +247,23 @@ Buffer, hold and tap cells                          490
 Core at 52% utilization, about 340 x 84 um          28,500
 ==================================================  ===========
 
-9.2 Macro row
+9.2 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at commit 331f00f. The outline follows from 52% of the
+measured cell area (6,158.2 um2 after synthesis at depth 32) plus the 14
+macros (7,022.4 um2), with a 4:1 core and a margin of 2.16 um, and is fixed
+from here on. The following table gives it. Later RTL changes need a reason
+from a report, a review or a failing test.
+
+============  ===================  ===========
+Item          Size (um)            Area (um2)
+============  ===================  ===========
+Die           321.408 x 84.240     27,075
+Core          317.088 x 79.920     25,342
+============  ===================  ===========
+
+9.3 Macro row
 -------------
 
 All 14 macros stand in one row along the north edge of the core, in its
@@ -258,7 +274,7 @@ of one index half face each other, and the counter banks sit at the inner
 ends. The row width is 8 x 16.72 + 6 x 8.36 + 7 x 8 = 240 um. The read-data
 pins are at the lower end of each macro, next to the logic.
 
-9.3 Logic band and pins
+9.4 Logic band and pins
 -----------------------
 
 The band of about 42 um under the macro row holds both lookup stages, copy
@@ -274,7 +290,7 @@ and credit inputs are on the south edge. The clock and reset enter at the
 middle of the west edge, with the scan inputs, and the scan outputs leave on
 the east edge.
 
-9.4 Power grid
+9.5 Power grid
 --------------
 
 The grid uses M1 and M2 rails, M5 and M6 straps (M5 also crossing the macros'

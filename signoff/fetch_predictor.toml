@@ -5,10 +5,14 @@
 include = "signoff/fetch_predictor.limits.toml"
 design  = "design.json"
 
+# The layout that is signed off; a copy elsewhere can be named with -D layout=...
+[vars]
+layout = "build/flow/results/asap7/fetch_predictor/base"
+
 [files]
 synth = "build/synth/fetch_predictor.v"
-def   = "build/flow/results/asap7/fetch_predictor/base/6_final.def"
-gds   = "build/flow/results/asap7/fetch_predictor/base/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Macros: views from the macro set, models of the project's own
