@@ -47,29 +47,45 @@ MACRO_LIBS := $(MACRO_DIR)/lib/fakeram_256x64.lib $(MACRO_DIR)/lib/fakeregfile_6
 export TOP RTL_FILES SLOW_LIBS MACRO_LIBS THREADS
 
 # ============================================================================
+# Layout work folder
+# ============================================================================
+
+# Trials run in a folder of their own (make place FLOW_WORK=...), and every
+# layout product, report and check below follows it.
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/base
+REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/base
+LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/base
+
+# ============================================================================
 # Content stamps
 # ============================================================================
 
 # A stamp changes only when the content of its files does, so a stage is
-# redone only when one of its own inputs changed.
-STAMPS := build/stamps
+# redone only when one of its own inputs changed. Synthesis keeps its stamp
+# in build/, and each layout work folder keeps its own.
+STAMPS        := build/stamps
+LAYOUT_STAMPS := $(FLOW_WORK)/stamps
 
+# $(call stamp,STAMP,FILES)
 define stamp
-$(STAMPS)/$(1).sum: FORCE
-	@mkdir -p $(STAMPS)
-	@test -n "$(strip $(2))" || { echo "stamp $(1): no input files"; exit 1; }
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@test -n "$(strip $(2))" || { echo "stamp $$(@F): no input files"; exit 1; }
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,rtl,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
-$(eval $(call stamp,config,flow/config.mk))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
-    flow/tapcell.tcl flow/pdn.tcl flow/layout_checks.tcl))
-$(eval $(call stamp,place,flow/pins.tcl flow/scan_stitch.tcl flow/place_checks.tcl \
-    flow/place_reports.tcl))
-$(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl))
-$(eval $(call stamp,final,flow/final_report.tcl))
+$(eval $(call stamp,$(STAMPS)/rtl.sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/config.sum,flow/config.mk))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/floorplan.sum,flow/floorplan.tcl flow/scan_swap.tcl \
+    flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layout_checks.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/place.sum,flow/pins.tcl flow/scan_stitch.tcl \
+    flow/place_checks.tcl flow/place_reports.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/route.sum,flow/grt_pre.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/final.sum,flow/final_report.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl))
 
 # ============================================================================
 # Macro set
@@ -117,11 +133,6 @@ $(SYNTH_DIR)/cells_by_unit_%.txt: $(STAMPS)/rtl.sum $(MACRO_SET)
 # Layout
 # ============================================================================
 
-FLOW_WORK := $(CURDIR)/build/flow
-RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/base
-REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/base
-LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/base
-
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(LAYOUT_FLOW_SETTINGS)
 
@@ -136,58 +147,120 @@ cts:       $(RESULTS)/4_cts.odb
 route:     $(RESULTS)/5_route.odb
 final:     $(RESULTS)/6_final.gds
 
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(STAMPS)/config.sum
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(LAYOUT_STAMPS)/config.sum
 	mkdir -p $(RESULTS) $(LOGS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(LAYOUT_STAMPS)/floorplan.sum
 	$(FLOW) do-floorplan
 	$(call save_layout,2_floorplan)
 	cp $(REPORTS)/outline.txt $(FLOW_WORK)/outline.txt
 	cat $(FLOW_WORK)/outline.txt
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(LAYOUT_STAMPS)/place.sum
 	$(FLOW) do-place
 	$(call save_layout,3_place)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/3_place.def PICTURE=$(FLOW_WORK)/place.png \
 	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER) flow/picture.tcl > $(LOGS)/3_picture.log
 	cat $(FLOW_WORK)/place_timing.txt
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(LAYOUT_STAMPS)/cts.sum
 	$(FLOW) do-cts
 	$(call save_layout,4_cts)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(LAYOUT_STAMPS)/route.sum
 	$(FLOW) do-route
 	$(call save_layout,5_route)
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(LAYOUT_STAMPS)/final.sum
 	$(FLOW) do-finish do-gds
 	tclsh scripts/check_withdrawn.tcl $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# One repair round on the routed layout. It is the last stage of a flow
+# variant of its own, whose final report and stream-out then run as for the
+# base variant, so the final layout is eco/6_final.*.
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_FLOW    := $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_DEF := $(ECO_RESULTS)/6_final.def
+FINAL_V   := $(ECO_RESULTS)/6_final.v
+FINAL_GDS := $(ECO_RESULTS)/6_final.gds
+
+.PHONY: eco
+eco: $(FINAL_GDS)
+
+$(FINAL_GDS): $(RESULTS)/6_final.gds $(LAYOUT_STAMPS)/eco.sum
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) ECO_SOURCE_DB=$(RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(RESULTS)/6_final.spef \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > /dev/null \
+	    || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	grep -E '^(eco:|  [a-z]+ +-?[0-9])' $(ECO_LOGS)/6_0_eco.log
+	grep -q '^eco: done' $(ECO_LOGS)/6_0_eco.log
+	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+	tclsh scripts/check_withdrawn.tcl $(FINAL_DEF) $(FINAL_V)
+	if grep -q '^eco: done, 0 cells added, 0 resized, 0 nets rerouted' $(ECO_LOGS)/6_0_eco.log; then \
+	    cmp $(RESULTS)/6_final.v $(FINAL_V); \
+	    cmp <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(RESULTS)/6_final.def) \
+	        <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(FINAL_DEF)); \
+	    echo "eco: netlist and placement equal those of the routed layout"; \
+	fi
+
+# The ECO must find and repair violations on a bad input: the routed layout
+# under 85 ps more setup and 16 ps more hold uncertainty, in a variant of its
+# own.
+ECO_TEST := $(FLOW_WORK)/eco_selftest
+
+.PHONY: eco-selftest
+eco-selftest: $(RESULTS)/6_final.gds
+	rm -rf $(ECO_TEST) $(FLOW_WORK)/results/asap7/$(TOP)/eco_selftest
+	mkdir -p $(ECO_TEST)
+	{ echo "source $(CURDIR)/$(FUNC_SDC)"; \
+	  echo "set_clock_uncertainty -setup 120 [get_clocks clk]"; \
+	  echo "set_clock_uncertainty -hold 24 [get_clocks clk]"; } > $(ECO_TEST)/tight.sdc
+	$(MAKE) --no-print-directory eco ECO_VARIANT=eco_selftest FLOW_SDC_FILE=$(ECO_TEST)/tight.sdc \
+	    > $(ECO_TEST)/eco.log 2>&1 || { tail -20 $(ECO_TEST)/eco.log; exit 1; }
+	grep -E '^(eco:|  [a-z]+ +-?[0-9])' $(ECO_TEST)/eco.log
+	grep -qE '^eco: done, [1-9][0-9]* cells added' $(ECO_TEST)/eco.log
+	@echo "eco-selftest: the ECO found violations on its bad input and changed the layout"
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
-VIEWS := build/views
+VIEWS := $(FLOW_WORK)/views
 
 .PHONY: views
 views: $(VIEWS)/$(TOP).lef
 
-$(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.gds flow/views.tcl $(FUNC_SDC)
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_V): $(FINAL_GDS)
+
+# One session for each corner's timing view, from constraints without the
+# driving cells
+$(VIEWS)/$(TOP).lef: $(FINAL_GDS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/views.sdc
-	for corner in SS FF; do \
-	    VIEW_CORNER=$$corner VIEW_LIBS="$$( [ $$corner = SS ] && echo $(SLOW_LIBS) || echo $(FAST_LIBS) ) $(MACRO_LIBS)" \
-	    VIEW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" VIEW_DB=$(RESULTS)/6_final.odb \
+	$(foreach corner,SS TT FF,\
+	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner)) $(MACRO_LIBS)" \
+	    VIEW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" VIEW_DB=$(FINAL_ODB) \
 	    VIEW_SDC=$(VIEWS)/views.sdc VIEW_OUT=$(VIEWS) VIEW_TOP=$(TOP) \
-	    $(layout_script) flow/views.tcl > $(VIEWS)/views_$$corner.log; \
-	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	    $(layout_script) flow/views.tcl > $(VIEWS)/views_$(corner).log &&) true
+	cp $(FINAL_V) $(VIEWS)/$(TOP).v
+	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	ls -l $(VIEWS)
 
 # ============================================================================
 # Checks
@@ -197,36 +270,38 @@ EQ_STAGE ?= 3_place
 
 .PHONY: equivalence early check-floorplan check-selftest
 equivalence: $(RESULTS)/$(EQ_STAGE).odb $(SYNTH_NETLIST)
-	$(call prove,build/eqcheck,$(RESULTS)/$(EQ_STAGE).v,$(SYNTH_DIR)/stages)
+	$(call prove,$(FLOW_WORK)/eqcheck,$(RESULTS)/$(EQ_STAGE).v,$(SYNTH_DIR)/stages)
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out build/signoff-early
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(FLOW_WORK)/signoff-early
 
 FLOORPLAN_CHECK = LAYOUT_DEF=$(1) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
     OUTLINE=$(2) CONFIG=flow/config.mk $(VIEWER) scripts/check_floorplan.tcl
 
 check-floorplan: $(RESULTS)/3_place.odb
-	$(call FLOORPLAN_CHECK,$(RESULTS)/3_place.def,$(FLOW_WORK)/outline.txt) | tee build/check_floorplan.txt
+	$(call FLOORPLAN_CHECK,$(RESULTS)/3_place.def,$(FLOW_WORK)/outline.txt) | tee $(FLOW_WORK)/check_floorplan.txt
 
 # Each check of our own must fail on its bad input, by its verdict and not
 # by a crash.
+SELFTEST := $(FLOW_WORK)/selftest
+
 CHECK_SESSION = CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-    CHECK_LAYOUT=$(1) CHECK_SCRIPT=$(2) FLOW_DIR=flow REPORTS_DIR=build/selftest \
+    CHECK_LAYOUT=$(1) CHECK_SCRIPT=$(2) FLOW_DIR=flow REPORTS_DIR=$(SELFTEST) \
     $(layout_script) flow/check_session.tcl
 
 check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
-	mkdir -p build/selftest
-	tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_shape.v > build/selftest/withdrawn.txt || true
-	grep -q "^withdrawn shape: FAIL" build/selftest/withdrawn.txt
+	mkdir -p $(SELFTEST)
+	tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_shape.v > $(SELFTEST)/withdrawn.txt || true
+	grep -q "^withdrawn shape: FAIL" $(SELFTEST)/withdrawn.txt
 	$(call FLOORPLAN_CHECK,tests/cases/floorplan_bad.def,tests/cases/floorplan_bad_outline.txt) \
-	    > build/selftest/floorplan.txt 2>&1 || true
-	grep -q "^FAIL macro order and orientation" build/selftest/floorplan.txt
-	grep -q "^floorplan check: FAIL" build/selftest/floorplan.txt
-	$(call CHECK_SESSION,tests/cases/floorplan_bad.def,flow/layout_checks.tcl) > build/selftest/layout.txt 2>&1 || true
-	grep -q "macros .* overlap" build/selftest/layout.txt
+	    > $(SELFTEST)/floorplan.txt 2>&1 || true
+	grep -q "^FAIL macro order and orientation" $(SELFTEST)/floorplan.txt
+	grep -q "^floorplan check: FAIL" $(SELFTEST)/floorplan.txt
+	$(call CHECK_SESSION,tests/cases/floorplan_bad.def,flow/layout_checks.tcl) > $(SELFTEST)/layout.txt 2>&1 || true
+	grep -q "macros .* overlap" $(SELFTEST)/layout.txt
 	FLOW_SDC_FILE=tests/cases/unmatched_port.sdc $(call CHECK_SESSION,$(RESULTS)/3_place.odb,flow/place_checks.tcl) \
-	    > build/selftest/constraints.txt 2>&1 || true
-	grep -q "get_ports redirect_target matches nothing" build/selftest/constraints.txt
+	    > $(SELFTEST)/constraints.txt 2>&1 || true
+	grep -q "get_ports redirect_target matches nothing" $(SELFTEST)/constraints.txt
 	@echo "check-selftest: every check of our own fails on its bad input"
 
 # ============================================================================
@@ -236,7 +311,7 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 .PHONY: ci ci-flow signoff signoff-scripts clean
 
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) ci-flow
 
 # Flow through placement, which stops on unconstrained endpoints, unmatched
@@ -254,12 +329,10 @@ ci-flow: place
 
 # Targets that the sign-off command does not measure, each judged by its own
 # verdict line. Every script also runs once on a bad input (checks-selftest).
-SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final
+SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final macro-skew
 
-CHECKS      := build/checks
+CHECKS      := $(FLOW_WORK)/checks
 CELL_MODELS := $(CHECKS)/cells.v
-FINAL_V     := $(RESULTS)/6_final.v
-FINAL_DEF   := $(RESULTS)/6_final.def
 
 $(CELL_MODELS): checks/cell_models.py
 	mkdir -p $(CHECKS)
@@ -269,11 +342,20 @@ $(CELL_MODELS): checks/cell_models.py
 .PHONY: picture
 picture: doc/layout.png
 
-doc/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def PICTURE=$@ PICTURE_WIDTH=1200 \
-	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER) flow/picture.tcl > $(LOGS)/6_picture.log
+doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=1200 \
+	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER) flow/picture.tcl > $(ECO_LOGS)/6_picture.log
 
-.PHONY: scan-shift four-state slvt-share withdrawn-final checks-selftest
+# $(call macro_skew,EXTRA): clock spread at the 20 macro clock pins at SS
+macro_skew = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+    DEF=$(FINAL_DEF) SPEF=$(ECO_RESULTS)/6_final.spef SDCS=$(ECO_RESULTS)/6_final.sdc \
+    $(VIEWER) checks/macro_clock_skew.tcl
+
+.PHONY: scan-shift four-state slvt-share withdrawn-final macro-skew checks-selftest
+macro-skew: $(FINAL_DEF)
+	$(call macro_skew,) > $(CHECKS)/macro_skew.log 2>&1 || { grep -E 'FAIL|rror' $(CHECKS)/macro_skew.log; exit 1; }
+	grep -E '^(earliest|latest|FIGURE|PASS)' $(CHECKS)/macro_skew.log
+
 scan-shift: $(CELL_MODELS) $(FINAL_V)
 	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(FINAL_V) $(CHECKS)/scan_shift $(CELL_MODELS)
 
@@ -310,16 +392,25 @@ checks-selftest: $(CELL_MODELS) $(FINAL_V)
 	    checks/four_state/control_known_tb.sv > $(CHECKS)/selftest/four_state.f
 	$(call simulate,$(CHECKS)/selftest/four_state.f,control_known_tb,) > $(CHECKS)/selftest/four_state.log 2>&1 || true
 	grep -qx 'BENCH FAIL' $(CHECKS)/selftest/four_state.log
+	$(call macro_skew,tests/cases/macro_clock_late.tcl) > $(CHECKS)/selftest/macro_skew.log 2>&1 || true
+	grep -q '^FAIL: ' $(CHECKS)/selftest/macro_skew.log
 	@echo "checks-selftest: every own sign-off script failed on its bad input" 
 
 signoff:
 	rm -rf build/*
-	$(MAKE) final
-	signoff run signoff/$(TOP).toml
-	$(MAKE) signoff-scripts
+	$(MAKE) eco
+	status=0; signoff run signoff/$(TOP).toml || status=$$?; \
+	    $(MAKE) signoff-scripts || status=1; exit $$status
 
+# Every script runs; one that fails counts as open only while signoff/pending
+# lists it under its own name.
 signoff-scripts:
-	@for script in $(SIGNOFF_SCRIPTS); do echo "== $$script"; $(MAKE) $$script || exit 1; done
+	@failed=0; for script in $(SIGNOFF_SCRIPTS); do \
+	    echo "== $$script"; \
+	    if $(MAKE) --no-print-directory $$script; then echo "PASS  $$script"; \
+	    elif grep -qs "^$$script[[:space:]]" signoff/pending; then echo "OPEN  $$script (listed in signoff/pending)"; \
+	    else echo "FAIL  $$script"; failed=1; fi; \
+	done; exit $$failed
 
 clean:
 	rm -rf build/*

@@ -97,9 +97,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 
 # Port budgets follow the tree, so timing repair waits for the SDC to be read
-# again after it.
+# again after it. The scan chains are stitched again there in clock leaf
+# order, before hold repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+
+# Hold repair may spend setup slack down to the setup margin; with none, it
+# put 35 ps of buffer on a credit input path that kept 51 ps of hold. The
+# repairs behind the tree keep 20 ps of setup in hand, and their hooks set
+# SETUP_SLACK_MARGIN from it, which leaves the floorplan repair at zero.
+export REPAIR_SETUP_MARGIN    = 20
 export HOLD_SLACK_MARGIN      = 10
 
 # ============================================================================
@@ -108,9 +115,19 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
 
 # ============================================================================
 # Final report
 # ============================================================================
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Slack in ps that a repair round on the routed layout aims for, a little
+# above zero since the new wires are only estimated until they are routed
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 3

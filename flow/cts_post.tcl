@@ -2,12 +2,15 @@
 # cts_post.tcl  -  constraints again on the built tree, then repair
 # ============================================================================
 
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Port delays count from the mean arrival at the registers, which exists only
 # now: the constraints are read again before any timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

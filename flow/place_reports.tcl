@@ -1,5 +1,5 @@
 # ============================================================================
-# place_reports.tcl  -  placed timing, table loops and density by region
+# place_reports.tcl  -  placed timing, loops, density and port distances
 # ============================================================================
 
 source $::env(FLOW_DIR)/place_checks.tcl
@@ -117,6 +117,76 @@ foreach {name left right} $regions {
         [expr {$area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] \
         [expr {$free > 0 ? 100 * $area / $free : 0}] [join $top ", "]]
 }
+
+# ============================================================================
+# Ports and the registers behind them
+# ============================================================================
+
+# For each port group: how far each pin lies, across the edge, from the
+# centre of the registers that it first reaches or that drive it, and the
+# longest straight distance from a pin to one of those registers.
+proc register_centres {port} {
+    if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    set centres {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        set inst [[ord::get_db_block] findInst [file dirname [get_full_name $pin]]]
+        set box [$inst getBBox]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
+    }
+    return $centres
+}
+
+set groups {}
+set longest {0 "" ""}
+foreach port [get_ports -filter "direction != inout"] {
+    set name [get_full_name $port]
+    set pins [[$block findBTerm $name] getBPins]
+    if {$name eq "clk" || ![llength $pins]} continue
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set centres [register_centres $port]
+    if {![llength $centres]} continue
+
+    set sum 0.0
+    set far 0
+    foreach centre $centres {
+        lassign $centre register_x register_y register
+        set sum [expr {$sum + $register_x}]
+        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$distance > $far} {
+            set far $distance
+        }
+        if {$distance > [lindex $longest 0]} {
+            set longest [list $distance $name $register]
+        }
+    }
+    regsub {\[\d+\]$} $name {} group
+    dict lappend groups $group [list [expr {abs($sum / [llength $centres] - $x)}] $far]
+}
+
+set rows [list [format "%-26s %5s %12s %12s %12s" ports count mean_dx_um max_dx_um farthest_um]]
+dict for {group values} $groups {
+    set offsets [lmap value $values {lindex $value 0}]
+    set distances [lmap value $values {lindex $value 1}]
+    lappend rows [format "%-26s %5d %12.1f %12.1f %12.1f" $group [llength $values] \
+        [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets] / $dbu}] \
+        [expr {[tcl::mathfunc::max {*}$offsets] / $dbu}] \
+        [expr {double([tcl::mathfunc::max {*}$distances]) / $dbu}]]
+}
+lappend rows [format "longest: %s to %s, %.1f um" [lindex $longest 1] [lindex $longest 2] \
+    [expr {double([lindex $longest 0]) / $dbu}]]
+
+set channel [open $out/pins.txt w]
+puts $channel [join $rows \n]
+close $channel
+puts [join $rows \n]
 
 # ============================================================================
 # Threshold share

@@ -7,7 +7,7 @@ design  = "design.json"
 
 # The layout that is signed off; a copy elsewhere can be named with -D layout=...
 [vars]
-layout = "build/flow/results/asap7/fetch_predictor/base"
+layout = "build/flow/results/asap7/fetch_predictor/eco"
 
 [files]
 synth = "build/synth/fetch_predictor.v"
