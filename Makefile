@@ -396,10 +396,14 @@ checks-selftest: $(CELL_MODELS) $(FINAL_V)
 	grep -q '^FAIL: ' $(CHECKS)/selftest/macro_skew.log
 	@echo "checks-selftest: every own sign-off script failed on its bad input" 
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf build/*
 	$(MAKE) eco
-	status=0; signoff run signoff/$(TOP).toml || status=$$?; \
+	status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=$$?; \
 	    $(MAKE) signoff-scripts || status=1; exit $$status
 
 # Every script runs; one that fails counts as open only while signoff/pending

@@ -18,7 +18,8 @@ carry only the block's supply straps, and its supply pins are on M9.
 2. Hand-off views
 =================
 
-``make views`` writes the hand-off views under ``build/views``. The
+``make views`` writes the hand-off views under ``build/flow/views`` from the
+final layout, after the ECO stage. The
 following table lists them.
 
 ===================  =========================================================
@@ -27,7 +28,7 @@ View                 Content
 GDS                  the signed-off layout, with the kit's cells and macros
 LEF                  abstract with pins, obstructions up to M7 and M9 supplies
 Liberty              one timing view per corner (SS, TT, FF), each written in a
-                     session of its own
+                     session of its own from constraints without driving cells
 Netlist              the final Verilog netlist, with scan
 SPEF                 extracted parasitics per corner
 SDC                  the constraints of both modes

@@ -221,7 +221,9 @@ is signed off at SS (0.63 V, 100 C) and FF.
 
 Full scan uses eight chains (``scan_in[i]`` to ``scan_out[i]``). The flip-flops
 are swapped to scan flip-flops after the floorplan and stitched by location
-after global placement. The clock gates (``clock_gate`` around the kit's
+after global placement. After the clock tree the chains are stitched again in
+clock-leaf order, so that neighbouring flip-flops share a clock buffer and
+the scan links need few hold buffers (run 04). The clock gates (``clock_gate`` around the kit's
 integrated clock gate) enable the return-stack, checkpoint, training and
 output registers, and their test enable is driven by ``scan_enable``.
 
@@ -280,9 +282,13 @@ pins are at the lower end of each macro, next to the logic.
 The band of about 42 um under the macro row holds both lookup stages, copy
 A's under copy A and copy B's under copy B, with the thread selector,
 training pipeline and output register between them. The output register lies
-along the south edge, under the prediction pins. Thread 0's return stack and
-checkpoint store fill the west end and the western part of the band, and
-thread 1's the east end and the eastern part.
+along the south edge, under the prediction pins. Each end of the strip holds
+one thread's return stack and checkpoint store, and the bands hold the rest
+of both. The placer is left free to choose which thread goes west, and puts
+thread 1 at the west end and thread 0 at the east. Region guides that force
+thread 0 to the west cost 200 to 400 ps of setup at placement, because about
+half of the thread logic loses its unit name in synthesis and every cell
+outside a region is kept out of it (run 05), so none is used.
 
 The redirect and record pins sit on the north edge above the logic that first
 registers them, and cross the macro row on M5 and M7. The prediction outputs
@@ -295,7 +301,22 @@ the east edge.
 
 The grid uses M1 and M2 rails, M5 and M6 straps (M5 also crossing the macros'
 M4 supply pins), M7 straps, and M8 and M9 straps that carry power only, with
-the block's supply pins on M9. Signals route on M2 to M7. The grid is sized
+the block's supply pins on M9. The following table gives the straps. Over
+the macros the M5 straps stand at 1.08 um, so that each counter bank, which
+draws 4.7 mW from 8.4 um of width, has eight of them on its M4 rails (run
+07).
+
+=====  ==========  =========================
+Layer  Width (um)  Pitch (um)
+=====  ==========  =========================
+M5     0.120       5.4, and 1.08 over macros
+M6     0.288       5.4
+M7     0.544       5.4
+M8     1.600       10.8
+M9     1.600       10.8
+=====  ==========  =========================
+
+Signals route on M2 to M7. The grid is sized
 for the macro power of the kit's views, about 2.4 mW for each table macro and
 4.7 mW for each counter bank at 850 MHz (47.5 mW for all 14), which is above
 the 2.0 and 1.0 mW that the drop limit assumes, so the sign-off drop check

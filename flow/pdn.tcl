@@ -23,12 +23,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Straps     layer  width  spacing  pitch  offset
+# M7 to M9 are twice as dense as the lower straps need, because the counter
+# banks draw 4.7 mW each from 8 um of width and most of the row's current
+# reaches them sideways over M7 and M8.
 foreach {layer width spacing pitch offset} {
              M5     0.120  0.072     5.400  0.300
              M6     0.288  0.096     5.400  0.513
-             M7     0.544  0.480    10.800  1.000
-             M8     1.600  1.600    21.600  2.000
-             M9     1.600  1.600    21.600  2.000
+             M7     0.544  0.480     5.400  1.000
+             M8     1.600  1.600    10.800  2.000
+             M9     1.600  1.600    10.800  2.000
 } {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
         -pitch $pitch -offset $offset
@@ -52,7 +55,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # grid's M5 straps cross them, and this grid joins the two.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
     -cells {fakeram_256x64 fakeregfile_64x64} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+# Dense M5 over the macros, so that each narrow counter bank's M4 rails get
+# eight straps rather than one or two.
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
