@@ -21,8 +21,14 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 01    35587d7   synthesis        -        -      -        -         -      6,158       01-first-synthesis.rst
 02    331f00f   placement        +14.2    0      +3.2     -         -      -           02-first-placement.rst
 03    331f00f   GDS, sign-off    +31.6    0      +4.5     40        0      8,739       03-first-signoff.rst
+04    6e1d472   GDS, slack       +44.9    0      +11.6    -         -      8,146       04-hold-buffers.rst
+05    331f00f   placement        -417.6   -1463  -        -         -      -           05-thread-regions.rst
+06    6e1d472   GDS, sign-off    +44.9    0      +11.6    -         0      8,146       06-make-signoff.rst
+07    3065188   GDS, sign-off    +54.2    0      +11.8    62        0      8,102       07-signoff-pass.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
-Area is the standard-cell area (synthesized in run 01, placed in run 03).
+Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
+Run 05 row gives the worse of its two trials (TNS in ns). A dash is a figure
+that the run did not report.
 Overflow is the global router's overflow in tracks before detailed routing.
 DRC counts the markers that the sign-off deck judges.

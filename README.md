@@ -10,14 +10,14 @@ table macros and six 64x64 register files for the counters.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run 03 (commit 331f00f), drawn by
+The picture shows the routed block of run 07 (commit 3065188), drawn by
 `make picture`: the macro row on the north edge, copy A to the west and copy B
 to the east, and the logic band below it.
 
-**Status: not signed off.** The whole sign-off run of the routed block passed
-every check but the gate-level runs, power and IR drop, which failed on a
-testbench fault that has since been fixed (run 03). The RTL is frozen at
-commit 331f00f with the outline in the specification, section 9.2.
+**Status: signed off.** A clean `make signoff` at commit 3065188 (run 07)
+rebuilt the block to GDS, ran the ECO stage, and ended in `SIGNOFF PASS` with
+28 checks passed; the project's own sign-off scripts passed too. The RTL is
+frozen at commit 331f00f with the outline in the specification, section 9.2.
 
 ## Targets against measured results
 
@@ -25,31 +25,41 @@ Each figure names the run in `runs/` and the commit that gave it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1176 ps, slack >= 0 | +31.6 ps | 03, 331f00f |
-| Setup at TT and FF (func) | slack >= 0 | +217 ps, +306 ps | 03, 331f00f |
-| Hold at SS, TT, FF (func and shift) | slack >= 0 | +7.2, +8.0, +4.5 ps | 03, 331f00f |
-| Scan shift clock (shift, SS) | 10 ns, slack >= 0 | +6.33 ns | 03, 331f00f |
-| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.856 | 03, bench of 86d83be |
-| Redirect to first two blocks | <= 6 cycles | 4 to 5 cycles (asserted in every run) | bench of 86d83be |
-| Lookup spacing per thread | 2 cycles | asserted in every run | bench of 86d83be |
-| SLVT share | <= 35% of instances | 3.35% | 03, 331f00f |
-| Static IR drop per rail | <= 3% | not yet measured (run 03 failed before it) | - |
-| Withdrawn 256x128 instances | 0 | 0 | 03, 331f00f |
-| Routing layers | signals M2 to M7 | 0 nets above M7 | 03, 331f00f |
-| Cells (synthesized) | <= 100,000, planned size corrected to about 30,000 | 29,759 (45,918 placed with scan, tree and hold cells) | 03, 331f00f |
-| Utilization | 52% at start | 52% start, 62.4% final | 03, 331f00f |
-| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 | 03, 331f00f |
-| Coverage | >= 90% lines and branches | 100%, 100% | 03, 331f00f |
+| Core clock, setup at SS (func) | 1176 ps, slack >= 0 | +54.2 ps | 07, 3065188 |
+| Setup at TT and FF (func) | slack >= 0 | +216 ps, +300 ps | 07, 3065188 |
+| Hold at SS, TT, FF (func and shift) | slack >= 0 | +30.6, +19.1, +11.8 ps | 07, 3065188 |
+| Scan shift clock (shift, SS) | 10 ns, slack >= 0 | +6.35 ns | 07, 3065188 |
+| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.856 | 07, 3065188 |
+| Redirect to first two blocks | <= 6 cycles | 4 to 5 cycles (asserted in every run) | 07, 3065188 |
+| Lookup spacing per thread | 2 cycles | asserted in every run | 07, 3065188 |
+| SLVT share | <= 35% of instances | 4.24% | 07, 3065188 |
+| Static IR drop per rail at SS | <= 3% | 0.94% (5.9 mV) | 07, 3065188 |
+| Withdrawn 256x128 instances | 0 | 0 | 07, 3065188 |
+| Routing layers | signals M2 to M7 | 0 nets above M7 | 07, 3065188 |
+| Macro clock spread (loop budget) | <= 40 ps | 12.3 ps | 07, 3065188 |
+| Scan chains | 8, every flip-flop | 8 chains, 14,671 flip-flops shifted | 07, 3065188 |
+| Cells (synthesized) | <= 100,000, planned size corrected to about 30,000 | 29,759 (38,171 placed with scan, tree and hold cells) | 07, 3065188 |
+| Utilization | 52% at start | 52% start, 59.9% final | 07, 3065188 |
+| Power on the workload at SS | - | 54.5 mW (macros 47.8 mW) | 07, 3065188 |
+| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 | 07, 3065188 |
+| Coverage | >= 90% lines and branches | 100%, 100% | 07, 3065188 |
 
-## Open items
+## Open items and weaknesses
 
-- Gate-level runs on the final netlist, power and IR drop: failed in run 03
-  because the testbench compared `scan_out`; fixed in the testbench, to be
-  repeated.
-- Hold slack at FF is +4.5 ps, on scan links between checkpoint flip-flops,
-  and 10,036 of the placed cells are hold buffers.
+- Four hold buffers sit between the address mux and the counter banks'
+  address and write-enable pins, against the specification's rule
+  (section 11) that hold is fixed ahead of the mux (runs 04 and 07).
 - The placer puts thread 1's state at the west end and thread 0's at the
-  east, the mirror of the specification's floorplan (run 02).
+  east, the mirror of the plan. Region guides that force the plan's order
+  cost 200 to 400 ps at placement (run 05), so none is used.
+- Global routing leaves an overflow of 62 tracks before detailed routing,
+  which clears it with no violation (run 07).
+- Timing through the macros, and the macros' power and drop, rest on the
+  kit's typical-only views, so those figures are estimates.
+- The testbench does not judge the prediction outputs from the second cycle
+  of a reset to the first cycle after it, and it drives credits in the first
+  cycles after reset that the interface definition does not allow, to cover
+  the reset cases.
 
 ## Documents
 
