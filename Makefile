@@ -270,7 +270,7 @@ EQ_STAGE ?= 3_place
 
 .PHONY: equivalence early check-floorplan check-selftest
 equivalence: $(RESULTS)/$(EQ_STAGE).odb $(SYNTH_NETLIST)
-	$(call prove,$(FLOW_WORK)/eqcheck,$(RESULTS)/$(EQ_STAGE).v,$(SYNTH_DIR)/stages)
+	$(call prove,$(FLOW_WORK)/equivalence,$(RESULTS)/$(EQ_STAGE).v,$(SYNTH_DIR)/stages)
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(FLOW_WORK)/signoff-early

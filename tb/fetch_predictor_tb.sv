@@ -145,7 +145,7 @@ module fetch_predictor_tb;
   endtask
 
   // ==========================================================================
-  // Directed helpers
+  // Directed stimulus tasks
   // ==========================================================================
 
   task automatic reset_for(int count);
