@@ -312,7 +312,14 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) bench-selftest
 	$(MAKE) ci-flow
+
+# The hazard case's own checks, each seen to catch its fault in tests/cases
+# with the comparison against the model turned off.
+.PHONY: bench-selftest
+bench-selftest:
+	bash tb/selftest.sh
 
 # Flow through placement, which stops on unconstrained endpoints, unmatched
 # constraints, illegal macros and open supply pins; then equivalence of the

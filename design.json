@@ -47,6 +47,7 @@
       "+test=training",
       "+test=sweep",
       "+test=credits",
+      "+test=hazards",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -199,3 +199,80 @@ checkpoint, and a redirect that replaces another).
      - A redirect flushes every entry of its thread, with credits returned
        by the next cycle.
      - bench run ``test=redirects`` (latency assertion)
+
+3. Second reading of the plan
+=============================
+
+A second reading of the plan against the requirements, with nothing run,
+gave five cases in which the plan's wording allows a faulty design. Each
+held for the plan as written. The interface definition had already settled
+each one, so the design and the reference model needed no change; the
+wording was made explicit where it was short (sections 5, 5.1, 5.2, 8.4, 9
+and 11 of the interface definition). Each case is now a directed part of
+bench run ``test=hazards``, whose checks read the design's own ports. Each
+of those checks was also run with the comparison against the model turned
+off, on the fault that the plan's wording allows (``tests/cases`` and
+``tb/selftest.sh``), and stopped the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 7 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PR-01
+     - The plan lets an indirect call take the stack top and pop it, then
+       push its own return address. Every indirect call then loses the
+       caller's return address, and the caller's return mispredicts.
+     - high
+     - Already in the interface (section 3.2): an indirect call takes the
+       stored target and only pushes. Section 5.1 now says that only a
+       return reads and pops.
+     - ``test=hazards``: call, indirect call, two returns, and a redirect to
+       another callee naming the indirect call's checkpoint, on each thread;
+       fault ``indirect_call_pops``
+   * - PR-02
+     - The plan does not say that a reset of the predictor empties the FTQ.
+       Ten entries kept through the reset plus 16 fresh credits overfill
+       the 16-entry FTQ, and their later return leaves a lasting surplus.
+     - high
+     - Already in the interface (sections 9 and 11): the same reset empties
+       the FTQ, which returns no credit for entries from before it. The
+       text now names the same reset.
+     - ``test=hazards``: reset with ten or more entries in a stalled FTQ,
+       exactly 16 blocks after it; bench knob ``+ftq=kept`` overfills the
+       FTQ and fails
+   * - PR-03
+     - The plan leaves the next checkpoint tag after a redirect open. If
+       allocation goes on past the dropped blocks' tags, an unresolved
+       block's checkpoint is overwritten within the 64-block limit.
+     - high
+     - Already in the interface (sections 5.2 and 7, IR-02): a redirect
+       sets the tag counter one past its checkpoint, and dropped blocks
+       looked up after the redirect write nothing.
+     - ``test=hazards``: 50 to 64 blocks outstanding, redirect naming tag
+       10, then a redirect naming tag 0 finds its stack; fault
+       ``tag_counter_kept_on_redirect``
+   * - PR-04
+     - The plan discards only records taken during a sweep, so writes
+       queued before an invalidate or seed packet land after the sweep,
+       with stale hashes, and a full queue holds ``resolve_ready`` low
+       through the sweep.
+     - high
+     - Already in the interface (section 8.4, DR-08): the sweep empties the
+       queue at the end of the packet's training cycle.
+     - ``test=hazards``: a queue of three or more writes ahead of an
+       invalidate and of a seed packet, ``resolve_ready`` high through the
+       sweep, the blocks miss after it; fault ``queue_kept_on_sweep``
+   * - PR-05
+     - Two misses of one block before its first record name different
+       victim ways, so both ways can hold it, with different indirect
+       targets. An AND-OR way select would return neither target.
+     - medium
+     - Already in the interface (section 5): way 0 wins. The text now says
+       that this holds for the reported way too, and how the case arises.
+     - ``test=hazards``: the sequence above, then way 0's slot, target and
+       way; fault ``both_ways_or``

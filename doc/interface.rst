@@ -215,7 +215,11 @@ For a read block, let ``d0`` and ``d1`` be the descriptors of way 0 and way 1
 at the set, and ``c0``, ``c1``, ``c2`` the counters at the three indices.
 
 - Way k hits when ``dk.valid`` is 1 and ``dk.tag`` equals the tag. When both
-  hit, way 0 is used.
+  hit, way 0 is used, for the successor, the exit fields and the reported
+  way. Both ways can hold one block, because a table write goes to the way
+  that its record names without reading the table (section 8.3): a block
+  predicted twice as a miss before its first record lands names a
+  different victim way each time.
 - The vote is taken when at least two of the three counters are 2 or 3.
 - The victim way on a miss is way 0 if ``d0`` is invalid, else way 1 if
   ``d1`` is invalid, else way 1 if ``d1.replacement < d0.replacement``, else
@@ -241,12 +245,17 @@ empty stack
 =================  =====================  ====================================
 
 ``hit`` is 1 only for a read block that hits. ``way`` is the hit way on a
-hit, the victim way on a read miss, and 0 for a no-read block.
+hit (way 0 when both hit), the victim way on a read miss, and 0 for a no-read block.
 ``counters`` is ``{c0, c1, c2}`` for a read block, and 0 for a no-read
 block.
 
 5.1 Return stack
 ----------------
+
+Only a return (type 4) reads and pops the stack. A call and an indirect call
+(types 3 and 6) take the descriptor's target and push their fall-through
+address above the entries already there, so the caller's return address
+stays below the callee's.
 
 Each thread has a return stack of D entries of 46 bits, a pointer ``ptr``
 (0 to D-1) and a count ``count`` (0 to D). The top is ``entry[ptr]``, used
@@ -265,8 +274,12 @@ Every block that changes its thread's state (section 6.4) is given the
 thread's next checkpoint tag, and the tag counter of the thread then
 advances by one (modulo 64). The tag counter is 0 after reset, and a
 redirect sets it to one past the checkpoint that it names (section 7), so the
-tags of dropped blocks are used again. The checkpoint with that tag is written at the
-end of the lookup cycle with the following fields.
+tags of dropped blocks are used again. Blocks of a dropped pass that are
+looked up after the redirect cycle write no checkpoint (section 6.4). A
+redirect that leaves n blocks of its thread unresolved therefore leaves the
+next tag n past the oldest one, and the core's limit of section 11 keeps
+every unresolved block's checkpoint. The checkpoint with that tag is written
+at the end of the lookup cycle with the following fields.
 
 ==========  =======================================================
 Field       Value
@@ -480,7 +493,11 @@ which is active in cycles t+1 to t+256, empties the table-write queue at the
 end of cycle t, and restarts from the beginning when another invalidate or
 seed packet arrives while it runs. A sweep clears every descriptor of both
 copies and sets every counter to 1 (weakly not taken). Records in their
-training cycle while a sweep is active are discarded. Passes go on during a
+training cycle while a sweep is active are discarded. A record taken before
+the packet has left its training cycle by the end of cycle t, so no write
+hashed with the old seed, and no descriptor from before an invalidate,
+reaches the table after the sweep, and ``resolve_ready`` is high through the
+sweep (section 8.1: Q and W are 0 from cycle t+1 on). Passes go on during a
 sweep, and their blocks are no-read blocks (section 5).
 
 The configuration registers are given in the following table.
@@ -509,8 +526,10 @@ hash seed           0      ``s`` of section 4
 - A sweep is active in cycles z+1 to z+256, because the memories power up
   with random contents. Passes in that time predict full blocks.
 - A reset in the middle of traffic ends every pass, drops queued writes and
-  forgets every thread's state. The FTQ must discard the entries it holds for
-  the predictor, because the credit counts restart at 16.
+  forgets every thread's state. The same reset must empty the FTQ of the
+  entries it holds for the predictor, and the FTQ returns no credit for them,
+  because the credit counts restart at 16 (section 11). An FTQ that kept ten
+  entries through the reset would otherwise receive 16 more.
 
 10. Requests that meet
 ======================
@@ -565,8 +584,9 @@ Transfers in the first cycle after reset   Redirect and credits taken;
 
 The predictor relies on the following behavior of its neighbors.
 
-- The FTQ returns a credit only for an entry that it received in cycle z or
-  later after the last reset (section 9). A redirect of thread T flushes
+- The FTQ is emptied by the same reset as the predictor, and returns a
+  credit only for an entry that it received in cycle z or later after the
+  last reset (section 9). A redirect of thread T flushes
   every entry of T, and the FTQ returns their credits no later than the
   cycle after the redirect.
 - The FTQ ignores ``predict_valid`` and the record sender treats the link as

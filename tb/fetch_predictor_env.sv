@@ -89,6 +89,14 @@ package fetch_predictor_env_pkg;
     int        write_one_in;
     bit        credit_hold [2];
 
+    // Self-test knobs, off in every listed run. judge_ports at 0 leaves the
+    // cycle-by-cycle comparison out, so that a directed case's own checks
+    // are seen to catch a faulty design on their own. ftq_kept_through_reset
+    // makes the FTQ keep its entries through a reset of the predictor, which
+    // the interface forbids (section 11).
+    bit        judge_ports;
+    bit        ftq_kept_through_reset;
+
     // FTQ per thread
     block_t    ftq_block [2][FTQ_SLOTS];
     longint    ftq_alloc [2][FTQ_SLOTS];
@@ -125,6 +133,12 @@ package fetch_predictor_env_pkg;
 
     // credits driven beyond what the FTQ holds, until saturation drops them
     int         phantom [2];
+
+    // pass on the design's own ports in the current cycle, for directed checks
+    bit          port_valid;
+    bit          port_thread;
+    bit          port_two;
+    port_block_t port_block [2];
 
     // delivered pass seen in the current cycle
     bit        seen_valid;
@@ -204,6 +218,8 @@ package fetch_predictor_env_pkg;
     endfunction
 
     function void compare(string port, logic [127:0] actual, bit [127:0] expected);
+      if (!judge_ports)
+        return;
       if (actual !== 128'(expected))
         fail($sformatf("mismatch on %s: expected %0h, actual %0h", port, expected, actual));
     endfunction
@@ -260,6 +276,12 @@ package fetch_predictor_env_pkg;
     // ==========================================================================
 
     function void observe_outputs();
+      port_valid    = ports.predict_valid === 1'b1 && !(reset_before && request_reset);
+      port_thread   = ports.predict_thread === 1'b1;
+      port_two      = ports.predict_block1_valid === 1'b1;
+      port_block[0] = ports.block0;
+      port_block[1] = ports.block1;
+
       seen_valid = model.predict_valid && !(reset_before && request_reset);
       if (!ports.resolve_ready && !request_reset) begin
         ready_low_cycles++;
@@ -609,7 +631,21 @@ package fetch_predictor_env_pkg;
       bit     thread;
 
       if (!drive.rst_n) begin
-        clear_core();
+        if (ftq_kept_through_reset) begin
+          int kept_head [2];
+          int kept_count [2];
+          for (int t = 0; t < 2; t++) begin
+            kept_head[t]  = ftq_head[t];
+            kept_count[t] = ftq_count[t];
+          end
+          clear_core();
+          for (int t = 0; t < 2; t++) begin
+            ftq_head[t]  = kept_head[t];
+            ftq_count[t] = kept_count[t];
+          end
+        end else begin
+          clear_core();
+        end
         return;
       end
 
@@ -735,6 +771,9 @@ package fetch_predictor_env_pkg;
         rule_count[index] = 0;
       for (int index = 0; index < 8; index++)
         exit_type_count[index] = 0;
+      judge_ports            = 1'b1;
+      ftq_kept_through_reset = 1'b0;
+      port_valid             = 1'b0;
       forget_installed();
       clear_core();
       default_knobs();

@@ -261,6 +261,40 @@ module fetch_predictor_tb;
     end
   endtask
 
+  // the same on the design's own ports, for checks that stand without the
+  // cycle-by-cycle comparison
+  // A block found at index 0 of a pass leaves index 1 of the same pass to
+  // the next search.
+  longint port_found_cycle = -1;
+  int     port_found_index;
+
+  task automatic wait_port_block(bit thread, bit [45:0] start, int limit, output port_block_t found);
+    int waited;
+    int first;
+    waited = 0;
+    first  = port_found_cycle == env.cycle ? port_found_index + 1 : 2;
+    forever begin
+      if (first == 2) begin
+        step();
+        first = 0;
+      end
+      if (env.port_valid && env.port_thread == thread) begin
+        for (int index = first; index < (env.port_two ? 2 : 1); index++) begin
+          if (env.port_block[index].start === start) begin
+            found = env.port_block[index];
+            port_found_cycle = env.cycle;
+            port_found_index = index;
+            return;
+          end
+        end
+      end
+      first = 2;
+      waited++;
+      if (waited > limit)
+        env.fail($sformatf("no block of thread %0d at %0h on the ports within %0d cycles", thread, start, limit));
+    end
+  endtask
+
   // ==========================================================================
   // Workload
   // ==========================================================================
@@ -893,6 +927,302 @@ module fetch_predictor_tb;
   endtask
 
   // ==========================================================================
+  // Hazards between the plan's rules
+  // ==========================================================================
+
+  // An indirect call takes its stored target and pushes its fall-through
+  // above the caller's return address; only a return pops. A redirect to
+  // another callee, naming the indirect call's checkpoint, keeps both.
+  task automatic indirect_call_keeps_stack(bit thread);
+    port_block_t found;
+    bit [45:0] base;
+    bit [45:0] caller;
+    bit [45:0] call_site;
+    bit [45:0] callee;
+    bit [45:0] other_callee;
+    bit [45:0] inner_return;
+    bit [45:0] outer_return;
+    bit [5:0]  site_checkpoint;
+
+    base = env.region[thread] + 46'h6100;
+    do begin
+      base += 46'h10;
+      env.planned[0] = base;
+      env.planned[1] = base + 46'h40;
+      env.planned[2] = base + 46'h80;
+      env.planned[3] = base + 46'h40 + 46'd7;
+      env.planned[4] = base + 46'hc0;
+    end while (!env.fits(5));
+    caller       = env.planned[0];
+    call_site    = env.planned[1];
+    callee       = env.planned[2];
+    inner_return = env.planned[3];
+    other_callee = env.planned[4];
+    outer_return = caller + 46'd4;
+    install(caller, 4'd3, EXIT_CALL, call_site);
+    install(call_site, 4'd6, EXIT_INDIRECT_CALL, callee);
+    install(callee, 4'd1, EXIT_RETURN, env.region[thread]);
+    install(inner_return, 4'd2, EXIT_RETURN, env.region[thread]);
+    install(other_callee, 4'd4, EXIT_RETURN, env.region[thread]);
+    wait_records(100);
+
+    redirect(thread, caller, env.recent_checkpoint(thread));
+    wait_port_block(thread, call_site, 40, found);
+    env.expect_true(found.hit === 1'b1 && found.exit_type === EXIT_INDIRECT_CALL && found.successor === callee,
+                    "indirect call predicts its stored target");
+    site_checkpoint = found.checkpoint;
+    wait_port_block(thread, callee, 20, found);
+    env.expect_true(found.hit === 1'b1 && found.successor === inner_return,
+                    "callee of an indirect call returns to the call's fall-through");
+    wait_port_block(thread, inner_return, 20, found);
+    env.expect_true(found.hit === 1'b1 && found.successor === outer_return,
+                    "return after the callee's return takes the caller's return address");
+
+    // the core finds another callee of the indirect call
+    redirect(thread, other_callee, site_checkpoint);
+    wait_port_block(thread, other_callee, 20, found);
+    env.expect_true(found.hit === 1'b1 && found.successor === inner_return,
+                    "redirect to another callee keeps the pushed return address");
+    wait_port_block(thread, inner_return, 20, found);
+    env.expect_true(found.hit === 1'b1 && found.successor === outer_return,
+                    "redirect to another callee keeps the caller's return address");
+    run(20);
+  endtask
+
+  // A reset of the predictor in mid-traffic while thread 0's FTQ holds ten
+  // or more entries. The FTQ is emptied by the same reset and returns no
+  // credit for them (interface, sections 9 and 11), so the thread sends
+  // exactly 16 blocks after the reset while fetch stalls, and the FTQ never
+  // holds more than 16.
+  task automatic reset_with_ftq_entries();
+    int waited;
+    int delivered;
+    env.records_on = 1'b1;
+    env.fetch_enable[0] = 1'b0;
+    waited = 0;
+    while (env.ftq_count[0] < 10) begin
+      step();
+      if (++waited > 200)
+        env.fail("FTQ of thread 0 did not fill");
+    end
+    for (int index = 0; index < 3; index++)
+      queue_record(env.reshape_record(env.random_record(), 1'b1));
+    run(1);
+    reset_for(2);
+    env.redirect_now(0, env.home_address(0), 6'(env.below(64)));
+    delivered = 0;
+    for (int index = 0; index < 120; index++) begin
+      step();
+      if (env.port_valid && !env.port_thread)
+        delivered += env.port_two ? 2 : 1;
+    end
+    env.expect_true(delivered == 16, $sformatf("thread 0 sends 16 blocks after a reset into a stalled FTQ, sent %0d",
+                                               delivered));
+    redirect(0, env.home_address(0), env.last_of[0].checkpoint);
+    env.fetch_enable[0] = 1'b1;
+    run(200);
+  endtask
+
+  // A thread with 50 or more blocks outstanding is redirected at its
+  // eleventh block (tag 10). The next block takes tag 11, so the oldest
+  // block's checkpoint (tag 0) is still there for a later redirect: its
+  // return stack holds the caller's return address.
+  task automatic checkpoint_tags_after_redirect();
+    port_block_t found;
+    bit [45:0] base;
+    bit [45:0] caller;
+    bit [45:0] first_return;
+    bit [45:0] second_return;
+    longint    first_allocation;
+    longint    outstanding;
+
+    base = env.region[0] + 46'h9300;
+    do begin
+      base += 46'h10;
+      env.planned[0] = base;
+      env.planned[1] = base + 46'h4000;
+      env.planned[2] = base + 46'h4100;
+    end while (!env.fits(3));
+    caller        = env.planned[0];
+    first_return  = env.planned[1];
+    second_return = env.planned[2];
+    install(caller, 4'd5, EXIT_CALL, caller + 46'h1000);
+    install(first_return, 4'd2, EXIT_RETURN, env.region[0]);
+    install(second_return, 4'd7, EXIT_RETURN, env.region[0]);
+    wait_records(100);
+
+    env.resolve_enable[0] = 1'b0;
+    env.pipe_limit[0]     = 44;
+    redirect(0, caller, 6'd63);
+    step();
+    first_allocation = model.allocations[0];
+    wait_port_block(0, caller, 20, found);
+    env.expect_true(found.hit === 1'b1 && found.checkpoint === 6'd0, "first block after a redirect naming tag 63 has tag 0");
+    run(150);
+    outstanding = model.allocations[0] - first_allocation;
+    $display("checkpoint tags: %0d blocks outstanding before the redirect naming tag 10", outstanding);
+    env.expect_true(outstanding >= 50 && outstanding <= 64,
+                    $sformatf("50 to 64 blocks outstanding, %0d", outstanding));
+
+    // redirect at tag 10: the return pops the caller's address
+    env.fetch_enable[0] = 1'b0;
+    redirect(0, first_return, 6'd10);
+    wait_port_block(0, first_return, 20, found);
+    env.expect_true(found.checkpoint === 6'd11, "block after a redirect naming tag 10 has tag 11");
+    env.expect_true(found.hit === 1'b1 && found.successor === caller + 46'd6,
+                    "return after a redirect naming tag 10 takes the caller's return address");
+    run(40);
+
+    // 16 more blocks have taken tags 11 to 26 at most; tag 0 is intact
+    redirect(0, second_return, 6'd0);
+    wait_port_block(0, second_return, 20, found);
+    env.expect_true(found.checkpoint === 6'd1, "block after a redirect naming tag 0 has tag 1");
+    env.expect_true(found.hit === 1'b1 && found.exit_type === EXIT_RETURN && found.successor === caller + 46'd6,
+                    "checkpoint 0 still holds the caller's return address");
+    env.resolve_enable[0] = 1'b1;
+    env.pipe_limit[0]     = 40;
+    env.fetch_enable[0]   = 1'b1;
+    run(60);
+  endtask
+
+  // Allocating records fill the table-write queue, and an invalidate or
+  // seed packet follows them. The sweep empties the queue: resolve_ready
+  // stays high through the sweep, and none of the queued blocks is in the
+  // table afterwards.
+  task automatic queued_writes_before_sweep(bit [1:0] operation);
+    port_block_t found;
+    bit [45:0] start [6];
+    bit [45:0] base;
+    bit [31:0] hash_seed;
+    int        most_queued;
+    int        waited;
+
+    env.records_on = 1'b0;
+    wait_records(100);
+    redirect(1, env.home_address(1), env.recent_checkpoint(1));
+    run(20);
+    base = env.region[1] + 46'h7200 + 46'(operation) * 46'h1000;
+    do begin
+      base += 46'h10;
+      for (int index = 0; index < 6; index++)
+        env.planned[index] = base + 46'(index) * 46'h230;
+    end while (!env.fits(6));
+    for (int index = 0; index < 6; index++)
+      start[index] = env.planned[index];
+
+    hash_seed = operation == 2'd2 ? env.random_word() : model.seed;
+    for (int index = 0; index < 6; index++)
+      queue_record(make_record(1'b1, env.recent_checkpoint(1), start[index], start[index] + 46'h20,
+                               4'(index + 3), EXIT_JUMP, 1'b1, 1'b1, 1'b0, 1'b0, 6'b010101));
+    env.send_packet(operation, 1'b1, hash_seed);
+    most_queued = 0;
+    waited      = 0;
+    while (!model.sweep_active()) begin
+      step();
+      if (model.queue_count > most_queued)
+        most_queued = model.queue_count;
+      if (++waited > 100)
+        env.fail("sweep after queued writes did not start");
+    end
+    $display("queued writes: %0d in the queue before the sweep of packet %0d", most_queued, operation);
+    env.expect_true(most_queued >= 3, $sformatf("table-write queue held %0d writes before the sweep", most_queued));
+
+    // records are offered through the sweep and discarded
+    env.records_on = 1'b1;
+    run(2);
+    while (model.sweep_active()) begin
+      env.expect_true(resolve_ready === 1'b1, "resolve_ready high during a sweep after queued writes");
+      step();
+    end
+    env.records_on = 1'b0;
+    wait_sweep_end();
+
+    for (int index = 0; index < 6; index++) begin
+      redirect(0, start[index], env.recent_checkpoint(0));
+      wait_port_block(0, start[index], 20, found);
+      env.expect_true(found.hit === 1'b0, "block of a write queued before the sweep misses after it");
+    end
+  endtask
+
+  // Blocks W and X share a set. Each misses with victim way 0, W's record
+  // fills way 0, X misses again with victim way 1, and X's two records then
+  // fill both ways with different indirect targets. Way 0 wins, for the
+  // successor and for the reported way.
+  task automatic both_ways_hit();
+    port_block_t found;
+    port_block_t first_miss;
+    port_block_t second_miss;
+    bit [45:0] x;
+    bit [45:0] w;
+    bit [45:0] first_target;
+    bit [45:0] second_target;
+    bit [8:0]  set;
+
+    env.records_on = 1'b0;
+    wait_records(100);
+    x = env.region[0] + 46'h3c00;
+    do begin
+      x += 46'h10;
+      set = set_of(x, model.seed);
+    end while (env.installed[set] != 2'b00);
+    // bits 9 and 18 cancel in the set and not in the tag
+    w = x ^ (46'd1 << 9) ^ (46'd1 << 18);
+    env.installed[set] = 2'b11;
+    first_target  = x + 46'h104;
+    second_target = x + 46'h2a8;
+
+    redirect(0, w, env.recent_checkpoint(0));
+    wait_port_block(0, w, 20, found);
+    env.expect_true(found.hit === 1'b0 && found.way === 1'b0, "W misses with victim way 0");
+    redirect(0, x, env.recent_checkpoint(0));
+    wait_port_block(0, x, 20, first_miss);
+    env.expect_true(first_miss.hit === 1'b0 && first_miss.way === 1'b0, "X misses with victim way 0");
+    queue_record(make_record(1'b0, found.checkpoint, w, w + 46'h40, 4'd3, EXIT_JUMP, 1'b1, 1'b1,
+                             1'b0, found.way, found.counters));
+    wait_records(40);
+    redirect(0, x, env.recent_checkpoint(0));
+    wait_port_block(0, x, 20, second_miss);
+    env.expect_true(second_miss.hit === 1'b0 && second_miss.way === 1'b1, "X misses again with victim way 1");
+    queue_record(make_record(1'b0, first_miss.checkpoint, x, first_target, 4'd5, EXIT_INDIRECT_JUMP, 1'b1, 1'b1,
+                             1'b0, first_miss.way, first_miss.counters));
+    queue_record(make_record(1'b0, second_miss.checkpoint, x, second_target, 4'd9, EXIT_INDIRECT_JUMP, 1'b1, 1'b1,
+                             1'b0, second_miss.way, second_miss.counters));
+    wait_records(40);
+
+    redirect(0, x, env.recent_checkpoint(0));
+    wait_port_block(0, x, 20, found);
+    env.expect_true(found.hit === 1'b1 && found.way === 1'b0 && found.exit_slot === 4'd5
+                    && found.successor === first_target,
+                    "block in both ways takes way 0's slot and target and reports way 0");
+    redirect(0, w, env.recent_checkpoint(0));
+    wait_port_block(0, w, 20, found);
+    env.expect_true(found.hit === 1'b0, "W was replaced in way 0");
+    env.records_on = 1'b1;
+    run(40);
+  endtask
+
+  task automatic test_hazards();
+    reset_for(2);
+    redirect(0, env.home_address(0), 6'd0);
+    redirect(1, env.home_address(1), 6'd0);
+    wait_sweep_end();
+    env.records_on = 1'b0;
+    indirect_call_keeps_stack(1);
+    indirect_call_keeps_stack(0);
+    env.records_on = 1'b1;
+    run(100);
+    reset_with_ftq_entries();
+    env.records_on = 1'b0;
+    wait_sweep_end();
+    checkpoint_tags_after_redirect();
+    queued_writes_before_sweep(2'd1);
+    queued_writes_before_sweep(2'd2);
+    both_ways_hit();
+    env.records_on = 1'b1;
+    run(100);
+  endtask
+
+  // ==========================================================================
   // Short run for the four-state simulator
   // ==========================================================================
 
@@ -928,6 +1258,14 @@ module fetch_predictor_tb;
       seed = 1;
     model = new();
     env   = new(model, test_name, seed);
+    begin
+      string judge;
+      string ftq;
+      if ($value$plusargs("judge=%s", judge))
+        env.judge_ports = judge != "directed";
+      if ($value$plusargs("ftq=%s", ftq))
+        env.ftq_kept_through_reset = ftq == "kept";
+    end
 
     // reset from the first edge on
     rst_n                  = 1'b0;
@@ -952,6 +1290,7 @@ module fetch_predictor_tb;
       "sweep":     test_sweep();
       "credits":   test_credits();
       "random":    test_random();
+      "hazards":   test_hazards();
       "short":     test_short();
       default:     env.fail({"unknown test ", test_name});
     endcase

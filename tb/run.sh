@@ -5,7 +5,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb
+# BENCH_BUILD and BENCH_RTL_DIR point the bench at another build folder and
+# at a changed copy of the RTL (the bench's self-test uses both).
+build=${BENCH_BUILD:-build/tb}
+rtl_dir=${BENCH_RTL_DIR:-rtl}
 mkdir -p "$build"
 
 # ----------------------------------------------------------------------------
@@ -19,6 +22,7 @@ cases=(
   "+test=training"
   "+test=sweep"
   "+test=credits"
+  "+test=hazards"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
@@ -32,9 +36,9 @@ fi
 # ----------------------------------------------------------------------------
 
 if [ -f rtl/files.f ]; then
-  rtl=(-f rtl/files.f)
+  mapfile -t rtl < <(sed "s|^rtl/|$rtl_dir/|" rtl/files.f)
 else
-  rtl=(rtl/*.sv)
+  rtl=("$rtl_dir"/*.sv)
 fi
 
 verilator --binary --timing -j 3 --timescale 1ns/1ps \

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# selftest.sh                   The hazard case's checks on faulty inputs
+# ============================================================================
+# Each line below names a deliberate fault (a sed script in tests/cases/ and
+# the RTL file it changes, or a bench knob on the unchanged RTL) and the
+# failure that the run "+test=hazards +judge=directed" must stop with. The
+# comparison with the model is off in these runs, so each fault must be
+# caught by the hazard case's own checks. Builds go to build/tb-selftest/.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+root=build/tb-selftest
+rm -rf "$root"
+mkdir -p "$root"
+
+#   name | changed RTL file or bench knob | expected failure (extended regular expression)
+faults=(
+  "indirect_call_pops|lookup_stage.sv|indirect call predicts its stored target"
+  "tag_counter_kept_on_redirect|thread_state.sv|after a redirect naming tag"
+  "queue_kept_on_sweep|train_pipeline.sv|during a sweep after queued writes|queued before the sweep misses after it"
+  "both_ways_or|lookup_stage.sv|block in both ways takes way 0's slot and target"
+  "ftq_kept_through_reset|+ftq=kept|FTQ of thread 0 overflows"
+)
+
+run_fault() {
+  local name=$1 fault=$2 expected=$3
+  local work="$root/$name" plusargs="+test=hazards +judge=directed"
+  mkdir -p "$work"
+  cp -r rtl "$work/rtl"
+  if [[ $fault == +* ]]; then
+    plusargs="$plusargs $fault"
+  else
+    sed -f "tests/cases/$name.sed" "rtl/$fault" > "$work/rtl/$fault"
+    if cmp -s "rtl/$fault" "$work/rtl/$fault"; then
+      echo "$name: FAIL, the fault changed nothing in rtl/$fault"
+      return 1
+    fi
+  fi
+  # shellcheck disable=SC2086
+  BENCH_BUILD="$work/tb" BENCH_RTL_DIR="$work/rtl" bash tb/run.sh $plusargs > "$work/run.txt" 2>&1 || true
+  local log
+  log=$(ls "$work"/tb/run.*.log 2>/dev/null | head -n 1)
+  if [ -z "$log" ]; then
+    echo "$name: FAIL, no run log (build failed?)"
+    return 1
+  fi
+  if grep -q "BENCH FAIL" "$log" && grep -qE "$expected" "$log"; then
+    echo "$name: caught ($(grep -m 1 -E "$expected" "$log" | sed 's/^cycle [0-9]*: //'))"
+  else
+    echo "$name: FAIL, not caught as expected; last lines:"
+    grep -v '^\[' "$log" | tail -n 3 | sed 's/^/    /'
+    return 1
+  fi
+}
+
+pids=()
+for entry in "${faults[@]}"; do
+  IFS='|' read -r name fault expected <<< "$entry"
+  run_fault "$name" "$fault" "$expected" > "$root/$name.result" 2>&1 &
+  pids+=($!)
+done
+failed=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || failed=$((failed + 1))
+done
+cat "$root"/*.result
+if [ "$failed" -ne 0 ]; then
+  echo "bench self-test: FAIL, $failed of ${#faults[@]} faults not caught"
+  exit 1
+fi
+echo "bench self-test: PASS, ${#faults[@]} of ${#faults[@]} faults caught by the hazard case's own checks"
