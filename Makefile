@@ -336,7 +336,7 @@ ci-flow: place
 
 # Targets that the sign-off command does not measure, each judged by its own
 # verdict line. Every script also runs once on a bad input (checks-selftest).
-SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final macro-skew
+SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final macro-skew macro-pin-hold
 
 CHECKS      := $(FLOW_WORK)/checks
 CELL_MODELS := $(CHECKS)/cells.v
@@ -358,7 +358,16 @@ macro_skew = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(
     DEF=$(FINAL_DEF) SPEF=$(ECO_RESULTS)/6_final.spef SDCS=$(ECO_RESULTS)/6_final.sdc \
     $(VIEWER) checks/macro_clock_skew.tcl
 
-.PHONY: scan-shift four-state slvt-share withdrawn-final macro-skew checks-selftest
+.PHONY: scan-shift four-state slvt-share withdrawn-final macro-skew macro-pin-hold checks-selftest
+
+# $(call macro_pin_hold,EXTRA): hold buffers between the address mux and the macros
+macro_pin_hold = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(FINAL_DEF) \
+    $(VIEWER) checks/macro_pin_hold.tcl
+
+macro-pin-hold: $(FINAL_DEF)
+	mkdir -p $(CHECKS)
+	$(call macro_pin_hold,) > $(CHECKS)/macro_pin_hold.log 2>&1 || { grep -E '^(hold|FAIL)|rror' $(CHECKS)/macro_pin_hold.log; exit 1; }
+	grep -E '^(FIGURE|PASS)' $(CHECKS)/macro_pin_hold.log
 macro-skew: $(FINAL_DEF)
 	$(call macro_skew,) > $(CHECKS)/macro_skew.log 2>&1 || { grep -E 'FAIL|rror' $(CHECKS)/macro_skew.log; exit 1; }
 	grep -E '^(earliest|latest|FIGURE|PASS)' $(CHECKS)/macro_skew.log
@@ -401,6 +410,9 @@ checks-selftest: $(CELL_MODELS) $(FINAL_V)
 	grep -qx 'BENCH FAIL' $(CHECKS)/selftest/four_state.log
 	$(call macro_skew,tests/cases/macro_clock_late.tcl) > $(CHECKS)/selftest/macro_skew.log 2>&1 || true
 	grep -q '^FAIL: ' $(CHECKS)/selftest/macro_skew.log
+	$(call macro_pin_hold,tests/cases/hold_buffer_on_macro_pin.tcl) > $(CHECKS)/selftest/macro_pin_hold.log 2>&1 || true
+	grep -q '^hold buffer at u_copy_a.u_table.way0_half0.u_macro/addr_in\[3\]' $(CHECKS)/selftest/macro_pin_hold.log
+	grep -q '^FAIL: ' $(CHECKS)/selftest/macro_pin_hold.log
 	@echo "checks-selftest: every own sign-off script failed on its bad input" 
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves

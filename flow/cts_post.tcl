@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/scan_order.tcl
+source $::env(FLOW_DIR)/loop_nets.tcl
 
 # Port delays count from the mean arrival at the registers, which exists only
 # now: the constraints are read again before any timing repair.

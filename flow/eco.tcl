@@ -106,6 +106,9 @@ foreach corner $::env(CORNERS) {
     set totals [lmap total $totals count [dict get $::counts $corner] {expr {$total + $count}}]
 }
 lassign $totals setup hold slew capacitance
+# No repair buffers the nets between the address mux and the macros
+source $::env(FLOW_DIR)/loop_nets.tcl
+puts "loop nets held for the repair: [::loop_nets_held 1]"
 if {$slew + $capacitance} {
     repair_design -verbose
 }
@@ -115,6 +118,7 @@ if {$setup} {
 if {$hold} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -verbose
 }
+::loop_nets_held 0
 
 # ============================================================================
 # Placement of new and resized cells
