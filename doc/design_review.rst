@@ -114,7 +114,8 @@ README).
      - medium
      - Budget redone; hold fixed ahead of the address mux; the macro clock
        pins get a balanced branch.
-     - placed timing of both loops at SS (run record)
+     - placed timing of both loops at SS (run record); sign-off scripts
+       ``macro-skew`` and ``macro-pin-hold`` (run 08)
    * - DR-12
      - Only depth 32 comes near 50,000 cells, and the count had no
        definition.

@@ -42,14 +42,18 @@ The predictor relies on the following behavior, which the core must keep.
 - The fetch target queue gives each thread 16 entries, returns a credit only
   for an entry that it received, and returns the credits of every entry that
   a redirect in cycle r flushes no later than cycle r+1.
-- Each thread has at most 64 predicted blocks unresolved, which covers the
-  fetch target queue, fetch and decode, and a reorder buffer of 256
-  instructions per thread at six instructions per block. Every redirect and
-  record names one of its thread's last 64 checkpoints.
+- Each thread has at most 64 predicted blocks unresolved, counted with the
+  blocks that its unused credits allow, which covers the fetch target queue,
+  fetch and decode, and a reorder buffer of 256 instructions per thread at
+  six instructions per block. Every redirect and record names the
+  checkpoint of one of its thread's unresolved blocks. A redirect moves the
+  thread's next checkpoint tag to one past the tag that it names, so the
+  tags of flushed blocks are given out again and the 64 blocks never share
+  a tag (Interface Definition, sections 5.2 and 11).
 - ``rst_n`` is synchronous to ``clk`` and held low for at least two cycles.
-  A reset of the predictor alone restarts both credit counts at 16, so the
-  fetch target queue must drop its entries for the predictor at the same
-  time.
+  A reset of the predictor restarts both credit counts at 16, so the same
+  reset must empty the fetch target queue of its entries for the predictor,
+  and the queue returns no credit for them.
 - In mode ``shift``, ``scan_enable`` and ``rst_n`` are held at 1.
 
 4. Timing at the boundary

@@ -357,7 +357,10 @@ The fall-through, full-block, return and target candidates and their hashed
 indices are computed beside the tag compare, so only a select follows the
 compare. Hold on the register-driven inputs of the address mux is fixed
 ahead of the mux, so that no hold buffer sits between the mux and the macro
-pins.
+pins. The timing repairs after the clock tree and global routing, and the
+ECO, hold the nets from the macros' address and enable pins back to the mux
+as do-not-touch, and the sign-off script ``macro-pin-hold`` counts hold
+buffers there (none in run 08).
 
 12. Port budgets
 ================

@@ -10,13 +10,14 @@ table macros and six 64x64 register files for the counters.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run 07 (commit 3065188), drawn by
+The picture shows the routed block of run 08 (commit 9e558be), drawn by
 `make picture`: the macro row on the north edge, copy A to the west and copy B
 to the east, and the logic band below it.
 
-**Status: signed off.** A clean `make signoff` at commit 3065188 (run 07)
+**Status: signed off.** A clean `make signoff` at commit 9e558be (run 08)
 rebuilt the block to GDS, ran the ECO stage, and ended in `SIGNOFF PASS` with
-28 checks passed; the project's own sign-off scripts passed too. The RTL is
+29 checks passed, the record check comparing it with run 07's figures; the
+project's own sign-off scripts passed too. The RTL is
 frozen at commit 331f00f with the outline in the specification, section 9.2.
 
 ## Targets against measured results
@@ -25,41 +26,50 @@ Each figure names the run in `runs/` and the commit that gave it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1176 ps, slack >= 0 | +54.2 ps | 07, 3065188 |
-| Setup at TT and FF (func) | slack >= 0 | +216 ps, +300 ps | 07, 3065188 |
-| Hold at SS, TT, FF (func and shift) | slack >= 0 | +30.6, +19.1, +11.8 ps | 07, 3065188 |
-| Scan shift clock (shift, SS) | 10 ns, slack >= 0 | +6.35 ns | 07, 3065188 |
-| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.856 | 07, 3065188 |
-| Redirect to first two blocks | <= 6 cycles | 4 to 5 cycles (asserted in every run) | 07, 3065188 |
-| Lookup spacing per thread | 2 cycles | asserted in every run | 07, 3065188 |
-| SLVT share | <= 35% of instances | 4.24% | 07, 3065188 |
-| Static IR drop per rail at SS | <= 3% | 0.94% (5.9 mV) | 07, 3065188 |
-| Withdrawn 256x128 instances | 0 | 0 | 07, 3065188 |
-| Routing layers | signals M2 to M7 | 0 nets above M7 | 07, 3065188 |
-| Macro clock spread (loop budget) | <= 40 ps | 12.3 ps | 07, 3065188 |
-| Scan chains | 8, every flip-flop | 8 chains, 14,671 flip-flops shifted | 07, 3065188 |
-| Cells (synthesized) | <= 100,000, planned size corrected to about 30,000 | 29,759 (38,171 placed with scan, tree and hold cells) | 07, 3065188 |
-| Utilization | 52% at start | 52% start, 59.9% final | 07, 3065188 |
-| Power on the workload at SS | - | 54.5 mW (macros 47.8 mW) | 07, 3065188 |
-| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 | 07, 3065188 |
-| Coverage | >= 90% lines and branches | 100%, 100% | 07, 3065188 |
+| Core clock, setup at SS (func) | 1176 ps, slack >= 0 | +46.8 ps | 08, 9e558be |
+| Setup at TT and FF (func) | slack >= 0 | +205 ps, +283 ps | 08, 9e558be |
+| Hold at SS, TT, FF (func and shift) | slack >= 0 | +30.8, +19.0, +11.7 ps | 08, 9e558be |
+| Scan shift clock (shift, SS) | 10 ns, slack >= 0 | +6.34 ns | 08, 9e558be |
+| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.856 | 08, 9e558be |
+| Redirect to first two blocks | <= 6 cycles | 4 to 5 cycles (asserted in every run) | 08, 9e558be |
+| Lookup spacing per thread | 2 cycles | asserted in every run | 08, 9e558be |
+| SLVT share | <= 35% of instances | 3.07% | 08, 9e558be |
+| Static IR drop per rail at SS | <= 3% | 0.95% (6.0 mV) | 08, 9e558be |
+| Withdrawn 256x128 instances | 0 | 0 | 08, 9e558be |
+| Routing layers | signals M2 to M7 | 0 nets above M7 | 08, 9e558be |
+| Macro clock spread (loop budget) | <= 40 ps | 13.6 ps | 08, 9e558be |
+| Hold buffers between the address mux and the macros (loop budget) | 0 | 0 of 164 address and enable pins | 08, 9e558be |
+| Scan chains | 8, every flip-flop | 8 chains, 14,671 flip-flops shifted | 08, 9e558be |
+| Cells (synthesized) | <= 100,000, planned size corrected to about 30,000 | 29,759 (37,978 placed with scan, tree and hold cells) | 08, 9e558be |
+| Utilization | 52% at start | 52% start, 59.9% final | 08, 9e558be |
+| Power on the workload at SS | - | 54.5 mW (macros 47.8 mW) | 08, 9e558be |
+| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 | 08, 9e558be |
+| Coverage | >= 90% lines and branches | 100%, 100% | 08, 9e558be |
+| Hazard cases of the plan's second reading | each case's checks pass, and stop the run on its fault | 5 of 5 pass on the design, 5 of 5 faults caught | bench-selftest, 9e558be |
 
 ## Open items and weaknesses
 
-- Four hold buffers sit between the address mux and the counter banks'
-  address and write-enable pins, against the specification's rule
-  (section 11) that hold is fixed ahead of the mux (runs 04 and 07).
 - The placer puts thread 1's state at the west end and thread 0's at the
   east, the mirror of the plan. Region guides that force the plan's order
   cost 200 to 400 ps at placement (run 05), so none is used.
-- Global routing leaves an overflow of 62 tracks before detailed routing,
-  which clears it with no violation (run 07).
+- Global routing leaves 63 tracks of overflow after its first pass and 29
+  over the adjusted capacity after repair, which detailed routing clears
+  with no violation (run 08).
+- The repairs after the clock tree are kept from buffering the nets between
+  the address mux and the macros, so setup slack at SS fell from 50.9 to
+  44.7 ps in the flow's own timing (run 08). The check of hold buffers there
+  finds them by the layout tool's "hold" names.
 - Timing through the macros, and the macros' power and drop, rest on the
   kit's typical-only views, so those figures are estimates.
 - The testbench does not judge the prediction outputs from the second cycle
   of a reset to the first cycle after it, and it drives credits in the first
   cycles after reset that the interface definition does not allow, to cover
   the reset cases.
+- The hazard case's faults are changes of the RTL or of the bench's FTQ
+  written for the self-test; they show that its checks catch the plan's
+  faulty readings, not every fault of those parts.
+- The sign-off record (`runs/signoff.csv`) holds run 07's figures; run 08
+  was compared with them and not recorded.
 
 ## Documents
 
@@ -75,9 +85,10 @@ Each figure names the run in `runs/` and the commit that gave it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the bench, coverage and mutants, the flow through placement, equivalence, the early sign-off and the floorplan check |
+| `make ci` | the test command: sign-off checks of the bench, coverage and mutants, the bench's self-test on the hazard case's faults, the flow through placement, equivalence, the early sign-off and the floorplan check |
 | `make final` | RTL to GDS under `build/` |
-| `make signoff` | clean rebuild to GDS, the sign-off command and the project's own sign-off scripts |
+| `make signoff` | clean rebuild to GDS, the sign-off command and the project's own sign-off scripts (scan shift, four-state control outputs, SLVT share, withdrawn shape, macro clock spread, hold buffers between the address mux and the macros) |
+| `make bench-selftest` | the hazard run with the model comparison off, once for each fault in `tests/cases` |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS
