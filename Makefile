@@ -312,14 +312,31 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) bench-four-state
 	$(MAKE) bench-selftest
 	$(MAKE) ci-flow
 
 # The hazard case's own checks, each seen to catch its fault in tests/cases
-# with the comparison against the model turned off.
-.PHONY: bench-selftest
+# with the comparison against the model turned off, in the simulator.
+.PHONY: bench-selftest bench-four-state
 bench-selftest:
-	bash tb/selftest.sh
+	SIMULATE="$(simulator)" bash tb/selftest.sh
+
+# Every listed run of the bench (design.json) in the simulator, four-state;
+# the sign-off command runs them two-state.
+BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' ',')
+
+bench-four-state:
+	mkdir -p build/tb-four-state
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); log=build/tb-four-state/$$(echo $$run | tr -d '+' | tr '=,' '_.').log; \
+	    $(call simulate,tb/four_state.f,fetch_predictor_tb,$$args +period_ns=1.176) > $$log 2>&1 || true; \
+	    last=$$(grep -v '^$$' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
+	    else echo "FAIL  $$args: $$last"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ -z "$(BENCH_RUNS)" ]; then echo "bench-four-state: FAIL, no runs listed"; exit 1; fi; \
+	echo "bench-four-state: $$failed failed"; [ $$failed -eq 0 ]
 
 # Flow through placement, which stops on unconstrained endpoints, unmatched
 # constraints, illegal macros and open supply pins; then equivalence of the

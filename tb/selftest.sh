@@ -6,9 +6,12 @@
 # the RTL file it changes, or a bench knob on the unchanged RTL) and the
 # failure that the run "+test=hazards +judge=directed" must stop with. The
 # comparison with the model is off in these runs, so each fault must be
-# caught by the hazard case's own checks. Builds go to build/tb-selftest/.
+# caught by the hazard case's own checks. SIMULATE is the simulator's command
+# (the Makefile passes it); it takes -f FILELIST, --top and plusargs. Work
+# goes to build/tb-selftest/.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+: "${SIMULATE:?SIMULATE must name the simulator command}"
 
 root=build/tb-selftest
 rm -rf "$root"
@@ -37,12 +40,16 @@ run_fault() {
       return 1
     fi
   fi
+  # the bench's file list with the RTL list spelled out from the changed copy
+  awk -v dir="$work/rtl/" '$0 == "-f rtl/files.f" {
+      while ((getline line < "rtl/files.f") > 0) { sub(/^rtl\//, dir, line); print line }
+      next
+    } { print }' tb/four_state.f > "$work/files.f"
+  local log="$work/run.log"
   # shellcheck disable=SC2086
-  BENCH_BUILD="$work/tb" BENCH_RTL_DIR="$work/rtl" bash tb/run.sh $plusargs > "$work/run.txt" 2>&1 || true
-  local log
-  log=$(ls "$work"/tb/run.*.log 2>/dev/null | head -n 1)
-  if [ -z "$log" ]; then
-    echo "$name: FAIL, no run log (build failed?)"
+  $SIMULATE -f "$work/files.f" --top fetch_predictor_tb $plusargs +period_ns=1.176 > "$log" 2>&1 || true
+  if [ ! -s "$log" ]; then
+    echo "$name: FAIL, no run log"
     return 1
   fi
   if grep -q "BENCH FAIL" "$log" && grep -qE "$expected" "$log"; then
