@@ -45,7 +45,8 @@ Each figure names the run in `runs/` and the commit that gave it.
 | Power on the workload at SS | - | 54.5 mW (macros 47.8 mW) | 08, 9e558be |
 | Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 | 08, 9e558be |
 | Coverage | >= 90% lines and branches | 100%, 100% | 08, 9e558be |
-| Hazard cases of the plan's second reading | each case's checks pass, and stop the run on its fault | 5 of 5 pass on the design, 5 of 5 faults caught | bench-selftest, 9e558be |
+| Hazard cases of the plan's second reading | each case's checks pass, and stop the run on its fault | 5 of 5 pass on the design, 5 of 5 faults caught | `make ci` (bench, bench-selftest), 00663b3 |
+| Bench runs in four states | every listed run passes | 10 of 10 | `make ci` (bench-four-state), 00663b3 |
 
 ## Open items and weaknesses
 
@@ -89,6 +90,7 @@ Each figure names the run in `runs/` and the commit that gave it.
 | `make final` | RTL to GDS under `build/` |
 | `make signoff` | clean rebuild to GDS, the sign-off command and the project's own sign-off scripts (scan shift, four-state control outputs, SLVT share, withdrawn shape, macro clock spread, hold buffers between the address mux and the macros) |
 | `make bench-selftest` | the hazard run with the model comparison off, once for each fault in `tests/cases` |
+| `make bench-four-state` | every listed bench run in the project's simulator, four-state |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS
