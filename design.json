@@ -48,6 +48,7 @@
       "+test=sweep",
       "+test=credits",
       "+test=hazards",
+      "+test=forbidden_inputs",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -77,8 +77,9 @@ README).
      - high
      - Synchronous reset; the port-facing registers use ``rst_n`` directly,
        and a captured redirect waits for the rest of the block.
-     - bench run ``test=reset`` (transfers in each of the first four cycles,
-       reset in mid-traffic)
+     - bench run ``test=reset`` (a redirect in cycle z, resets of 2 to 40
+       cycles in mid-traffic) and ``test=forbidden_inputs`` (credits and
+       records in each of the first four cycles after reset)
    * - DR-07
      - Gated output-valid, queue and checkpoint registers kept power-up values
        during reset, giving X at ``predict_valid``.

@@ -41,6 +41,7 @@ package fetch_predictor_env_pkg;
     longint  cycle_limit;
     bit      checking;
     bit      reset_before;
+    int      reset_cycles;
     int      depth;
 
     // drive of the current cycle and directed requests for it
@@ -97,6 +98,15 @@ package fetch_predictor_env_pkg;
     bit        judge_ports;
     bit        ftq_kept_through_reset;
 
+    // Set only in test=forbidden_inputs, which drives credits for entries
+    // that the FTQ never received (interface, section 11).
+    bit        forbidden_inputs;
+
+    // Self-test knobs of the stimulus checks, off in every listed run: a
+    // reset of one cycle, and one credit in cycle z with no FTQ entry.
+    bit        reset_too_short;
+    bit        credit_without_entry;
+
     // FTQ per thread
     block_t    ftq_block [2][FTQ_SLOTS];
     longint    ftq_alloc [2][FTQ_SLOTS];
@@ -133,6 +143,10 @@ package fetch_predictor_env_pkg;
 
     // credits driven beyond what the FTQ holds, until saturation drops them
     int         phantom [2];
+
+    // FTQ entries received and credits driven since the last reset
+    longint     received [2];
+    longint     credited [2];
 
     // pass on the design's own ports in the current cycle, for directed checks
     bit          port_valid;
@@ -171,6 +185,9 @@ package fetch_predictor_env_pkg;
     bit        delivered_before [2];
     int        rule_count [6];
     longint    exit_type_count [8];
+    int        resets;
+    int        shortest_reset;
+    int        longest_reset;
 
     // installed table entries since the last sweep, to keep directed blocks apart
     bit [1:0]  installed [512];
@@ -200,6 +217,11 @@ package fetch_predictor_env_pkg;
       return below(1000) < per_mille;
     endfunction
 
+    // rst_n low for 2 to 40 cycles
+    function int reset_length();
+      return reset_too_short ? 1 : 2 + below(39);
+    endfunction
+
     function bit [45:0] random_wide();
       bit [31:0] upper;
       upper = random_word();
@@ -221,7 +243,15 @@ package fetch_predictor_env_pkg;
       if (!judge_ports)
         return;
       if (actual !== 128'(expected))
-        fail($sformatf("mismatch on %s: expected %0h, actual %0h", port, expected, actual));
+        fail($sformatf("mismatch on %s%s: expected %0h, actual %0h", port, reset_phase(), expected, actual));
+    endfunction
+
+    function string reset_phase();
+      if (request_reset)
+        return $sformatf(" in reset cycle %0d", reset_cycles + 1);
+      if (reset_before)
+        return " in the first cycle after reset";
+      return "";
     endfunction
 
     function string describe(port_block_t block);
@@ -252,18 +282,11 @@ package fetch_predictor_env_pkg;
     // Output check of the current cycle
     // ==========================================================================
 
+    // Reset cycles and the first cycle after a reset are judged like any
+    // other. scan_out shows the chains' last flops in the layout, so it is
+    // not judged.
     function void check_outputs();
-      bit judge_predict;
-
-      // scan_out shows the chains' last flops in the layout, so it is not judged
-      compare("resolve_ready", 128'(ports.resolve_ready), 128'(model.resolve_ready));
-
-      // From the second cycle of a reset until the first cycle after it the
-      // prediction outputs are not defined, so they are not judged there.
-      judge_predict = !(reset_before && request_reset);
-      if (!judge_predict)
-        return;
-
+      compare("resolve_ready",        128'(ports.resolve_ready),        128'(model.resolve_ready));
       compare("predict_valid",        128'(ports.predict_valid),        128'(model.predict_valid));
       compare("predict_thread",       128'(ports.predict_thread),       128'(model.predict_thread));
       compare("predict_block1_valid", 128'(ports.predict_block1_valid), 128'(model.predict_block1_valid));
@@ -276,13 +299,14 @@ package fetch_predictor_env_pkg;
     // ==========================================================================
 
     function void observe_outputs();
-      port_valid    = ports.predict_valid === 1'b1 && !(reset_before && request_reset);
+      // the FTQ ignores the link while rst_n is low
+      port_valid    = ports.predict_valid === 1'b1 && !request_reset;
       port_thread   = ports.predict_thread === 1'b1;
       port_two      = ports.predict_block1_valid === 1'b1;
       port_block[0] = ports.block0;
       port_block[1] = ports.block1;
 
-      seen_valid = model.predict_valid && !(reset_before && request_reset);
+      seen_valid = model.predict_valid && !request_reset;
       if (!ports.resolve_ready && !request_reset) begin
         ready_low_cycles++;
         if (window_open)
@@ -433,6 +457,8 @@ package fetch_predictor_env_pkg;
       if (!records_on)
         return;
       if (random_records) begin
+        if (!last_block_valid)
+          return;
         offer_valid = 1'b1;
         offer_data  = random_record();
         return;
@@ -496,11 +522,21 @@ package fetch_predictor_env_pkg;
           credit_held[t] = 0;
         end
         value += request_credit_extra[t];
+        if (credit_without_entry && reset_before && !request_reset)
+          value++;
         phantom[t] += request_credit_extra[t];
         if (credit_hold[t] || credit_held[t] > 0)
           latency_exempt[t] = 1'b1;
         if (value > 31)
           value = 31;
+
+        // a credit goes back only for an entry received since the reset
+        if (!request_reset) begin
+          credited[t] += value;
+          if (credited[t] > received[t] && !forbidden_inputs)
+            fail($sformatf("%0d credits driven for thread %0d against %0d FTQ entries since the reset",
+                           credited[t], t, received[t]));
+        end
         if (t == 0)
           drive.credit_thread0 = 5'(value);
         else
@@ -550,11 +586,17 @@ package fetch_predictor_env_pkg;
         delivered_before[t] = 1'b0;
         last_of_valid[t]   = 1'b0;
         phantom[t]         = 0;
+        received[t]        = 0;
+        credited[t]        = 0;
       end
       candidate_count  = 0;
       last_block_valid = 1'b0;
       offer_valid      = 1'b0;
       offer_directed   = 1'b0;
+
+      // the record sender is reset with the core
+      directed_head    = 0;
+      directed_count   = 0;
     endfunction
 
     function longint oldest_unresolved(bit thread);
@@ -642,6 +684,7 @@ package fetch_predictor_env_pkg;
           for (int t = 0; t < 2; t++) begin
             ftq_head[t]  = kept_head[t];
             ftq_count[t] = kept_count[t];
+            received[t]  = kept_count[t];
           end
         end else begin
           clear_core();
@@ -687,6 +730,7 @@ package fetch_predictor_env_pkg;
           ftq_alloc[seen_thread][slot] = allocation_of(seen_thread, seen_block[index].checkpoint);
           ftq_cycle[seen_thread][slot] = cycle;
           ftq_count[seen_thread]++;
+          received[seen_thread]++;
           last_block        = seen_block[index];
           last_block_thread = seen_thread;
           last_block_valid  = 1'b1;
@@ -749,6 +793,7 @@ package fetch_predictor_env_pkg;
       cycle_limit       = 8000;
       checking          = 1'b0;
       reset_before      = 1'b1;
+      reset_cycles      = 1;
       request_reset     = 1'b1;
       request_redirect  = 1'b0;
       request_no_record = 1'b0;
@@ -773,6 +818,12 @@ package fetch_predictor_env_pkg;
         exit_type_count[index] = 0;
       judge_ports            = 1'b1;
       ftq_kept_through_reset = 1'b0;
+      forbidden_inputs       = 1'b0;
+      reset_too_short        = 1'b0;
+      credit_without_entry   = 1'b0;
+      resets                 = 0;
+      shortest_reset         = 0;
+      longest_reset          = 0;
       port_valid             = 1'b0;
       forget_installed();
       clear_core();
@@ -790,6 +841,7 @@ package fetch_predictor_env_pkg;
       $display("hit exit types: %0d %0d %0d %0d %0d %0d %0d %0d, resolve_ready low %0d cycles",
                exit_type_count[0], exit_type_count[1], exit_type_count[2], exit_type_count[3],
                exit_type_count[4], exit_type_count[5], exit_type_count[6], exit_type_count[7], ready_low_cycles);
+      $display("resets %0d, rst_n low for %0d to %0d cycles", resets, shortest_reset, longest_reset);
     endfunction
 
     // ==========================================================================
@@ -803,10 +855,9 @@ package fetch_predictor_env_pkg;
         fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
       if (checking)
         check_outputs();
-      if (checking && !(reset_before && request_reset)) begin
-        if ($isunknown({ports.predict_valid, ports.resolve_ready, ports.predict_thread, ports.predict_block1_valid}))
-          fail("control output unknown after reset");
-      end
+      if (checking && $isunknown({ports.predict_valid, ports.resolve_ready, ports.predict_thread,
+                                  ports.predict_block1_valid}))
+        fail("control output unknown");
       observe_outputs();
     endfunction
 
@@ -838,6 +889,20 @@ package fetch_predictor_env_pkg;
         phantom[t] = phantom[t] > model.credits_lost[t] ? phantom[t] - model.credits_lost[t] : 0;
 
       end_of_cycle();
+
+      // reset length, at least two cycles (interface, section 9)
+      if (!drive.rst_n) begin
+        reset_cycles++;
+      end else if (reset_before) begin
+        if (reset_cycles < 2)
+          fail($sformatf("rst_n low for %0d cycle", reset_cycles));
+        if (resets == 0 || reset_cycles < shortest_reset)
+          shortest_reset = reset_cycles;
+        if (reset_cycles > longest_reset)
+          longest_reset = reset_cycles;
+        resets++;
+        reset_cycles = 0;
+      end
 
       reset_before     = !drive.rst_n;
       checking         = 1'b1;

@@ -148,11 +148,18 @@ module fetch_predictor_tb;
   // Directed stimulus tasks
   // ==========================================================================
 
-  task automatic reset_for(int count);
-    repeat (count) begin
+  // rst_n low for a drawn 2 to 40 cycles, counted from the cycle in which it
+  // fell. A redirect driven in the reset's first cycle (where 1) or last
+  // cycle (where 2) must not be taken.
+  task automatic apply_reset(int where);
+    int length;
+    length = env.reset_length();
+    do begin
       env.request_reset = 1'b1;
+      if ((where == 1 && env.reset_cycles == 0) || (where == 2 && env.reset_cycles == length - 1))
+        request_home(env.random_bit());
       step();
-    end
+    end while (env.reset_cycles < length);
   endtask
 
   task automatic redirect(bit thread, bit [45:0] address, bit [5:0] checkpoint);
@@ -178,9 +185,7 @@ module fetch_predictor_tb;
     env.push_record(record);
   endtask
 
-  // Directed records are all taken, and their table writes have landed. A
-  // queued write leaves within about ten cycles of reaching the head.
-  task automatic wait_records(int limit);
+  task automatic wait_taken(int limit);
     int waited;
     waited = 0;
     while (env.directed_count > 0 || env.offer_directed) begin
@@ -188,6 +193,13 @@ module fetch_predictor_tb;
       if (++waited > limit)
         env.fail("directed records not taken in time");
     end
+  endtask
+
+  // Directed records are all taken, and their table writes have landed. A
+  // queued write leaves within about ten cycles of reaching the head.
+  task automatic wait_records(int limit);
+    int waited;
+    wait_taken(limit);
     waited = 0;
     while ((model.train_valid || model.queue_count > 0 || model.landing_valid) && waited < 48) begin
       step();
@@ -301,7 +313,7 @@ module fetch_predictor_tb;
 
   task automatic test_workload();
     int measured;
-    reset_for(3);
+    apply_reset(0);
     redirect(0, env.home_address(0), 6'd0);
     redirect(1, env.home_address(1), 6'd0);
     wait_sweep_end();
@@ -374,7 +386,7 @@ module fetch_predictor_tb;
     block_t    oldest;
     longint    start_allocations;
 
-    reset_for(4);
+    apply_reset(0);
     env.records_on = 1'b0;
     wait_sweep_end();
 
@@ -478,8 +490,12 @@ module fetch_predictor_tb;
   // Reset
   // ==========================================================================
 
-  // redirect, record and credits in each of the first four cycles after reset
-  task automatic transfers_after_reset();
+  // A redirect in each of the first four cycles after reset, naming any
+  // checkpoint, and packets on the link from cycle z on. Records and credits
+  // are left out there, because the core has no block to resolve and its
+  // FTQ no entry to free (interface, section 11). With forbidden set they
+  // are offered all the same.
+  task automatic transfers_after_reset(bit forbidden);
     bit        thread;
     bit [45:0] address;
     bit [5:0]  checkpoint;
@@ -488,14 +504,18 @@ module fetch_predictor_tb;
       address    = env.home_address(thread);
       checkpoint = 6'(env.below(64));
       env.redirect_now(thread, address, checkpoint);
-      env.request_credit_extra[0] = 1 + env.below(3);
-      env.request_credit_extra[1] = 1 + env.below(3);
+      if (forbidden) begin
+        env.request_credit_extra[0] = 1 + env.below(3);
+        env.request_credit_extra[1] = 1 + env.below(3);
+      end
       if (index == 1)
         env.send_packet(2'd0, 1'b0, '0);
-      else if (index == 2)
+      else if (index == 2 && env.random_bit())
         env.send_packet(2'd2, 1'b0, env.random_word());
-      else
+      else if (forbidden)
         queue_record(env.random_record());
+      else
+        env.send_packet(index == 3 ? 2'd1 : 2'd3, 1'b0, env.random_word());
       step();
     end
     env.send_packet(2'd0, 1'b1, '0);
@@ -532,30 +552,101 @@ module fetch_predictor_tb;
     run(20);
   endtask
 
+  // The reset starts in the training cycle of an invalidate or seed packet
+  // (delay 0), or the given number of cycles into the sweep that it starts.
+  task automatic reset_in_sweep(bit [1:0] operation, int delay);
+    int waited;
+    env.send_packet(operation, 1'b1, env.random_word());
+    waited = 0;
+    while (!(model.train_valid && model.train_data[116])) begin
+      step();
+      if (++waited > 40)
+        env.fail("packet not taken before a reset in its sweep");
+    end
+    run(delay);
+    env.expect_true(delay == 0 || model.sweep_active(), "sweep of a packet active at the reset");
+    apply_reset(0);
+    transfers_after_reset(1'b0);
+  endtask
+
+  // A redirect of the thread is taken in cycle r and the reset starts in
+  // cycle r+delay, so it cuts short the restore, the redirect-waiting state
+  // or the redirected pass. A stalled thread has a full FTQ and no credit.
+  // After the reset only the other thread is redirected at first, and the
+  // cut-short one must stay idle.
+  task automatic reset_after_redirect(bit thread, int delay, bit stalled);
+    env.fetch_enable[thread] = !stalled;
+    run(40);
+    env.expect_true(!stalled || model.credits[thread] == 0, "no credit left before the redirect");
+    redirect_home(thread);
+    run(delay - 1);
+    apply_reset(0);
+    env.fetch_enable[thread] = 1'b1;
+    redirect_home(!thread);
+    run(20 + env.below(20));
+    redirect_home(thread);
+    run(20);
+  endtask
+
+  // Allocating records fill the table-write queue while both threads take
+  // every pass slot, and the reset starts with four writes queued and
+  // resolve_ready low.
+  task automatic reset_with_full_queue();
+    int waited;
+    env.records_on = 1'b0;
+    wait_records(100);
+    for (int index = 0; index < 12; index++)
+      queue_record(env.reshape_record(env.random_record(), 1'b1));
+    waited = 0;
+    while (model.queue_count < QUEUE_ENTRIES) begin
+      step();
+      if (++waited > 100)
+        env.fail("table-write queue did not fill before a reset");
+    end
+    apply_reset(0);
+    env.records_on = 1'b1;
+    transfers_after_reset(1'b0);
+  endtask
+
   task automatic test_reset();
-    reset_for(2);
-    transfers_after_reset();
+    apply_reset(0);
+    transfers_after_reset(1'b0);
     wait_sweep_end();
     install_program();
     run(200);
 
-    // reset with passes, writes and redirects in flight
+    // resets with passes, writes and redirects in flight, each within the
+    // sweep of the one before; a redirect in the first or last reset cycle
     for (int round = 0; round < 3; round++) begin
       run(20 + env.below(40));
       for (int index = 0; index < 3; index++)
         queue_record(env.reshape_record(env.random_record(), 1'b1));
+      wait_taken(40);
       run(round);
-      if (round == 1)
-        request_home(0);
-      env.request_reset = 1'b1;
-      step();
-      reset_for(1 + round);
-      transfers_after_reset();
+      apply_reset(round);
+      transfers_after_reset(1'b0);
       run(40 + env.below(40));
     end
 
+    // redirects cut short by a reset
+    for (int delay = 1; delay <= 4; delay++)
+      reset_after_redirect(1'(delay % 2), delay, delay <= 2);
+
+    // resets in the sweep of an invalidate packet and of a seed packet
+    wait_sweep_end();
+    run(60);
+    reset_in_sweep(2'd1, 0);
+    wait_sweep_end();
+    run(60);
+    reset_in_sweep(2'd2, 1 + env.below(SWEEP_CYCLES - 1));
+
+    // reset with the table-write queue full
+    wait_sweep_end();
+    run(100);
+    reset_with_full_queue();
+
     // both threads idle through the sweep of a last reset
-    reset_for(2);
+    apply_reset(0);
     env.records_on = 1'b0;
     wait_sweep_end();
     unwritten_checkpoints(0, env.region[0] + 46'h2460);
@@ -583,7 +674,7 @@ module fetch_predictor_tb;
     bit        loop_way;
     int        tries;
 
-    reset_for(3);
+    apply_reset(0);
     env.records_on = 1'b0;
     redirect(0, env.home_address(0), 6'd0);
     wait_sweep_end();
@@ -708,7 +799,7 @@ module fetch_predictor_tb;
     bit [45:0] start;
 
     // records and packets during the reset sweep
-    reset_for(2);
+    apply_reset(0);
     redirect(0, env.home_address(0), 6'd0);
     redirect(1, env.home_address(1), 6'd0);
     run(20);
@@ -830,13 +921,10 @@ module fetch_predictor_tb;
   endtask
 
   task automatic test_credits();
-    // credits to an idle thread saturate
-    reset_for(3);
+    // thread 1 idle while thread 0 runs
+    apply_reset(0);
     redirect(0, env.home_address(0), 6'd0);
-    for (int index = 0; index < 40; index++) begin
-      env.request_credit_extra[1] = env.below(32);
-      step();
-    end
+    run(40);
     redirect(1, env.home_address(1), 6'd0);
     wait_sweep_end();
     run(100);
@@ -856,14 +944,11 @@ module fetch_predictor_tb;
       run(10 + env.below(10));
     end
 
-    // credits beyond 16 while the thread has all of its own
+    // a redirect of a thread with a full FTQ, whose 16 credits come back at once
     env.fetch_enable[1] = 1'b0;
     run(40);
     redirect(1, env.home_address(1), env.last_of[1].checkpoint);
-    for (int index = 0; index < 4; index++) begin
-      env.request_credit_extra[1] = 31;
-      step();
-    end
+    run(4);
     env.fetch_enable[1] = 1'b1;
     run(60);
     env.expect_event(env.one_block_passes, "one-credit passes");
@@ -879,21 +964,77 @@ module fetch_predictor_tb;
   endtask
 
   // ==========================================================================
+  // Inputs that the interface forbids
+  // ==========================================================================
+
+  // Credits for entries that the FTQ never received and records before the
+  // first block after a reset. The model follows the interface's rules for
+  // them (sections 6.3 and 8.1), and the FTQ check allows for the extra
+  // credits until saturation drops them.
+  task automatic test_forbidden_inputs();
+    env.forbidden_inputs = 1'b1;
+
+    // credits to an idle thread saturate
+    apply_reset(0);
+    redirect(0, env.home_address(0), 6'd0);
+    for (int index = 0; index < 40; index++) begin
+      env.request_credit_extra[1] = env.below(32);
+      step();
+    end
+    redirect(1, env.home_address(1), 6'd0);
+    wait_sweep_end();
+    run(100);
+
+    // credits beyond 16 while the thread has all of its own
+    env.fetch_enable[1] = 1'b0;
+    run(40);
+    redirect(1, env.home_address(1), env.last_of[1].checkpoint);
+    for (int index = 0; index < 4; index++) begin
+      env.request_credit_extra[1] = 31;
+      step();
+    end
+    env.fetch_enable[1] = 1'b1;
+    run(60);
+
+    // credits and records in each of the first four cycles after resets in
+    // mid-traffic
+    for (int round = 0; round < 4; round++) begin
+      run(40 + env.below(80));
+      apply_reset(0);
+      transfers_after_reset(1'b1);
+    end
+    run(300);
+    env.expect_event(env.rule_count[3], "passes after forbidden credits");
+  endtask
+
+  // ==========================================================================
   // Random traffic
   // ==========================================================================
 
+  // Two resets start at random cycles of two random phases, whatever the
+  // traffic then holds.
   task automatic test_random();
     int phases;
-    int reset_phase;
-    reset_for(2 + env.below(3));
-    transfers_after_reset();
+    int reset_phase [2];
+    int reset_index [2];
+    apply_reset(0);
+    transfers_after_reset(1'b0);
     wait_sweep_end();
     install_program();
     phases = 14;
-    reset_phase = 4 + env.below(8);
+    reset_phase[0] = 2 + env.below(5);
+    reset_phase[1] = 8 + env.below(5);
+    reset_index[0] = env.below(150);
+    reset_index[1] = env.below(150);
     for (int phase = 0; phase < phases; phase++) begin
       env.random_phase();
       for (int index = 0; index < 150; index++) begin
+        for (int round = 0; round < 2; round++) begin
+          if (phase == reset_phase[round] && index == reset_index[round]) begin
+            apply_reset(env.below(3));
+            transfers_after_reset(1'b0);
+          end
+        end
         if (env.chance(20)) begin
           bit        thread;
           bit [45:0] address;
@@ -912,16 +1053,10 @@ module fetch_predictor_tb;
           hash_seed = env.chance(500) ? env.random_word() : model.seed;
           env.send_packet(operation, enable, hash_seed);
         end
-        if (!model.running[1] && env.chance(200))
-          env.request_credit_extra[1] = env.below(32);
         env.credit_hold[0] = env.chance(50) ? !env.credit_hold[0] : env.credit_hold[0];
         step();
       end
       env.credit_hold[0] = 1'b0;
-      if (phase == reset_phase) begin
-        reset_for(2 + env.below(3));
-        transfers_after_reset();
-      end
     end
     env.expect_event(env.rule_count[1], "redirected pass selected");
   endtask
@@ -1007,8 +1142,9 @@ module fetch_predictor_tb;
     end
     for (int index = 0; index < 3; index++)
       queue_record(env.reshape_record(env.random_record(), 1'b1));
+    wait_taken(20);
     run(1);
-    reset_for(2);
+    apply_reset(0);
     env.redirect_now(0, env.home_address(0), 6'(env.below(64)));
     delivered = 0;
     for (int index = 0; index < 120; index++) begin
@@ -1202,7 +1338,7 @@ module fetch_predictor_tb;
   endtask
 
   task automatic test_hazards();
-    reset_for(2);
+    apply_reset(0);
     redirect(0, env.home_address(0), 6'd0);
     redirect(1, env.home_address(1), 6'd0);
     wait_sweep_end();
@@ -1227,13 +1363,13 @@ module fetch_predictor_tb;
   // ==========================================================================
 
   task automatic test_short();
-    reset_for(2);
-    transfers_after_reset();
+    apply_reset(0);
+    transfers_after_reset(1'b0);
     wait_sweep_end();
     env.redirect_per_mille = 30;
     run(300);
-    reset_for(2);
-    transfers_after_reset();
+    apply_reset(1);
+    transfers_after_reset(1'b0);
     run(100);
   endtask
 
@@ -1261,10 +1397,16 @@ module fetch_predictor_tb;
     begin
       string judge;
       string ftq;
+      string reset_knob;
+      string credits_knob;
       if ($value$plusargs("judge=%s", judge))
         env.judge_ports = judge != "directed";
       if ($value$plusargs("ftq=%s", ftq))
         env.ftq_kept_through_reset = ftq == "kept";
+      if ($value$plusargs("reset=%s", reset_knob))
+        env.reset_too_short = reset_knob == "one_cycle";
+      if ($value$plusargs("credits=%s", credits_knob))
+        env.credit_without_entry = credits_knob == "unowned";
     end
 
     // reset from the first edge on
@@ -1283,16 +1425,17 @@ module fetch_predictor_tb;
     env.checking = 1'b1;
 
     case (test_name)
-      "workload":  test_workload();
-      "redirects": test_redirects();
-      "reset":     test_reset();
-      "training":  test_training();
-      "sweep":     test_sweep();
-      "credits":   test_credits();
-      "random":    test_random();
-      "hazards":   test_hazards();
-      "short":     test_short();
-      default:     env.fail({"unknown test ", test_name});
+      "workload":         test_workload();
+      "redirects":        test_redirects();
+      "reset":            test_reset();
+      "training":         test_training();
+      "sweep":            test_sweep();
+      "credits":          test_credits();
+      "random":           test_random();
+      "forbidden_inputs": test_forbidden_inputs();
+      "hazards":          test_hazards();
+      "short":            test_short();
+      default:            env.fail({"unknown test ", test_name});
     endcase
 
     env.report();

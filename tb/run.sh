@@ -15,18 +15,12 @@ mkdir -p "$build"
 # Cases
 # ----------------------------------------------------------------------------
 
-cases=(
-  "+test=workload"
-  "+test=redirects"
-  "+test=reset"
-  "+test=training"
-  "+test=sweep"
-  "+test=credits"
-  "+test=hazards"
-  "+test=random +seed=1"
-  "+test=random +seed=2"
-  "+test=random +seed=3"
-)
+# The runs that design.json lists, which the sign-off command runs too
+mapfile -t cases < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ ${#cases[@]} -eq 0 ]; then
+  echo "no bench runs listed in design.json"
+  exit 1
+fi
 if [ $# -gt 0 ]; then
   cases=("$*")
 fi

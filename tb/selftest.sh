@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # ============================================================================
-# selftest.sh                   The hazard case's checks on faulty inputs
+# selftest.sh                   The bench's own checks on faulty inputs
 # ============================================================================
 # Each line below names a deliberate fault (a sed script in tests/cases/ and
-# the RTL file it changes, or a bench knob on the unchanged RTL) and the
-# failure that the run "+test=hazards +judge=directed" must stop with. The
-# comparison with the model is off in these runs, so each fault must be
-# caught by the hazard case's own checks. SIMULATE is the simulator's command
-# (the Makefile passes it); it takes -f FILELIST, --top and plusargs. Work
-# goes to build/tb-selftest/.
+# the RTL file it changes, or a bench knob on the unchanged RTL), the run and
+# the failure that the run must stop with. In the runs "+test=hazards
+# +judge=directed" the comparison with the model is off, so those faults
+# must be caught by the hazard case's own checks. SIMULATE is the simulator's
+# command (the Makefile passes it); it takes -f FILELIST, --top and
+# plusargs. Work goes to build/tb-selftest/.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 : "${SIMULATE:?SIMULATE must name the simulator command}"
@@ -17,18 +17,23 @@ root=build/tb-selftest
 rm -rf "$root"
 mkdir -p "$root"
 
-#   name | changed RTL file or bench knob | expected failure (extended regular expression)
+hazards="+test=hazards +judge=directed"
+
+#   name | changed RTL file or bench knob | run | expected failure (extended regular expression)
 faults=(
-  "indirect_call_pops|lookup_stage.sv|indirect call predicts its stored target"
-  "tag_counter_kept_on_redirect|thread_state.sv|after a redirect naming tag"
-  "queue_kept_on_sweep|train_pipeline.sv|during a sweep after queued writes|queued before the sweep misses after it"
-  "both_ways_or|lookup_stage.sv|block in both ways takes way 0's slot and target"
-  "ftq_kept_through_reset|+ftq=kept|FTQ of thread 0 overflows"
+  "indirect_call_pops|lookup_stage.sv|$hazards|indirect call predicts its stored target"
+  "tag_counter_kept_on_redirect|thread_state.sv|$hazards|after a redirect naming tag"
+  "queue_kept_on_sweep|train_pipeline.sv|$hazards|during a sweep after queued writes|queued before the sweep misses after it"
+  "both_ways_or|lookup_stage.sv|$hazards|block in both ways takes way 0's slot and target"
+  "ftq_kept_through_reset|+ftq=kept|$hazards|FTQ of thread 0 overflows"
+  "predict_valid_in_reset|predict_output.sv|+test=reset|mismatch on predict_valid in reset cycle"
+  "reset_one_cycle|+reset=one_cycle|+test=reset|rst_n low for 1 cycle"
+  "credit_without_entry|+credits=unowned|+test=reset|credits driven for thread . against 0 FTQ entries"
 )
 
 run_fault() {
-  local name=$1 fault=$2 expected=$3
-  local work="$root/$name" plusargs="+test=hazards +judge=directed"
+  local name=$1 fault=$2 plusargs=$3 expected=$4
+  local work="$root/$name"
   mkdir -p "$work"
   cp -r rtl "$work/rtl"
   if [[ $fault == +* ]]; then
@@ -61,13 +66,19 @@ run_fault() {
   fi
 }
 
+# SELFTEST_JOBS runs at once, each with the simulator's own threads
+jobs=${SELFTEST_JOBS:-1}
+failed=0
 pids=()
 for entry in "${faults[@]}"; do
-  IFS='|' read -r name fault expected <<< "$entry"
-  run_fault "$name" "$fault" "$expected" > "$root/$name.result" 2>&1 &
+  IFS='|' read -r name fault plusargs expected <<< "$entry"
+  run_fault "$name" "$fault" "$plusargs" "$expected" > "$root/$name.result" 2>&1 &
   pids+=($!)
+  if [ "${#pids[@]}" -ge "$jobs" ]; then
+    wait "${pids[0]}" || failed=$((failed + 1))
+    pids=("${pids[@]:1}")
+  fi
 done
-failed=0
 for pid in "${pids[@]}"; do
   wait "$pid" || failed=$((failed + 1))
 done
@@ -76,4 +87,4 @@ if [ "$failed" -ne 0 ]; then
   echo "bench self-test: FAIL, $failed of ${#faults[@]} faults not caught"
   exit 1
 fi
-echo "bench self-test: PASS, ${#faults[@]} of ${#faults[@]} faults caught by the hazard case's own checks"
+echo "bench self-test: PASS, ${#faults[@]} of ${#faults[@]} faults caught by the bench's own checks"
