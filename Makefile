@@ -297,6 +297,9 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 	    > $(SELFTEST)/floorplan.txt 2>&1 || true
 	grep -q "^FAIL macro order and orientation" $(SELFTEST)/floorplan.txt
 	grep -q "^floorplan check: FAIL" $(SELFTEST)/floorplan.txt
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 321408 84240 ) ;/' $(RESULTS)/3_place.def > $(SELFTEST)/die_382.def
+	$(call FLOORPLAN_CHECK,$(SELFTEST)/die_382.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/die_382.txt 2>&1 || true
+	grep -q "^FAIL die aspect .* 3.815:1" $(SELFTEST)/die_382.txt
 	$(call CHECK_SESSION,tests/cases/floorplan_bad.def,flow/layout_checks.tcl) > $(SELFTEST)/layout.txt 2>&1 || true
 	grep -q "macros .* overlap" $(SELFTEST)/layout.txt
 	FLOW_SDC_FILE=tests/cases/unmatched_port.sdc $(call CHECK_SESSION,$(RESULTS)/3_place.odb,flow/place_checks.tcl) \

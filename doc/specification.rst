@@ -254,16 +254,27 @@ Core at 52% utilization, about 340 x 84 um          28,500
 
 The RTL is frozen at commit 331f00f. The outline follows from 52% of the
 measured cell area (6,158.2 um2 after synthesis at depth 32) plus the 14
-macros (7,022.4 um2), with a 4:1 core and a margin of 2.16 um, and is fixed
-from here on. The following table gives it. Later RTL changes need a reason
-from a report, a review or a failing test.
+macros (7,022.4 um2), with a 4:1 die and a margin of 2.16 um, and is fixed
+from here on. The aspect applies to the die, because the die is what the
+abstract and the parent see. The core is the die less the margin, with its
+height a whole number of 8-row steps (2.16 um, which keeps the north core edge
+on an M4 track) and its width a multiple of 0.432 um (the site and the M5
+pitch). The first outline at freeze applied the aspect to the core and gave a
+3.82:1 die of 321.408 x 84.240 um (27,075 um2), which the strip that the
+parent reserves does not take. The corrected outline stays within that area,
+and the following table gives it. Later RTL changes need a reason from a
+report, a review or a failing test.
 
-============  ===================  ===========
-Item          Size (um)            Area (um2)
-============  ===================  ===========
-Die           321.408 x 84.240     27,075
-Core          317.088 x 79.920     25,342
-============  ===================  ===========
+============  ===================  ===========  ===========
+Item          Size (um)            Area (um2)   Aspect
+============  ===================  ===========  ===========
+Die           328.320 x 82.080     26,948.5     4.000:1
+Core          324.000 x 77.760     25,194.2     4.167:1
+============  ===================  ===========  ===========
+
+The starting utilization of the core is 52.3%. The floorplan check
+(``make check-floorplan``) holds the die's aspect within 1% of 4:1, the die
+area, the margin and the grid.
 
 9.3 Macro row
 -------------
@@ -279,7 +290,8 @@ pins are at the lower end of each macro, next to the logic.
 9.4 Logic band and pins
 -----------------------
 
-The band of about 42 um under the macro row holds both lookup stages, copy
+The logic band, 35.8 um tall under the table macros and 49.8 um under the
+counter banks, holds both lookup stages, copy
 A's under copy A and copy B's under copy B, with the thread selector,
 training pipeline and output register between them. The output register lies
 along the south edge, under the prediction pins. Each end of the strip holds

@@ -47,12 +47,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # Floorplan
 # ============================================================================
 
-# Outline: 4:1 core at 52% of the standard cells and macros. A core size in
-# um ("W H") given here replaces the computed one once the RTL is frozen.
+# Outline: a 4:1 die with the core at 52% of the standard cells and macros,
+# the core being the die less the margin. The die fixed at RTL freeze
+# (Specification, section 9.2) is given in um ("W H"); left empty, the die
+# is computed from the synthesized area.
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT      = 4
 export FLOORPLAN_MARGIN      = 2.16
-export FLOORPLAN_CORE_SIZE   =
+export FLOORPLAN_DIE_SIZE    = 328.320 82.080
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 
 # Scan flops replace the plain ones before anything is placed

@@ -32,6 +32,7 @@ proc verdict {name ok detail} {
 
 set target_utilization 52.0
 set target_aspect      4.0
+set die_area_limit     27100.0
 set placed_limit       70.0
 set macro_row_width    240.0
 set channel_width      {7.5 8.6}
@@ -71,11 +72,35 @@ verdict "scan chain setting" [expr {[setting SCAN_CHAINS] == $chain_count}] \
 # Outline and utilization
 # ============================================================================
 
+# The aspect holds for the die, which the abstract and the parent see, and
+# the core is the die less the same margin on every side.
+set die_width   [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height  [um [expr {[$die yMax] - [$die yMin]}]]
+set die_aspect  [expr {$die_width / $die_height}]
+verdict "die aspect" [expr {abs($die_aspect - $target_aspect) <= 0.01 * $target_aspect}] \
+    [format "%.3f x %.3f um, %.3f:1" $die_width $die_height $die_aspect]
+verdict "die area" [expr {$die_width * $die_height <= $die_area_limit}] \
+    [format "%.1f um2, at most %.0f" [expr {$die_width * $die_height}] $die_area_limit]
+
 set core_width  [um [expr {[$core xMax] - [$core xMin]}]]
 set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set core_area   [expr {$core_width * $core_height}]
-verdict "core aspect" [expr {abs($core_width / $core_height - $target_aspect) < 0.1}] \
-    [format "%.3f x %.3f um, %.2f:1" $core_width $core_height [expr {$core_width / $core_height}]]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+    [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+set margin [setting FLOORPLAN_MARGIN]
+set margin_ok [string is double -strict $margin]
+foreach side $margins {
+    if {!$margin_ok || abs($side - $margin) > 0.001} {
+        set margin_ok 0
+    }
+}
+verdict "core inside the die margin" $margin_ok "margins $margins um"
+
+set site [[lindex [$block getRows] 0] getSite]
+set grid_ok [expr {abs($core_width / [um [$site getWidth]] - round($core_width / [um [$site getWidth]])) < 1e-6
+    && abs($core_height / [um [$site getHeight]] - round($core_height / [um [$site getHeight]])) < 1e-6}]
+verdict "core on the site and row grid" $grid_ok \
+    [format "%.3f x %.3f um, site %.3f x %.3f um" $core_width $core_height [um [$site getWidth]] [um [$site getHeight]]]
 
 set outline {}
 set channel [open $::env(OUTLINE)]

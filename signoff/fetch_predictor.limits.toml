@@ -103,3 +103,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_blocks_per_cycle"    # FIGURE blocks_per_cycle of the workload run
 min    = 1.8
+
+# Outline fixed at RTL freeze: 52% starting utilization on the measured cell
+# and macro area gives a 27,075 um2 die; the bound allows for the placement grid.
+[[goal]]
+figure = "die_area_um2"
+max    = 27100
