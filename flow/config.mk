@@ -78,7 +78,16 @@ export POST_PDN_TCL          = $(FLOW_DIR)/layout_checks.tcl
 # Placement
 # ============================================================================
 
+# The middle of the logic band carries the horizontal wires between the
+# copies, the selector and both checkpoint stores. At a density of 0.60 the
+# placer packed it and global routing overflowed there, so the cells are
+# spread evenly (the lowest density that fits, plus 1%), and the placer's
+# routing-driven spreading aims at 90% of the routing capacity, which leaves
+# room for the buffers of the repair after global routing. PLACE_DENSITY
+# still sizes the macro placer's target.
 export PLACE_DENSITY                = 0.60
+export PLACE_DENSITY_LB_ADDON       = 0
+export GLOBAL_PLACEMENT_ARGS        = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                  = 8
 

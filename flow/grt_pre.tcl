@@ -1,5 +1,5 @@
 # ============================================================================
-# grt_pre.tcl  -  repair after global routing: margin and loop nets
+# grt_pre.tcl  -  global routing capacity, repair margin and loop nets
 # ============================================================================
 
 # The margin of the repairs behind the clock tree; the floorplan repair
@@ -8,3 +8,20 @@ set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 
 # The repair keeps off the nets between the address mux and the macros
 source $::env(FLOW_DIR)/loop_nets.tcl
+
+# Layer adjustments
+# Overflow is only ever on the horizontal layers, at the columns of M2 to M5
+# supply vias in the middle of the logic band, while the vertical layers
+# stay under 30% used. M4 and M6 carry no cell pins, so they keep 15% of
+# their tracks back for vias rather than the platform's 25%; M2, which
+# reaches the pins, keeps 25%.
+foreach {layer adjustment} {
+    M2  0.25
+    M3  0.25
+    M4  0.15
+    M5  0.25
+    M6  0.15
+    M7  0.25
+} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}

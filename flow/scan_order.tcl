@@ -82,7 +82,10 @@ foreach flop $order {
 
 # Each chain takes an equal share of the flops, from the bottom up. Inside a
 # chain the leaves run west to east by their centres, and a leaf's flops
-# climb and fall through columns 2 um wide.
+# climb and fall through columns 2 um wide. Neighbouring leaves overlap in
+# x, so each leaf is walked from whichever end lies nearer the last flop:
+# walked always from the west, every leaf change ran back across the leaf
+# before it, and those links added a sixth to the horizontal wiring.
 set column [expr {2.0 * $dbu}]
 set steps 0
 set lengths {}
@@ -97,16 +100,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend ranked [list [centre $flops 0] $flops]
     }
     set sequence {}
+    set here_x 0
+    set here_y 0
     foreach entry [lsort -real -index 0 $ranked] {
         set placed {}
         foreach flop [lindex $entry 1] {
             lassign $flop x y inst
             set index [expr {int($x / $column)}]
-            lappend placed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+            lappend placed [list $index [expr {$index % 2 ? -$y : $y}] $inst $x $y]
         }
-        foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
+        set walk [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+        set back [lreverse $walk]
+        lassign [lindex $walk 0] - - - west_x west_y
+        lassign [lindex $back 0] - - - east_x east_y
+        if {abs($east_x - $here_x) + abs($east_y - $here_y) < abs($west_x - $here_x) + abs($west_y - $here_y)} {
+            set walk $back
+        }
+        foreach flop $walk {
             lappend sequence [lindex $flop 2]
         }
+        lassign [lindex $walk end] - - - here_x here_y
         incr steps
     }
 
