@@ -26,6 +26,7 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 06    6e1d472   GDS, sign-off    +44.9    0      +11.6    -         0      8,146       06-make-signoff.rst
 07    3065188   GDS, sign-off    +54.2    0      +11.8    62        0      8,102       07-signoff-pass.rst
 08    9e558be   GDS, sign-off    +46.8    0      +11.7    63        0      8,092       08-loop-nets.rst
+09    6e1ee5d   GDS, sign-off    +46.2    0      +10.0    0         0      8,051       09-die-and-congestion.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
 Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
