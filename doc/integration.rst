@@ -6,68 +6,591 @@
 Fetch-Block Predictor: Integration Notes
 ========================================
 
-1. Placement in the core
-========================
+1. Design
+=========
 
-The block is a 4:1 strip that sits between decode and branch resolution to
-the north and instruction fetch to the south. Redirect and record pins are on
-the north edge, prediction and credit pins on the south edge, and clock,
-reset and scan on the short edges. Every signal routes on M2 to M7. M8 and M9
+The fetch-block predictor (``fetch_predictor``) is a flat hard block in ASAP7
+with one clock, ``clk``, at 850 MHz and 14 SRAM macros. It is a 4:1 strip
+that sits between decode and branch resolution to the north and instruction
+fetch to the south. Redirect and record pins are on the north edge,
+prediction and credit pins on the south edge, and clock, reset and scan on
+the short edges. Every signal routes on M2 to M7 inside the block. M8 and M9
 carry only the block's supply straps, and its supply pins are on M9.
 
-2. Hand-off views
-=================
+The ports and their cycle rules are defined in the Fetch-Block Predictor
+Interface Definition, and the architecture in the Fetch-Block Predictor
+Specification. Every figure measured on a layout names that layout. The
+following table gives the main figures.
 
-``make views`` writes the hand-off views under ``build/flow/views`` from the
-final layout, after the ECO stage. The
-following table lists them.
+==============  ==========================================================
+Item            Value
+==============  ==========================================================
+Die             328.320 x 82.080 um (4:1), origin at the south-west corner
+Clock           ``clk``, 1176 ps (850 MHz) in mode ``func``, 10 ns
+                (100 MHz) in mode ``shift``
+Supplies        ``VDD`` and ``VSS``, one domain, pins on M9
+Timing corners  SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+Signal pins     431 (173 north, 239 south, 11 west, 8 east)
+Flip-flops      14,671 on 8 scan chains (layout of commit 6e1ee5d, run 09)
+Macros          8 ``fakeram_256x64`` and 6 ``fakeregfile_64x64``
+==============  ==========================================================
 
-===================  =========================================================
-View                 Content
-===================  =========================================================
-GDS                  the signed-off layout, with the kit's cells and macros
-LEF                  abstract with pins, obstructions up to M7 and M9 supplies
-Liberty              one timing view per corner (SS, TT, FF), each written in a
-                     session of its own from constraints without driving cells
-Netlist              the final Verilog netlist, with scan
-SPEF                 extracted parasitics per corner
-SDC                  the constraints of both modes
-===================  =========================================================
+2. Outline and pins
+===================
 
-3. Requirements on the neighbors
+2.1 Outline
+-----------
+
+The die is 328.320 x 82.080 um (26,948.5 um2), the 4:1 outline that the
+Fetch-Block Predictor Specification, section 9.2 fixes. The core is the die
+less a margin of 2.16 um on every side (324.000 x 77.760 um). Pins on the
+long edges are on the vertical layers M5 and M7, and pins on the short edges
+on the horizontal layers M4 and M6. Each pin is a rectangle that touches the
+die edge, with the size that the following table gives.
+
+=====  ============  ============================
+Layer  Edges         Pin size (um)
+=====  ============  ============================
+M4     west, east    0.084 deep by 0.024 wide
+M5     north, south  0.024 wide by 0.084 deep
+M6     west, east    0.069 deep by 0.032 wide
+M7     north, south  0.032 wide by 0.069 deep
+=====  ============  ============================
+
+2.2 Long edges
+--------------
+
+The pins of each port are placed next to the logic that drives or first
+registers them, so the ports of one edge overlap and the bits of a port are
+not in index order. Positions are pin centres, with x measured from the west
+edge of the die. The following table gives the ports of the long edges on the
+layout of commit 6e1ee5d (run 09).
+
+==================================  ===  ====  =====  ================  ==================
+Port                                Dir  Bits  Edge   Layers (pins)     x (um)
+==================================  ===  ====  =====  ================  ==================
+``redirect_valid``                  in   1     north  M5                167.628
+``redirect_thread``                 in   1     north  M7                167.824
+``redirect_address[47:2]``          in   46    north  M5 (25), M7 (21)  142.096 to 170.988
+``redirect_checkpoint[5:0]``        in   6     north  M5 (4), M7 (2)    233.744 to 239.888
+``resolve_valid``                   in   1     north  M7                168.592
+``resolve_data[116:0]``             in   117   north  M5 (81), M7 (36)  40.720 to 208.524
+``resolve_ready``                   out  1     north  M7                157.072
+``predict_valid``                   out  1     south  M5                169.068
+``predict_thread``                  out  1     south  M5                169.548
+``predict_block1_valid``            out  1     south  M7                169.360
+``predict_block0_start[47:2]``      out  46    south  M5 (23), M7 (23)  131.916 to 146.508
+``predict_block0_successor[47:2]``  out  46    south  M5 (31), M7 (15)  133.644 to 168.396
+``predict_block0_exit_slot[3:0]``   out  4     south  M5 (2), M7 (2)    131.984 to 132.368
+``predict_block0_exit_type[2:0]``   out  3     south  M5 (2), M7 (1)    131.820 to 132.012
+``predict_block0_checkpoint[5:0]``  out  6     south  M5 (4), M7 (2)    214.764 to 215.340
+``predict_block0_hit``              out  1     south  M7                131.728
+``predict_block0_way``              out  1     south  M5                131.724
+``predict_block0_counters[5:0]``    out  6     south  M5 (4), M7 (2)    141.324 to 164.624
+``predict_block1_start[47:2]``      out  46    south  M5 (28), M7 (18)  151.184 to 169.104
+``predict_block1_successor[47:2]``  out  46    south  M5 (27), M7 (19)  149.264 to 167.916
+``predict_block1_exit_slot[3:0]``   out  4     south  M5 (2), M7 (2)    174.348 to 174.992
+``predict_block1_exit_type[2:0]``   out  3     south  M5 (1), M7 (2)    176.144 to 176.556
+``predict_block1_checkpoint[5:0]``  out  6     south  M5 (4), M7 (2)    211.116 to 212.748
+``predict_block1_hit``              out  1     south  M5                177.516
+``predict_block1_way``              out  1     south  M5                182.508
+``predict_block1_counters[5:0]``    out  6     south  M5 (1), M7 (5)    171.408 to 182.544
+``predict_credit_thread0[4:0]``     in   5     south  M5 (4), M7 (1)    169.488 to 171.564
+``predict_credit_thread1[4:0]``     in   5     south  M5 (3), M7 (2)    171.152 to 172.332
+==================================  ===  ====  =====  ================  ==================
+
+The north pins therefore lie between x = 40.720 and 239.888 um, and the south
+pins between x = 131.724 and 215.340 um.
+
+2.3 Bit order
+-------------
+
+The following table gives the order of the bits of each multi-bit port of
+the long edges, from west to east, on the layout of commit 6e1ee5d (run 09).
+The LEF gives the position of every pin.
+
+===============================  ============================================
+Port                             Bits from west to east
+===============================  ============================================
+``redirect_address``             44, 47, 45, 46, 30, 31, 42, 28, 41, 40, 14,
+                                 43, 29, 38, 25, 34, 35, 33, 39, 26, 24, 23,
+                                 17, 15, 32, 36, 12, 20, 10, 37, 21, 18, 11,
+                                 27, 19, 22, 6, 13, 16, 2, 9, 5, 8, 4, 7, 3
+``redirect_checkpoint``          4, 0, 1, 3, 5, 2
+``resolve_data``                 52, 20, 46, 34, 15, 41, 44, 22, 24, 19, 49,
+                                 35, 36, 23, 13, 18, 17, 21, 14, 50, 32, 25,
+                                 42, 47, 30, 53, 37, 48, 29, 28, 33, 38, 40,
+                                 51, 45, 16, 26, 27, 6, 43, 39, 96, 80, 100,
+                                 90, 101, 92, 102, 85, 55, 86, 108, 106, 103,
+                                 56, 54, 57, 94, 87, 31, 95, 62, 60, 93, 78,
+                                 67, 77, 58, 69, 7, 107, 89, 61, 59, 105, 91,
+                                 8, 68, 79, 76, 104, 88, 66, 84, 65, 74, 73,
+                                 83, 71, 72, 82, 11, 99, 97, 70, 98, 81, 12,
+                                 63, 10, 64, 75, 116, 0, 1, 9, 3, 5, 2, 4,
+                                 109, 110, 111, 112, 115, 114, 113
+``predict_block0_start``         2, 3, 5, 4, 34, 35, 28, 33, 31, 10, 6, 44,
+                                 7, 29, 14, 47, 30, 15, 21, 13, 32, 18, 46,
+                                 23, 17, 12, 37, 45, 19, 22, 38, 36, 43, 27,
+                                 16, 26, 20, 39, 11, 42, 9, 24, 25, 41, 40, 8
+``predict_block0_successor``     35, 34, 3, 33, 31, 10, 28, 29, 44, 30, 13,
+                                 47, 21, 14, 12, 32, 23, 46, 45, 36, 38, 11,
+                                 42, 22, 43, 16, 20, 27, 25, 41, 19, 40, 18,
+                                 17, 7, 26, 24, 39, 15, 37, 6, 2, 9, 8, 4, 5
+``predict_block0_exit_slot``     1, 0, 3, 2
+``predict_block0_exit_type``     1, 0, 2
+``predict_block0_checkpoint``    4, 2, 5, 1, 0, 3
+``predict_block0_counters``      3, 1, 5, 2, 4, 0
+``predict_block1_start``         47, 42, 41, 45, 44, 40, 43, 46, 39, 31, 30,
+                                 33, 26, 29, 34, 24, 25, 35, 23, 32, 14, 15,
+                                 28, 38, 17, 36, 37, 22, 21, 18, 27, 20, 12,
+                                 19, 8, 10, 11, 6, 13, 16, 9, 7, 4, 5, 2, 3
+``predict_block1_successor``     44, 46, 47, 42, 31, 45, 40, 41, 43, 28, 29,
+                                 38, 34, 25, 14, 39, 30, 33, 24, 35, 26, 17,
+                                 23, 36, 15, 32, 12, 20, 37, 21, 10, 27, 18,
+                                 11, 19, 22, 6, 13, 16, 9, 8, 2, 7, 4, 5, 3
+``predict_block1_exit_slot``     0, 3, 1, 2
+``predict_block1_exit_type``     2, 1, 0
+``predict_block1_checkpoint``    5, 1, 4, 3, 2, 0
+``predict_block1_counters``      0, 1, 3, 5, 2, 4
+``predict_credit_thread0``       0, 1, 2, 3, 4
+``predict_credit_thread1``       0, 2, 1, 3, 4
+===============================  ============================================
+
+2.4 Short edges
+---------------
+
+The clock and reset enter within 3 um of the middle of the west edge
+(y = 41.040 um), with the scan enable and the scan inputs on the same edge.
+The scan outputs leave on the east edge. The following table gives the pins
+of the short edges on the layout of commit 6e1ee5d (run 09), with y of the pin
+centre measured from the south edge of the die.
+
+===============  ===  ====  =====  ======
+Pin              Dir  Edge  Layer  y (um)
+===============  ===  ====  =====  ======
+``scan_enable``  in   west  M4     5.196
+``scan_in[0]``   in   west  M4     7.212
+``scan_in[1]``   in   west  M6     11.664
+``scan_in[2]``   in   west  M6     18.576
+``scan_in[3]``   in   west  M4     24.780
+``scan_in[4]``   in   west  M4     31.404
+``clk``          in   west  M4     38.124
+``scan_in[5]``   in   west  M4     40.140
+``rst_n``        in   west  M6     40.336
+``scan_in[6]``   in   west  M4     55.788
+``scan_in[7]``   in   west  M4     71.436
+``scan_out[0]``  out  east  M6     6.800
+``scan_out[1]``  out  east  M4     12.876
+``scan_out[2]``  out  east  M4     19.404
+``scan_out[3]``  out  east  M6     25.488
+``scan_out[4]``  out  east  M4     31.692
+``scan_out[5]``  out  east  M6     40.208
+``scan_out[6]``  out  east  M4     55.788
+``scan_out[7]``  out  east  M6     58.000
+===============  ===  ====  =====  ======
+
+3. Clock
+========
+
+``clk`` enters on M4 at the west edge. One tree serves the 14,671
+flip-flops and the 20 clock pins of the macros (each counter bank has a read
+and a write clock), and the macro clock pins have a branch of their own. Both
+modes use the same tree.
+
+3.1 Insertion delay and skew
+----------------------------
+
+The insertion delay of a register is taken from the ``clk`` pin to the
+register's clock pin, midway between its early and late arrival, because the
+port budgets count from the mean of these figures (section 4). The early and
+late arrivals include the derate of 5% on cells and nets. The following table
+gives the figures of the layout of commit 6e1ee5d (run 09) with its extracted
+parasitics, each corner timed in a session of its own in mode ``func``.
+
+====================================  =====  =====  =======
+Figure (ps)                           SS     TT     FF
+====================================  =====  =====  =======
+Register insertion delay, minimum     387.9  270.5  203.8
+Register insertion delay, mean        404.3  285.9  218.6
+Register insertion delay, maximum     424.7  299.9  232.7
+Register skew (maximum less minimum)  36.8   29.5   28.9
+Mean early arrival at the registers   372.9  264.2  202.4
+Mean late arrival at the registers    435.7  307.6  234.8
+Macro clock pins, minimum             391.5  279.4  215.8
+Macro clock pins, maximum             407.5  295.7  232.1
+====================================  =====  =====  =======
+
+The parent balances its own tree so that its registers at the boundary see
+the clock at the block's mean insertion delay. A difference between the two
+moves every port budget by the same amount, and one side gains what the other
+loses.
+
+3.2 Hold at the boundary
+------------------------
+
+Every port budget has a minimum of 0 ps. An input must therefore hold its
+value until the mean clock arrival at the block's registers, and the block's
+outputs change no earlier than that. The parent must meet hold at its side of
+every port against the same minimum, at FF and with the block's hold
+uncertainty of 8 ps, and count its own clock's offset from the block's mean
+insertion delay into it.
+
+The following table gives the block's hold slack against that minimum on the
+layout of commit 6e1ee5d (run 09) in mode ``func``. At an input it is the time
+by which the parent's data may change before the block's mean clock arrival,
+and at an output the time by which the parent's capturing clock may arrive
+after it. It changes with every layout, so the parent should not plan on it.
+
+===================================  ===  =======  =======  =======
+Ports                                Dir  SS (ps)  TT (ps)  FF (ps)
+===================================  ===  =======  =======  =======
+``redirect_*``                       in   62.0     42.6     28.9
+``rst_n``                            in   92.4     74.2     60.3
+``resolve_valid``, ``resolve_data``  in   79.4     48.6     30.1
+``resolve_ready``                    out  200.6    127.5    86.6
+``predict_credit_thread*``           in   83.8     58.6     42.4
+``predict_*`` outputs                out  131.3    79.0     49.7
+``scan_in``                          in   67.3     38.3     21.7
+``scan_out``                         out  114.9    74.2     51.3
+===================================  ===  =======  =======  =======
+
+4. Port budgets
+===============
+
+4.1 Budgets by interface and mode
+---------------------------------
+
+Port budgets count from the mean clock arrival at the block's registers
+(section 3.1). An input budget is the time that the parent may take from
+there to the block's pin. An output budget is the time left to the parent
+from the block's pin to its capturing register, so the block drives the pin
+within the period less the budget and the setup uncertainty of 35 ps. The
+following table gives the maximum budgets of the Fetch-Block Predictor
+Specification, section 12, and the part of the cycle that each leaves to the
+block in mode ``func``. Every minimum is 0 ps.
+
+===================================  ===  =====  =========  ==========  ============
+Ports                                Dir  Edge   func (ps)  Block (ps)  shift (ps)
+===================================  ===  =====  =========  ==========  ============
+``redirect_*``                       in   north  590        551         3000
+``rst_n``                            in   west   590        551         held at 1
+``resolve_valid``, ``resolve_data``  in   north  530        611         3000
+``resolve_ready``                    out  north  530        611         3000
+``predict_credit_thread*``           in   south  470        671         3000
+``predict_*`` outputs                out  south  470        671         3000
+``scan_enable``                      in   west   held at 0  none        held at 1
+``scan_in``                          in   west   590        551         3000
+``scan_out``                         out  east   470        671         3000
+===================================  ===  =====  =========  ==========  ============
+
+The constraints of mode ``func`` also give ``scan_enable`` an input budget of
+590 ps, which applies only where the enable is left free, as in the timing
+views (section 9).
+
+4.2 Drivers, loads and variation
+--------------------------------
+
+The budgets assume the drivers, loads and variation that the following table
+gives. Both modes use them.
+
+===============================  ==========================================
+Item                             Value
+===============================  ==========================================
+Driver of every input            ``BUFx2_ASAP7_75t_R``, pin ``Y``
+Load on every output             5 fF
+Clock uncertainty                35 ps for setup, 8 ps for hold
+Derate on cells and nets         0.95 early, 1.05 late
+Derate on the macros             0.90 early and 1.10 late on delays, 1.10
+                                 on setup checks, none on hold checks
+Clock                            created on the ``clk`` pin, timed with
+                                 the tree's propagated delay
+Case analysis in mode ``func``   ``scan_enable`` = 0
+Case analysis in mode ``shift``  ``scan_enable`` = 1, ``rst_n`` = 1
+===============================  ==========================================
+
+The macros take twice the cell derate because their views are typical only.
+An early derate on their checks would ease hold, so there is none.
+
+4.3 Setup slack against the budgets
+-----------------------------------
+
+The following table gives the block's setup slack against the budgets at SS
+in mode ``func`` on the layout of commit 6e1ee5d (run 09), with the worst
+path of each group.
+
+===================================  ===  ========  ======================================
+Ports                                Dir  Slack ps  Worst path
+===================================  ===  ========  ======================================
+``redirect_*``                       in   61.7      ``redirect_thread`` to the redirect
+                                                    target register of thread 1
+``rst_n``                            in   88.4      to the output register's clock gate
+``resolve_valid``, ``resolve_data``  in   202.7     ``resolve_valid`` to the record
+                                                    intake's clock gate
+``resolve_ready``                    out  146.4     from the record intake register
+``predict_credit_thread*``           in   44.4      ``predict_credit_thread1[0]`` to the
+                                                    credit counter
+``predict_*`` outputs                out  365.9     from the output register
+``scan_in``                          in   211.5     to a checkpoint register of thread 1
+``scan_out``                         out  412.0     from a checkpoint register of thread 0
+===================================  ===  ========  ======================================
+
+5. Reset
+========
+
+``rst_n`` is active low and synchronous to ``clk``. It is timed as an input
+with the 590 ps budget, so the parent synchronizes its reset to ``clk``. It
+must be low for at least two cycles, because the registers that take
+transfers at the ports use ``rst_n`` directly and the rest of the block uses
+a registered copy.
+
+The following table gives the ports in each cycle of a reset, where z is the
+first cycle with ``rst_n`` high after it was low (Fetch-Block Predictor
+Interface Definition, section 9).
+
+========================  =====================  =================  ==========================
+Cycle                     ``predict_valid`` and  ``resolve_ready``  Inputs taken
+                          ``predict_*`` data
+========================  =====================  =================  ==========================
+First with ``rst_n`` low  as registered at the   as registered at   none
+                          end of the cycle       the end of the
+                          before                 cycle before
+Later with ``rst_n`` low  0                      0                  none
+z                         0                      0                  redirect and credits
+z+1 and later             as the Interface       1, unless the      redirect, credits, record
+                          Definition gives       table-write        or packet
+                                                 queue could
+                                                 overflow
+========================  =====================  =================  ==========================
+
+A pass can therefore still be on the port in the first cycle of a reset, and
+the fetch target queue ignores ``predict_valid`` in every cycle with
+``rst_n`` low. At the end of every such cycle both credit counts are set to
+16. After the reset both threads are idle, all checkpoints are empty, the
+prediction enable is 1 and the hash seed is 0. A redirect taken in cycle z
+puts its first pass on the port in cycle z+4, unless the other thread's
+redirect delays it. Because the macros power up
+with random contents, a sweep runs in cycles z+1 to z+256, passes in that
+time predict full blocks, and records trained in it are discarded.
+
+A reset in the middle of traffic ends every pass, drops queued table writes
+and forgets every thread's state. The same reset must empty the fetch target
+queue of the entries that it holds for the predictor, and the queue returns no
+credit for them, because the credit counts restart at 16 (Fetch-Block
+Predictor Interface Definition, section 11). A queue that kept ten entries
+through the reset would otherwise receive 16 more.
+
+6. Requirements on the neighbors
 ================================
 
 The predictor relies on the following behavior, which the core must keep.
 
 - The fetch target queue gives each thread 16 entries, returns a credit only
-  for an entry that it received, and returns the credits of every entry that
-  a redirect in cycle r flushes no later than cycle r+1.
+  for an entry that it received in cycle z or later after the last reset,
+  and returns the credits of every entry that a redirect in cycle r flushes
+  no later than cycle r+1.
 - Each thread has at most 64 predicted blocks unresolved, counted with the
   blocks that its unused credits allow, which covers the fetch target queue,
   fetch and decode, and a reorder buffer of 256 instructions per thread at
-  six instructions per block. Every redirect and record names the
-  checkpoint of one of its thread's unresolved blocks. A redirect moves the
-  thread's next checkpoint tag to one past the tag that it names, so the
-  tags of flushed blocks are given out again and the 64 blocks never share
-  a tag (Interface Definition, sections 5.2 and 11).
+  six instructions per block. Every redirect and record names the checkpoint
+  of one of its thread's unresolved blocks. A redirect moves the thread's
+  next checkpoint tag to one past the tag that it names, so the tags of
+  flushed blocks are given out again and the 64 blocks never share a tag
+  (Fetch-Block Predictor Interface Definition, sections 5.2 and 11).
+- The same reset empties the fetch target queue and the predictor, as
+  section 5 gives. The queue ignores ``predict_valid`` and the record sender
+  treats the link as idle in every cycle with ``rst_n`` low.
 - ``rst_n`` is synchronous to ``clk`` and held low for at least two cycles.
-  A reset of the predictor restarts both credit counts at 16, so the same
-  reset must empty the fetch target queue of its entries for the predictor,
-  and the queue returns no credit for them.
-- In mode ``shift``, ``scan_enable`` and ``rst_n`` are held at 1.
+- In mode ``func``, ``scan_enable`` is held at 0. In mode ``shift``,
+  ``scan_enable`` and ``rst_n`` are held at 1.
 
-4. Timing at the boundary
-=========================
-
-The port budgets of the Specification, section 12, count from the mean clock
-arrival at the block's registers. The clock tree's insertion delay at the
-registers is given in the README with the run that measured it, so that the
-core can balance its own tree against it.
-
-5. Power
+7. Power
 ========
 
-The kit's macro views draw about 47.5 mW for the 14 macros at 850 MHz. The
-block's total power on the workload run and its static drop are given in the
-README. The drop limit of 3% per rail is the block's share, and the core's
-own grid drop adds to it.
+7.1 Supply pins and straps
+--------------------------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Its
+supply pins are the M9 straps, which run north to south across the core,
+and the parent's grid connects to them. The M8 straps run east to west under
+them and appear in the abstract as obstructions, and the parent may route on
+M8 and M9 between the straps. The M5 to M7 straps and the M1 and M2 rails lie
+under the abstract's obstruction of M1 to M7.
+
+The M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um, with 1.6 um
+between the ``VSS`` and ``VDD`` strap of each pair. The following table gives
+their positions on the layout of commit 6e1ee5d (run 09).
+
+=======  =====  ===========  =====  ==============================  ==================
+Net      Layer  Direction    Count  Centres (um)                    Extent (um)
+=======  =====  ===========  =====  ==============================  ==================
+``VSS``  M9     north-south  30     x = 4.16 + 10.8 k, k = 0 to 29  y 2.151 to 80.560
+``VDD``  M9     north-south  30     x = 7.36 + 10.8 k, k = 0 to 29  y 2.151 to 79.929
+``VSS``  M8     east-west    8      y = 4.16 + 10.8 k, k = 0 to 7   x 2.888 to 322.032
+``VDD``  M8     east-west    7      y = 7.36 + 10.8 k, k = 0 to 6   x 3.912 to 323.056
+=======  =====  ===========  =====  ==============================  ==================
+
+7.2 Power and static drop
+-------------------------
+
+The following table gives the power and the static drop at SS on the
+workload run, from the last signed-off layout, that of commit 9e558be
+(run 08).
+
+=======================  ==============  ==================================
+Figure                   Value           Limit
+=======================  ==============  ==================================
+Power of the block       54.5 mW         none
+Power of the 14 macros   47.8 mW         none
+Static drop, worst rail  0.95% (6.0 mV)  3% of the supply on each rail
+                                         (18.9 mV at 0.63 V)
+=======================  ==============  ==================================
+
+The macro power comes from the kit's macro views, which are typical only and
+give about 2.4 mW for each table macro and 4.7 mW for each counter bank at
+850 MHz (47.5 mW for all 14). The power and the drop are therefore
+estimates. The drop limit of 3% per rail is the block's share, and the drop
+of the parent's grid down to the M9 pins adds to it.
+
+8. Scan
+=======
+
+8.1 Chains
+----------
+
+Full scan uses eight chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Every flip-flop is a scan flip-flop of the kit (``SDFHx*``), and the macros
+and clock gates are not on the chains. After the clock tree the chains are
+stitched in clock-leaf order. The ``SDFH`` flip-flops have only an inverted
+output, which feeds the next scan input, so every stage of a chain inverts. A
+chain with an odd number of flip-flops therefore gives the complement of the
+bits shifted in, and a chain with an even number gives them true. A pattern
+generator must model the inversion at every stage.
+
+The following table gives the chains of the layout of commit 6e1ee5d (run 09),
+counted in its final netlist and confirmed by shifting random bits through
+every chain in a simulation of that netlist.
+
+======  =================================  ==========  ========================
+Chain   Ports                              Flip-flops  ``scan_out`` polarity
+======  =================================  ==========  ========================
+0       ``scan_in[0]`` to ``scan_out[0]``  1,833       inverted
+1 to 7  ``scan_in[i]`` to ``scan_out[i]``  1,834 each  true
+all                                        14,671
+======  =================================  ==========  ========================
+
+8.2 Shift protocol
+------------------
+
+In mode ``shift``, ``scan_enable`` and ``rst_n`` are held at 1 and ``clk``
+runs at up to 100 MHz (10 ns). ``scan_enable`` also drives the test enable
+of every clock gate, so every flip-flop is clocked while it is high. Every
+scan port has a budget of 3000 ps from the mean clock arrival at the
+registers, with a minimum of 0 ps. The parent drives each ``scan_in[i]`` bit
+before the rising edge that takes it in, and the bit reaches ``scan_out[i]``
+after as many rising edges as the chain has flip-flops, that edge included,
+so 1,834 edges load or unload every chain.
+
+A capture is a cycle with ``scan_enable`` at 0, which is timed as mode
+``func``. Both modes hold ``scan_enable`` by case analysis, so its own
+transition is not timed in either of them.
+
+8.3 Timing of the shift mode
+----------------------------
+
+The sign-off timing of mode ``shift`` clocks every flip-flop through the
+clock gates, whose test enable is ``scan_enable``, and gives the shift
+slacks of section 3.2 and the release record. A parent that times the block
+flat in OpenSTA will see something else: with ``scan_enable`` held at 1 by
+case analysis, OpenSTA's model of the kit's integrated clock gate passes no
+rising edge, so the flip-flops behind a clock gate receive no clock in that
+mode. The following table gives what such a session showed at SS on the
+layout of commit 6e1ee5d (run 09).
+
+==========================================  ================
+Figure                                      Value
+==========================================  ================
+Register clock pins with no clock in shift  13,586 of 14,671
+Unconstrained endpoints in shift            14,235
+==========================================  ================
+
+The same scan links and ports are timed in mode ``func`` in such a session,
+where ``scan_enable`` is held at 0 and every scan input keeps its setup and
+hold checks at 1176 ps on the same clock tree, which is stricter for setup
+than the 10 ns of mode ``shift`` and equal for hold.
+
+9. Hand-off views
+=================
+
+9.1 Contents
+------------
+
+The hand-off views are written from the final layout, after the ECO stage.
+The following table lists them.
+
+=======  =================================================================
+View     Content
+=======  =================================================================
+GDS      the routed layout with the kit's cells and the two macro cells,
+         which are empty (section 9.2)
+LEF      abstract of class BLOCK, 328.320 x 82.080 um, with 431 signal
+         pins and the M9 supply pins. M1 to M7 are blocked over the whole
+         die, and M8 only under its straps.
+Liberty  one timing view per corner (``fetch_predictor_SS``, ``_TT``,
+         ``_FF``), each written in a session of its own
+Netlist  the final Verilog netlist, with scan flip-flops, clock tree,
+         hold buffers and the 14 macro instances
+SPEF     extracted parasitics of the final layout, one file per corner
+SDC      the constraints of modes ``func`` and ``shift``
+=======  =================================================================
+
+9.2 Limits of the views
+-----------------------
+
+The views have the following limits.
+
+- The macros have typical-only views, which every corner uses with the
+  derate of 10% that section 4.2 gives. Timing through the macros, and the
+  macros' power and drop, are therefore estimates.
+- Each Liberty view is written from the constraints of mode ``func`` without
+  the driving cells, at one corner per session, because with several corners
+  loaded every view would take the slow clock-to-output and hide hold at the
+  parent. ``scan_enable`` is left free in it, so the scan ports have arcs
+  too. The parent applies its own drivers and holds ``scan_enable`` in each
+  of its modes.
+- The Liberty views hold the boundary arcs only (setup, hold, clock to
+  output, the clock tree path, minimum period and pulse width). They hold
+  no power or leakage data, and their area attribute is not the die area,
+  which the LEF gives.
+- The kit has one set of extraction rules, so the SPEF of every corner is the
+  same extraction, and it holds grounded capacitance only. Crosstalk is not
+  covered.
+- Both SDC files source the procedure ``at_mean_arrival`` from the project's
+  sign-off set-up, which takes the port reference from the register whose
+  clock arrival is nearest the mean. A parent that reads them must supply
+  that reference itself, for example the mean insertion delay of section
+  3.1.
+- The kit ships no layout of either SRAM, so both macro cells in the GDS are
+  empty. The memory layouts must be merged before the parent's DRC, LVS
+  and stream-out.
+- The views include no test patterns, fault coverage or memory test, no
+  power-intent file (the block has one domain), no noise or current-source
+  models, and no antenna data in the LEF.
+
+A read-back of each corner's Liberty view against the flat block (netlist and
+parasitics) found differences above its tolerance of 5 ps. It read the views
+of a layout of commit defe643 with a placement density of 0.50, because no
+views were written from the layout of commit 6e1ee5d (run 09). The following
+table gives the largest difference of each kind, view less flat block. A
+negative setup or clock-to-output figure, and a positive early clock-to-output
+figure, make the view optimistic. Until the views agree within 5 ps, the
+parent should add these differences to its margins or time the boundary with
+the netlist and SPEF.
+
+======================  =====  =====  =====  ==============================
+Figure (ps)             SS     TT     FF     Port at SS
+======================  =====  =====  =====  ==============================
+Setup requirement       -12.5  -8.5   -6.1   ``predict_credit_thread0[1]``
+Clock to output, late   -41.2  -28.3  -21.4  ``resolve_ready``
+Hold requirement        +14.3  +14.1  +10.3  ``redirect_valid``
+Clock to output, early  +29.7  +20.6  +15.3  ``predict_block0_counters[3]``
+======================  =====  =====  =====  ==============================
