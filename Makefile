@@ -82,7 +82,8 @@ $(eval $(call stamp,$(LAYOUT_STAMPS)/floorplan.sum,flow/floorplan.tcl flow/scan_
     flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layout_checks.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/place.sum,flow/pins.tcl flow/scan_stitch.tcl \
     flow/place_checks.tcl flow/place_reports.tcl))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl \
+    flow/loop_nets.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/route.sum,flow/grt_pre.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/final.sum,flow/final_report.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl))
@@ -319,8 +320,9 @@ ci:
 	$(MAKE) bench-selftest
 	$(MAKE) ci-flow
 
-# The hazard case's own checks, each seen to catch its fault in tests/cases
-# with the comparison against the model turned off, in the simulator.
+# The bench's own checks of the hazard and reset cases, each seen to catch
+# its fault (tests/cases and bench knobs) with the comparison against the
+# model turned off, in the simulator.
 .PHONY: bench-selftest bench-four-state
 bench-selftest:
 	SIMULATE="$(simulator)" bash tb/selftest.sh
@@ -380,17 +382,44 @@ macro_skew = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(
 
 .PHONY: scan-shift four-state slvt-share withdrawn-final macro-skew macro-pin-hold checks-selftest
 
-# $(call macro_pin_hold,EXTRA): hold buffers between the address mux and the macros
-macro_pin_hold = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(FINAL_DEF) \
-    $(VIEWER) checks/macro_pin_hold.tcl
+# $(call macro_pin_hold,EXTRA[,DEF]): hold buffers between the address mux and
+# the macros of the final layout or DEF, against the mux of the synthesized
+# netlist and the placed layout. The self-test plants its cells in the placed
+# layout itself, so that they are the only cells it adds.
+macro_pin_hold = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(or $(2),$(FINAL_DEF)) \
+    PLACED_DEF=$(RESULTS)/3_place.def SYNTH=$(SYNTH_NETLIST) TOP=$(TOP) $(VIEWER) checks/macro_pin_hold.tcl
 
-macro-pin-hold: $(FINAL_DEF)
+macro-pin-hold: $(FINAL_DEF) $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
 	mkdir -p $(CHECKS)
-	$(call macro_pin_hold,) > $(CHECKS)/macro_pin_hold.log 2>&1 || { grep -E '^(hold|FAIL)|rror' $(CHECKS)/macro_pin_hold.log; exit 1; }
+	$(call macro_pin_hold,) > $(CHECKS)/macro_pin_hold.log 2>&1 || { grep -E '^(hold|no mux|FAIL)|rror' $(CHECKS)/macro_pin_hold.log; exit 1; }
 	grep -E '^(FIGURE|PASS)' $(CHECKS)/macro_pin_hold.log
 macro-skew: $(FINAL_DEF)
 	$(call macro_skew,) > $(CHECKS)/macro_skew.log 2>&1 || { grep -E 'FAIL|rror' $(CHECKS)/macro_skew.log; exit 1; }
 	grep -E '^(earliest|latest|FIGURE|PASS)' $(CHECKS)/macro_skew.log
+
+# Key path lines of the run record, from the final layout, with one session
+# for each corner and mode. The flow extracts once, with the kit's one set of
+# RC rules, so both corners read the same parasitics.
+.PHONY: path-report
+
+# $(call path_report,CORNER,MODE,SDC)
+path_report = CORNER=$(1) MODE=$(2) SDC=$(3) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+    LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" DEF=$(FINAL_DEF) SPEF=$(ECO_RESULTS)/6_final.spef \
+    REPORT=$(CHECKS)/path_report_$(1)_$(2).txt $(VIEWER) scripts/path_report.tcl > $(CHECKS)/path_report_$(1)_$(2).log 2>&1
+
+# Mode shift is left to the sign-off command's own path reports: with
+# scan_enable held at 1, OpenSTA passes no rising edge through the kit's
+# clock gate, and the registers behind one go unclocked in this session.
+path-report: $(FINAL_DEF) $(FUNC_SDC) scripts/path_report.tcl
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/path_report*.txt
+	status=0; \
+	$(call path_report,SS,func,$(FUNC_SDC)) || status=1; \
+	$(call path_report,FF,func,$(FUNC_SDC)) || status=1; \
+	cat $(foreach run,SS_func FF_func,$(CHECKS)/path_report_$(run).txt) > $(CHECKS)/path_report.txt; \
+	cat $(CHECKS)/path_report.txt; \
+	grep -hE '^FAIL|rror' $(CHECKS)/path_report_*.log || true; \
+	exit $$status
 
 scan-shift: $(CELL_MODELS) $(FINAL_V)
 	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(FINAL_V) $(CHECKS)/scan_shift $(CELL_MODELS)
@@ -430,9 +459,14 @@ checks-selftest: $(CELL_MODELS) $(FINAL_V)
 	grep -qx 'BENCH FAIL' $(CHECKS)/selftest/four_state.log
 	$(call macro_skew,tests/cases/macro_clock_late.tcl) > $(CHECKS)/selftest/macro_skew.log 2>&1 || true
 	grep -q '^FAIL: ' $(CHECKS)/selftest/macro_skew.log
-	$(call macro_pin_hold,tests/cases/hold_buffer_on_macro_pin.tcl) > $(CHECKS)/selftest/macro_pin_hold.log 2>&1 || true
-	grep -q '^hold buffer at u_copy_a.u_table.way0_half0.u_macro/addr_in\[3\]' $(CHECKS)/selftest/macro_pin_hold.log
-	grep -q '^FAIL: ' $(CHECKS)/selftest/macro_pin_hold.log
+	$(call macro_pin_hold,tests/cases/hold_buffer_on_macro_pin.tcl,$(RESULTS)/3_place.def) \
+	    > $(CHECKS)/selftest/macro_pin_hold.log 2>&1 || true
+	grep -q '^hold buffer at u_copy_a.u_table.way0_half0.u_macro/addr_in\[3\]: u_copy_a.u_table._0813_ BUF ' $(CHECKS)/selftest/macro_pin_hold.log
+	grep -q '^FAIL: 1 macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_hold.log
+	$(call macro_pin_hold,tests/cases/delay_cell_on_macro_pin.tcl,$(RESULTS)/3_place.def) \
+	    > $(CHECKS)/selftest/macro_pin_delay.log 2>&1 || true
+	grep -q '^hold buffer at u_copy_b.u_table.way1_half0.u_macro/ce_in: .* u_copy_b._1686_ HB1 ' $(CHECKS)/selftest/macro_pin_delay.log
+	grep -q '^FAIL: 1 macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_delay.log
 	@echo "checks-selftest: every own sign-off script failed on its bad input" 
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves

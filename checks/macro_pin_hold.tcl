@@ -2,19 +2,192 @@
 # macro_pin_hold.tcl  -  no hold buffer between the address mux and a macro
 # ---------------------------------------------------------------------------
 
-# The loop budget of the specification (section 11) fixes hold on the
-# register-driven inputs of the address mux ahead of the mux, so that no hold
-# buffer sits between the mux and the macros' address and enable pins. From
-# each such pin the script walks back through buffers to the first logic
-# gate or flip-flop and fails when a hold buffer (the layout tool's "hold"
-# cells) is on the way. Write data and masks are not part of the loops.
+# The loop budget of the specification (section 11) fixes hold ahead of the
+# address mux, so that no hold buffer sits between the mux and the macros'
+# address and enable pins. Write data and masks are not part of the loops.
+#
+# The mux of a pin is taken from the synthesized netlist, where the pin is
+# driven by the select of the RTL's address or enable (an AO21, AO221, AO331
+# and the like), in places followed by an inverter. The mux is therefore the
+# cells from the pin back to the first cell with more than one data input.
+# The layout keeps their names and may resize them, so they are matched by
+# name and by cell family without drive strength and threshold voltage. The
+# setup repair can also rebuild a mux from other gates, and then the first
+# cell with more than one data input stands for it.
+#
+# Every other cell on the way from the pin to its mux is counted, whatever
+# its name or kind. The placement repair buffers these wires for setup, as
+# the budget plans, and the repairs after it must leave them alone. A cell
+# that is not in the placed layout's path of the same pin, and every delay
+# cell, is therefore counted as a hold buffer.
 
-set loop_pins {addr_in ce_in we_in raddr_in waddr_in ren_in wen_in}
+set loop_pins      {addr_in ce_in we_in raddr_in waddr_in ren_in wen_in}
+set macro_count    14
+set loop_pin_count 164
+
+# ---------------------------------------------------------------------------
+# Netlist walk
+# ---------------------------------------------------------------------------
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Input nets of a cell, less open inputs and tie cells' nets
+proc data_nets {cell} {
+    set nets {}
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        set source [driver_of $net]
+        if {$source ne "NULL" && [is_tie $source]} {
+            continue
+        }
+        lappend nets $net
+    }
+    return [lsort -unique $nets]
+}
+
+proc is_tie {cell} {
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc family {master} {
+    regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master "" name
+    return $name
+}
+
+proc label {cell} {
+    return [list [$cell getName] [family [[$cell getMaster] getName]]]
+}
+
+# Cells from the pin back to the first one with other than one data input
+proc trace {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength $cells] < 64} {
+        set cell [driver_of $net]
+        if {$cell eq "NULL"} {
+            break
+        }
+        lappend cells $cell
+        set nets [data_nets $cell]
+        if {[llength $nets] != 1} {
+            break
+        }
+        set net [lindex $nets 0]
+    }
+    return $cells
+}
+
+# {pin iterm} of every macro address and enable pin
+proc loop_pins_of {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set base [regsub {\[.*} [[$iterm getMTerm] getName] ""]
+            if {[lsearch -exact $::loop_pins $base] >= 0} {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc read_layout {def} {
+    set db [odb::dbDatabase_create]
+    foreach lef $::env(LEFS) {
+        odb::read_lef $db $lef
+    }
+    set chip [odb::read_def [$db getTech] $def]
+    if {$chip eq "NULL"} {
+        puts "FAIL: cannot read $def"
+        exit 1
+    }
+    return [$chip getBlock]
+}
+
+# ---------------------------------------------------------------------------
+# Mux of each pin, from the synthesized netlist
+# ---------------------------------------------------------------------------
 
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
-read_def $::env(DEF)
+read_verilog $::env(SYNTH)
+link_design $::env(TOP)
+
+set mux {}
+foreach {pin iterm} [loop_pins_of [ord::get_db_block]] {
+    set cells [trace $iterm]
+    set last  [lindex $cells end]
+    if {![llength $cells] || [llength [data_nets $last]] < 2 || [[$last getMaster] isSequential]} {
+        puts "FAIL: no mux in front of $pin in the synthesized netlist"
+        exit 1
+    }
+    dict set mux $pin [lmap cell $cells {label $cell}]
+}
+puts "synthesized netlist: [dict size $mux] address and enable pins"
+
+# ---------------------------------------------------------------------------
+# Cells after the mux
+# ---------------------------------------------------------------------------
+
+# {after rebuilt missing}: the cells between each pin and its mux
+# ({pin {cells}}), the mux of each pin whose mux the repairs have rebuilt,
+# and the path of each pin that reaches no mux
+proc cells_after_mux {block} {
+    set after   {}
+    set rebuilt {}
+    set missing {}
+    foreach {pin iterm} [loop_pins_of $block] {
+        set cells [trace $iterm]
+        set last  [lindex $cells end]
+        set path  [lmap cell $cells {label $cell}]
+        if {![llength $cells] || [llength [data_nets $last]] < 2
+                || [[$last getMaster] isSequential] || [[$last getMaster] isBlock]} {
+            dict set missing $pin $path
+            continue
+        }
+        set own [expr {[dict exists $::mux $pin] ? [dict get $::mux $pin] : {}}]
+        if {[lindex $path end] ne [lindex $own end]} {
+            dict set rebuilt $pin [lindex $path end]
+        }
+        dict set after $pin {}
+        foreach cell [lrange $path 0 end-1] {
+            if {[lsearch -exact $own $cell] < 0} {
+                dict lappend after $pin $cell
+            }
+        }
+    }
+    return [list $after $rebuilt $missing]
+}
+
+proc chain {cells} {
+    return [join [lmap cell $cells {join $cell " "}] " <- "]
+}
+
+lassign [cells_after_mux [read_layout $::env(PLACED_DEF)]] placed rebuilt missing
+if {[dict size $missing]} {
+    puts "FAIL: [dict size $missing] address and enable pins of the placed layout reach no mux"
+    exit 1
+}
+
+set layout_block [read_layout $::env(DEF)]
 
 # Annotations to source on top, such as a deliberate fault
 if {[info exists ::env(EXTRA)] && $::env(EXTRA) ne ""} {
@@ -23,69 +196,63 @@ if {[info exists ::env(EXTRA)] && $::env(EXTRA) ne ""} {
     }
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
+lassign [cells_after_mux $layout_block] final rebuilt missing
+
+# ---------------------------------------------------------------------------
+# Count
+# ---------------------------------------------------------------------------
+
+set macros    {}
+set repeaters {}
+set added     {}
+set flagged   0
+dict for {pin cells} [dict merge $final $missing] {
+    lappend macros [lindex [split $pin /] 0]
+}
+dict for {pin cells} $missing {
+    puts "no mux at $pin: [chain $cells]"
+}
+dict for {pin cell} $rebuilt {
+    puts "mux rebuilt at $pin: [join $cell { }] for [join [lindex [dict get $mux $pin] end] { }]"
+}
+dict for {pin cells} $final {
+    set reference [expr {[dict exists $placed $pin] ? [dict get $placed $pin] : {}}]
+    set holds 0
+    foreach cell $cells {
+        lassign $cell name kind
+        dict set repeaters $name $kind
+        if {[string match HB* $kind] || [lsearch -exact $reference $cell] < 0} {
+            dict set added $name $kind
+            incr holds
         }
     }
-    return NULL
-}
-
-proc is_buffer {master} {
-    return [expr {[string match BUF* $master] || [string match HB* $master]}]
-}
-
-set block   [ord::get_db_block]
-set macros  0
-set pins    0
-set flagged 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    incr macros
-    foreach iterm [$inst getITerms] {
-        set base [regsub {\[.*} [[$iterm getMTerm] getName] ""]
-        if {[lsearch -exact $loop_pins $base] < 0} {
-            continue
-        }
-        incr pins
-        set net   [$iterm getNet]
-        set chain {}
-        set holds {}
-        while {$net ne "NULL"} {
-            set driver [driver_of $net]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set cell   [$driver getInst]
-            set master [[$cell getMaster] getName]
-            lappend chain "[$cell getName] ($master)"
-            if {![is_buffer $master]} {
-                break
-            }
-            if {[string match hold* [$cell getName]]} {
-                lappend holds [$cell getName]
-            }
-            set net NULL
-            foreach input [$cell getITerms] {
-                if {[$input isInputSignal]} {
-                    set net [$input getNet]
-                }
-            }
-        }
-        if {[llength $holds]} {
-            incr flagged
-            puts "hold buffer at [$inst getName]/[[$iterm getMTerm] getName]: [join $chain { <- }]"
-        }
+    if {$holds} {
+        incr flagged
+        set end [expr {[dict exists $rebuilt $pin] ? [dict get $rebuilt $pin] : [lindex [dict get $mux $pin] end]}]
+        puts "hold buffer at $pin: [chain [concat $cells [list $end]]]"
     }
 }
+set macros [llength [lsort -unique $macros]]
+set pins   [expr {[dict size $final] + [dict size $missing]}]
 
+set kinds {}
+foreach kind [dict values $repeaters] {
+    dict incr kinds $kind
+}
+puts "cells after the mux by family: [lsort -stride 2 -index 0 $kinds]"
 puts "FIGURE macro_loop_pins $pins"
+puts "FIGURE macro_loop_cells_after_mux [dict size $repeaters]"
+puts "FIGURE macro_loop_cells_added_after_placement [dict size $added]"
+puts "FIGURE macro_loop_pins_mux_rebuilt [dict size $rebuilt]"
+puts "FIGURE macro_loop_pins_without_mux [dict size $missing]"
 puts "FIGURE macro_loop_pins_with_hold_buffer $flagged"
-if {$macros != 14 || $pins == 0} {
-    puts "FAIL: expected 14 macros with address and enable pins, found $macros macros and $pins pins"
+
+if {$macros != $macro_count || $pins != $loop_pin_count} {
+    puts "FAIL: expected $loop_pin_count address and enable pins on $macro_count macros, found $pins on $macros"
+    exit 1
+}
+if {[dict size $missing]} {
+    puts "FAIL: [dict size $missing] macro address or enable pins reach no mux"
     exit 1
 }
 if {$flagged > 0} {

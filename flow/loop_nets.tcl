@@ -9,8 +9,26 @@
 # and after global routing, which must then delay the mux's register-driven
 # inputs instead. The setup repair also adds hold buffers of its own, so the
 # nets are held through the whole repair, not through the hold pass alone.
-# The placement repair has buffered them for setup already. Write data and
+# The placement repair has buffered them for setup already, with buffers
+# and inverter pairs, so the walk back passes every cell with one input and
+# one output until it meets the mux; stopping at the first inverter left the
+# nets behind it free, and the hold repair put buffers there. Write data and
 # masks are not part of the loops.
+
+proc ::loop_passes_on {cell} {
+    set master [$cell getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+        return 0
+    }
+    set inputs 0
+    set outputs 0
+    foreach iterm [$cell getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} { incr inputs }
+        if {[$iterm isOutputSignal]} { incr outputs }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
 
 proc ::loop_net_list {} {
     set loop_pins {addr_in ce_in we_in raddr_in waddr_in ren_in wen_in}
@@ -36,9 +54,8 @@ proc ::loop_net_list {} {
                 if {$driver eq "NULL"} {
                     break
                 }
-                set cell   [$driver getInst]
-                set master [[$cell getMaster] getName]
-                if {![string match BUF* $master] && ![string match HB* $master]} {
+                set cell [$driver getInst]
+                if {![::loop_passes_on $cell]} {
                     break
                 }
                 set net NULL

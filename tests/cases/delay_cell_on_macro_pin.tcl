@@ -1,0 +1,24 @@
+# Deliberate fault for the macro pin hold check: a delay cell under the name
+# of a synthesized logic cell is put in front of the cell that drives one
+# table macro's enable pin, so it stands behind the placement's repeater.
+set block  $::layout_block
+set macro  [$block findInst u_copy_b.u_table.way1_half0.u_macro]
+set driver NULL
+foreach iterm [[[$macro findITerm ce_in] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+    }
+}
+foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+        set pin $iterm
+    }
+}
+set old    [$pin getNet]
+set master [[$block getDataBase] findMaster HB1xp67_ASAP7_75t_R]
+set delay  [odb::dbInst_create $block $master u_copy_b._1686_]
+set new    [odb::dbNet_create $block u_copy_b._1687_]
+$pin disconnect
+$pin connect $new
+[$delay findITerm A] connect $old
+[$delay findITerm Y] connect $new
