@@ -290,17 +290,19 @@ pins are at the lower end of each macro, next to the logic.
 9.4 Logic band and pins
 -----------------------
 
-The logic band, 35.8 um tall under the table macros and 49.8 um under the
-counter banks, holds both lookup stages, copy
-A's under copy A and copy B's under copy B, with the thread selector,
-training pipeline and output register between them. The output register lies
-along the south edge, under the prediction pins. Each end of the strip holds
-one thread's return stack and checkpoint store, and the bands hold the rest
-of both. The placer is left free to choose which thread goes west, and puts
-thread 1 at the west end and thread 0 at the east. Region guides that force
-thread 0 to the west cost 200 to 400 ps of setup at placement, because about
-half of the thread logic loses its unit name in synthesis and every cell
-outside a region is kept out of it (run 05), so none is used.
+The logic band is 35.8 um tall under the table macros and 49.8 um under the
+counter banks. Both lookup stages, the thread selector, the training
+pipeline and the output register lie near its middle, where the read data of
+both copies meet, and the output register lies along the south edge, under
+the prediction pins. The return stacks and checkpoint stores fill the band
+towards both ends. The placer is left free to choose where each thread's
+units go. In the signed-off layout thread 1's checkpoint store and both
+return stacks lie in the west half and thread 0's checkpoint store at the
+east end. Region guides that force thread 0 to the west cost 200 to 400 ps
+of setup at placement, because about half of the thread logic loses its unit
+name in synthesis and every cell outside a region is kept out of it (run 05).
+Regions that hold only each thread's return stack and checkpoint store at
+one end quadrupled the wire length (run 09), so none is used.
 
 The redirect and record pins sit on the north edge above the logic that first
 registers them, and cross the macro row on M5 and M7. The prediction outputs
@@ -371,8 +373,10 @@ compare. Hold on the register-driven inputs of the address mux is fixed
 ahead of the mux, so that no hold buffer sits between the mux and the macro
 pins. The timing repairs after the clock tree and global routing, and the
 ECO, hold the nets from the macros' address and enable pins back to the mux
-as do-not-touch, and the sign-off script ``macro-pin-hold`` counts hold
-buffers there (none in run 08).
+as do-not-touch, through the buffers and inverter pairs that placement put
+there for setup. The sign-off script ``macro-pin-hold`` traces each pin back
+to the mux and counts as a hold buffer every delay cell and every cell that
+was not on that path after placement.
 
 12. Port budgets
 ================
