@@ -241,27 +241,95 @@ eco-selftest: $(RESULTS)/6_final.gds
 # Hand-off views
 # ============================================================================
 
-VIEWS := $(FLOW_WORK)/views
+VIEWS        := $(FLOW_WORK)/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES   := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 
-.PHONY: views
-views: $(VIEWS)/$(TOP).lef
+.PHONY: views views-selftest
+views: $(VIEWS)/read_views.pass
 
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V): $(FINAL_GDS)
 
-# One session for each corner's timing view, from constraints without the
-# driving cells
-$(VIEWS)/$(TOP).lef: $(FINAL_GDS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+# Two sessions for each corner, from constraints without the driving cells.
+# The layout tool extracts the parasitics and, at SS, writes the abstract.
+# OpenROAD writes the timing view from the final DEF and that SPEF, because
+# the layout tool's own writer gave up to 12.5 ps less setup than the flat
+# block at the credit inputs. The scan enable is left free, as in the layout
+# flow, so that the scan ports get arcs too. The parent holds it in each of
+# its modes.
+view_settings = SCAN_ENABLE_FREE=1 VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" \
+    VIEW_SDC=$(VIEWS)/views.sdc VIEW_OUT=$(VIEWS) VIEW_TOP=$(TOP)
+
+$(VIEWS)/$(TOP).lef: $(FINAL_GDS) flow/views.tcl flow/views_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/views.sdc
-	$(foreach corner,SS TT FF,\
-	    VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner)) $(MACRO_LIBS)" \
-	    VIEW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" VIEW_DB=$(FINAL_ODB) \
-	    VIEW_SDC=$(VIEWS)/views.sdc VIEW_OUT=$(VIEWS) VIEW_TOP=$(TOP) \
-	    $(layout_script) flow/views.tcl > $(VIEWS)/views_$(corner).log &&) true
+	$(foreach corner,$(VIEW_CORNERS),\
+	    { $(call view_settings,$(corner)) VIEW_DB=$(FINAL_ODB) \
+	      $(layout_script) flow/views.tcl > $(VIEWS)/views_$(corner).log 2>&1 \
+	      || { tail -20 $(VIEWS)/views_$(corner).log; exit 1; }; } && \
+	    { $(call view_settings,$(corner)) VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS)/$(TOP)_$(corner).spef \
+	      VIEW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	      $(VIEWER) flow/views_timing.tcl > $(VIEWS)/views_timing_$(corner).log 2>&1 \
+	      || { tail -20 $(VIEWS)/views_timing_$(corner).log; exit 1; }; } &&) true
+	grep -h '^views:' $(VIEWS)/views_SS.log $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/views_timing_$(corner).log)
 	cp $(FINAL_V) $(VIEWS)/$(TOP).v
 	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
-	ls -l $(VIEWS)
+
+# The committed copies in views/ are renewed only by hand, after a layout
+# change; the sign-off command compares them with the views just built.
+.PHONY: views-update
+views-update: $(VIEWS)/read_views.pass
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/
+
+# Read-back in fresh sessions with no block internals: the abstract in
+# OpenROAD, each corner's Liberty in a parent of its own in OpenSTA, against
+# the flat block at that corner.
+TIMER := sta -no_init -no_splash -exit -threads $(THREADS)
+
+# $(call read_views,CORNERS): the command, to which a call adds its files
+read_views = VIEWER="$(VIEWER)" TIMER="$(TIMER)" SCAN_ENABLE_FREE=1 python3 scripts/read_views.py \
+    --top $(TOP) --views $(VIEWS) --layout-def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+    $(foreach corner,$(1),--corner $(corner)="$(call corner_libs,$(corner)) $(MACRO_LIBS)")
+
+$(VIEWS)/read_views.pass: $(VIEWS)/$(TOP).lef scripts/read_views.py scripts/read_views.tcl
+	rm -rf $@ $(VIEWS)/flat $(VIEWS)/read
+	$(call read_views,$(VIEW_CORNERS)) --flat $(VIEWS)/flat --work $(VIEWS)/read \
+	    --figures $(VIEWS)/figures.txt | tee $(VIEWS)/read_views.txt
+	touch $@
+
+# The read-back must fail on a pin moved to the wrong edge, and on a view
+# with the arcs of one output taken out. Both reuse the flat block at SS
+# where the read-back of make views left it.
+VIEW_TEST := $(VIEWS)/selftest
+
+views-selftest: $(VIEWS)/$(TOP).lef scripts/read_views.py scripts/read_views.tcl
+	rm -rf $(VIEW_TEST)
+	mkdir -p $(VIEW_TEST)
+	sed '/^  PIN redirect_valid$$/,/^  END redirect_valid$$/ s/RECT .*/RECT  100 0 100.024 0.084 ;/' \
+	    $(VIEWS)/$(TOP).lef > $(VIEW_TEST)/moved_pin.lef
+	! cmp -s $(VIEWS)/$(TOP).lef $(VIEW_TEST)/moved_pin.lef
+	if $(call read_views,SS) --lef $(VIEW_TEST)/moved_pin.lef --flat $(VIEWS)/flat --reuse-flat \
+	    --work $(VIEW_TEST)/moved_pin > $(VIEW_TEST)/moved_pin.txt 2>&1; then \
+	    echo "views-selftest: the read-back passed a moved pin"; exit 1; fi
+	grep '^FAIL' $(VIEW_TEST)/moved_pin.txt
+	grep -q '^FAIL signal pins on their edges .*redirect_valid on south' $(VIEW_TEST)/moved_pin.txt
+	grep -q '^view read-back: FAIL' $(VIEW_TEST)/moved_pin.txt
+	awk 'index($$0, "pin(\"resolve_ready\")") { inside = 1 } \
+	     inside && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
+	     skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+	     inside && /^    \}/ { inside = 0 } { print }' \
+	    $(VIEWS)/$(TOP)_SS.lib > $(VIEW_TEST)/$(TOP)_SS.lib
+	! cmp -s $(VIEWS)/$(TOP)_SS.lib $(VIEW_TEST)/$(TOP)_SS.lib
+	if $(call read_views,SS) --liberty SS=$(VIEW_TEST)/$(TOP)_SS.lib --flat $(VIEWS)/flat --reuse-flat \
+	    --work $(VIEW_TEST)/removed_arc > $(VIEW_TEST)/removed_arc.txt 2>&1; then \
+	    echo "views-selftest: the read-back passed a view without the arcs of resolve_ready"; exit 1; fi
+	grep '^FAIL' $(VIEW_TEST)/removed_arc.txt
+	grep -q '^FAIL Liberty SS has an arc for every port .*resolve_ready' $(VIEW_TEST)/removed_arc.txt
+	grep -q '^view read-back: FAIL' $(VIEW_TEST)/removed_arc.txt
+	@echo "views-selftest: the read-back failed on each bad input"
 
 # ============================================================================
 # Checks
@@ -476,8 +544,10 @@ SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf build/*
 	$(MAKE) eco
-	status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=$$?; \
-	    $(MAKE) signoff-scripts || status=1; exit $$status
+	status=0; $(MAKE) views || status=1; \
+	    signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=$$?; \
+	    $(MAKE) signoff-scripts || status=1; \
+	    $(MAKE) path-report || status=1; exit $$status
 
 # Every script runs; one that fails counts as open only while signoff/pending
 # lists it under its own name.

@@ -51,3 +51,24 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ---------------------------------------------------------------------------
+# Hand-off views: the committed copies against those that make views writes
+# beside the layout's work folder
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/fetch_predictor.lef"
+built     = "$layout/../../../../views/fetch_predictor.lef"
+
+[[rebuilt]]
+committed = "views/fetch_predictor_SS.lib"
+built     = "$layout/../../../../views/fetch_predictor_SS.lib"
+
+[[rebuilt]]
+committed = "views/fetch_predictor_TT.lib"
+built     = "$layout/../../../../views/fetch_predictor_TT.lib"
+
+[[rebuilt]]
+committed = "views/fetch_predictor_FF.lib"
+built     = "$layout/../../../../views/fetch_predictor_FF.lib"
