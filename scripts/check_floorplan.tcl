@@ -96,11 +96,15 @@ foreach side $margins {
 }
 verdict "core inside the die margin" $margin_ok "margins $margins um"
 
-set site [[lindex [$block getRows] 0] getSite]
-set grid_ok [expr {abs($core_width / [um [$site getWidth]] - round($core_width / [um [$site getWidth]])) < 1e-6
-    && abs($core_height / [um [$site getHeight]] - round($core_height / [um [$site getHeight]])) < 1e-6}]
-verdict "core on the site and row grid" $grid_ok \
-    [format "%.3f x %.3f um, site %.3f x %.3f um" $core_width $core_height [um [$site getWidth]] [um [$site getHeight]]]
+if {[llength [$block getRows]]} {
+    set site [[lindex [$block getRows] 0] getSite]
+    set grid_ok [expr {abs($core_width / [um [$site getWidth]] - round($core_width / [um [$site getWidth]])) < 1e-6
+        && abs($core_height / [um [$site getHeight]] - round($core_height / [um [$site getHeight]])) < 1e-6}]
+    verdict "core on the site and row grid" $grid_ok \
+        [format "%.3f x %.3f um, site %.3f x %.3f um" $core_width $core_height [um [$site getWidth]] [um [$site getHeight]]]
+} else {
+    verdict "core on the site and row grid" 0 "no rows"
+}
 
 set outline {}
 set channel [open $::env(OUTLINE)]
