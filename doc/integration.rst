@@ -31,7 +31,7 @@ Clock           ``clk``, 1176 ps (850 MHz) in mode ``func``, 10 ns
 Supplies        ``VDD`` and ``VSS``, one domain, pins on M9
 Timing corners  SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
 Signal pins     431 (173 north, 239 south, 11 west, 8 east)
-Flip-flops      14,671 on 8 scan chains (layout of commit 6e1ee5d, run 09)
+Flip-flops      14,671 on 8 scan chains (layout of commit 42e44cc, run 10)
 Macros          8 ``fakeram_256x64`` and 6 ``fakeregfile_64x64``
 ==============  ==========================================================
 
@@ -64,7 +64,7 @@ The pins of each port are placed next to the logic that drives or first
 registers them, so the ports of one edge overlap and the bits of a port are
 not in index order. Positions are pin centres, with x measured from the west
 edge of the die. The following table gives the ports of the long edges on the
-layout of commit 6e1ee5d (run 09).
+layout of commit 42e44cc (run 10).
 
 ==================================  ===  ====  =====  ================  ==================
 Port                                Dir  Bits  Edge   Layers (pins)     x (um)
@@ -106,7 +106,7 @@ pins between x = 131.724 and 215.340 um.
 -------------
 
 The following table gives the order of the bits of each multi-bit port of
-the long edges, from west to east, on the layout of commit 6e1ee5d (run 09).
+the long edges, from west to east, on the layout of commit 42e44cc (run 10).
 The LEF gives the position of every pin.
 
 ===============================  ============================================
@@ -162,7 +162,7 @@ Port                             Bits from west to east
 The clock and reset enter within 3 um of the middle of the west edge
 (y = 41.040 um), with the scan enable and the scan inputs on the same edge.
 The scan outputs leave on the east edge. The following table gives the pins
-of the short edges on the layout of commit 6e1ee5d (run 09), with y of the pin
+of the short edges on the layout of commit 42e44cc (run 10), with y of the pin
 centre measured from the south edge of the die.
 
 ===============  ===  ====  =====  ======
@@ -204,26 +204,24 @@ The insertion delay of a register is taken from the ``clk`` pin to the
 register's clock pin, midway between its early and late arrival, because the
 port budgets count from the mean of these figures (section 4). The early and
 late arrivals include the derate of 5% on cells and nets. The following table
-gives the figures of the layout of commit 6e1ee5d (run 09) with its extracted
-parasitics, each corner timed in a session of its own in mode ``func``.
+gives the figures of the 14,671 registers on the layout of commit 42e44cc
+(run 10) with its extracted parasitics, each corner timed in a session of
+its own in mode ``func``.
 
-====================================  =====  =====  =======
-Figure (ps)                           SS     TT     FF
-====================================  =====  =====  =======
-Register insertion delay, minimum     387.9  270.5  203.8
-Register insertion delay, mean        404.3  285.9  218.6
-Register insertion delay, maximum     424.7  299.9  232.7
-Register skew (maximum less minimum)  36.8   29.5   28.9
-Mean early arrival at the registers   372.9  264.2  202.4
-Mean late arrival at the registers    435.7  307.6  234.8
-Macro clock pins, minimum             391.5  279.4  215.8
-Macro clock pins, maximum             407.5  295.7  232.1
-====================================  =====  =====  =======
+====================================  =====  =====
+Figure (ps)                           SS     FF
+====================================  =====  =====
+Register insertion delay, minimum     386.7  203.4
+Register insertion delay, mean        403.3  218.1
+Register insertion delay, maximum     423.4  233.6
+Register skew (maximum less minimum)  36.8   30.2
+====================================  =====  =====
 
-The parent balances its own tree so that its registers at the boundary see
-the clock at the block's mean insertion delay. A difference between the two
-moves every port budget by the same amount, and one side gains what the other
-loses.
+The 20 macro clock pins are balanced on their own branch, and their arrivals
+at SS spread over 17.7 ps. The parent balances its own tree so that its
+registers at the boundary see the clock at the block's mean insertion delay.
+A difference between the two moves every port budget by the same amount, and
+one side gains what the other loses.
 
 3.2 Hold at the boundary
 ------------------------
@@ -235,24 +233,24 @@ every port against the same minimum, at FF and with the block's hold
 uncertainty of 8 ps, and count its own clock's offset from the block's mean
 insertion delay into it.
 
-The following table gives the block's hold slack against that minimum on the
-layout of commit 6e1ee5d (run 09) in mode ``func``. At an input it is the time
-by which the parent's data may change before the block's mean clock arrival,
-and at an output the time by which the parent's capturing clock may arrive
-after it. It changes with every layout, so the parent should not plan on it.
+The following table gives the block's hold slack against that minimum at FF,
+the binding corner, on the layout of commit 42e44cc (run 10) in mode
+``func``. At an input it is the time by which the parent's data may change
+before the block's mean clock arrival, and at an output the time by which
+the parent's capturing clock may arrive after it. It changes with every
+layout, so the parent should not plan on it, and it should keep at least the
+block's hold uncertainty of 8 ps at its side of every port.
 
-===================================  ===  =======  =======  =======
-Ports                                Dir  SS (ps)  TT (ps)  FF (ps)
-===================================  ===  =======  =======  =======
-``redirect_*``                       in   62.0     42.6     28.9
-``rst_n``                            in   92.4     74.2     60.3
-``resolve_valid``, ``resolve_data``  in   79.4     48.6     30.1
-``resolve_ready``                    out  200.6    127.5    86.6
-``predict_credit_thread*``           in   83.8     58.6     42.4
-``predict_*`` outputs                out  131.3    79.0     49.7
-``scan_in``                          in   67.3     38.3     21.7
-``scan_out``                         out  114.9    74.2     51.3
-===================================  ===  =======  =======  =======
+===================================  ===  =======
+Ports                                Dir  FF (ps)
+===================================  ===  =======
+``redirect_*``                       in   33.0
+``rst_n``                            in   52.0
+``resolve_valid``, ``resolve_data``  in   29.5
+``resolve_ready``                    out  82.8
+``predict_credit_thread*``           in   44.3
+``predict_*`` outputs                out  49.8
+===================================  ===  =======
 
 4. Port budgets
 ===============
@@ -315,24 +313,26 @@ An early derate on their checks would ease hold, so there is none.
 -----------------------------------
 
 The following table gives the block's setup slack against the budgets at SS
-in mode ``func`` on the layout of commit 6e1ee5d (run 09), with the worst
+in mode ``func`` on the layout of commit 42e44cc (run 10), with the worst
 path of each group.
 
 ===================================  ===  ========  ======================================
 Ports                                Dir  Slack ps  Worst path
 ===================================  ===  ========  ======================================
-``redirect_*``                       in   61.7      ``redirect_thread`` to the redirect
-                                                    target register of thread 1
-``rst_n``                            in   88.4      to the output register's clock gate
-``resolve_valid``, ``resolve_data``  in   202.7     ``resolve_valid`` to the record
+``redirect_*``                       in   49.2      ``redirect_valid`` to the redirect
+                                                    target register of thread 0
+``rst_n``                            in   96.4      to the output register's clock gate
+``resolve_valid``, ``resolve_data``  in   230.8     ``resolve_valid`` to the record
                                                     intake's clock gate
-``resolve_ready``                    out  146.4     from the record intake register
-``predict_credit_thread*``           in   44.4      ``predict_credit_thread1[0]`` to the
+``resolve_ready``                    out  152.4     from the record intake register
+``predict_credit_thread*``           in   41.6      ``predict_credit_thread0[0]`` to the
                                                     credit counter
-``predict_*`` outputs                out  365.9     from the output register
-``scan_in``                          in   211.5     to a checkpoint register of thread 1
-``scan_out``                         out  412.0     from a checkpoint register of thread 0
+``predict_*`` outputs                out  360.5     from the output register
 ===================================  ===  ========  ======================================
+
+The scan ports are timed in mode ``func`` with the budgets of ``redirect_*``
+(``scan_in``) and ``predict_*`` (``scan_out``), and in mode ``shift`` by the
+sign-off command.
 
 5. Reset
 ========
@@ -418,7 +418,7 @@ under the abstract's obstruction of M1 to M7.
 
 The M8 and M9 straps are 1.6 um wide at a pitch of 10.8 um, with 1.6 um
 between the ``VSS`` and ``VDD`` strap of each pair. The following table gives
-their positions on the layout of commit 6e1ee5d (run 09).
+their positions on the layout of commit 42e44cc (run 10).
 
 =======  =====  ===========  =====  ==============================  ==================
 Net      Layer  Direction    Count  Centres (um)                    Extent (um)
@@ -433,15 +433,14 @@ Net      Layer  Direction    Count  Centres (um)                    Extent (um)
 -------------------------
 
 The following table gives the power and the static drop at SS on the
-workload run, from the last signed-off layout, that of commit 9e558be
-(run 08).
+workload run, from the layout of commit 42e44cc (run 10).
 
 =======================  ==============  ==================================
 Figure                   Value           Limit
 =======================  ==============  ==================================
-Power of the block       54.5 mW         none
+Power of the block       55.0 mW         none
 Power of the 14 macros   47.8 mW         none
-Static drop, worst rail  0.95% (6.0 mV)  3% of the supply on each rail
+Static drop, worst rail  0.77% (4.9 mV)  3% of the supply on each rail
                                          (18.9 mV at 0.63 V)
 =======================  ==============  ==================================
 
@@ -466,7 +465,7 @@ chain with an odd number of flip-flops therefore gives the complement of the
 bits shifted in, and a chain with an even number gives them true. A pattern
 generator must model the inversion at every stage.
 
-The following table gives the chains of the layout of commit 6e1ee5d (run 09),
+The following table gives the chains of the layout of commit 42e44cc (run 10),
 counted in its final netlist and confirmed by shifting random bits through
 every chain in a simulation of that netlist.
 
@@ -557,10 +556,16 @@ The views have the following limits.
   parent. ``scan_enable`` is left free in it, so the scan ports have arcs
   too. The parent applies its own drivers and holds ``scan_enable`` in each
   of its modes.
-- The Liberty views hold the boundary arcs only (setup, hold, clock to
-  output, the clock tree path, minimum period and pulse width). They hold
-  no power or leakage data, and their area attribute is not the die area,
-  which the LEF gives.
+- The Liberty views are written by OpenROAD, whose writer leaves the
+  constraints' derates aside. Each setup and hold value is the writer's own
+  arc raised by that port's difference between timing with and without the
+  derates (16 to 45 ps for setup at SS in run 10), a constant over the
+  table. The clock-to-output arcs are the writer's own, and each has an
+  early copy that reuses the late transition table.
+- The Liberty views hold the boundary arcs only (setup, hold and clock to
+  output). They hold no output transition or capacitance limits, no minimum
+  period or pulse width on ``clk``, no power or leakage data, and their area
+  attribute is not the die area, which the LEF gives.
 - The kit has one set of extraction rules, so the SPEF of every corner is the
   same extraction, and it holds grounded capacitance only. Crosstalk is not
   covered.
@@ -576,21 +581,26 @@ The views have the following limits.
   power-intent file (the block has one domain), no noise or current-source
   models, and no antenna data in the LEF.
 
-A read-back of each corner's Liberty view against the flat block (netlist and
-parasitics) found differences above its tolerance of 5 ps. It read the views
-of a layout of commit defe643 with a placement density of 0.50, because no
-views were written from the layout of commit 6e1ee5d (run 09). The following
-table gives the largest difference of each kind, view less flat block. A
-negative setup or clock-to-output figure, and a positive early clock-to-output
-figure, make the view optimistic. Until the views agree within 5 ps, the
-parent should add these differences to its margins or time the boundary with
-the netlist and SPEF.
+A read-back reads each view in a fresh session with no block internals. It
+found the LEF's size equal to the die, every pin on its edge and layer, the
+supply pins on M9, M1 to M7 blocked over the whole block, M8 and M9 holding
+only the straps, and an arc for every port in each Liberty view. It then
+timed each corner's view inside a parent of its own in OpenSTA against the
+flat block (final netlist and SPEF) at that corner. The following table gives
+the largest difference of each kind on the views of commit 42e44cc (run 10),
+view less flat block, against a tolerance of 5 ps for setup and clock to
+output. A negative setup or clock-to-output figure makes the view optimistic.
 
 ======================  =====  =====  =====  ==============================
-Figure (ps)             SS     TT     FF     Port at SS
+Figure (ps)             SS     TT     FF     Port
 ======================  =====  =====  =====  ==============================
-Setup requirement       -12.5  -8.5   -6.1   ``predict_credit_thread0[1]``
-Clock to output, late   -41.2  -28.3  -21.4  ``resolve_ready``
-Hold requirement        +14.3  +14.1  +10.3  ``redirect_valid``
-Clock to output, early  +29.7  +20.6  +15.3  ``predict_block0_counters[3]``
+Setup requirement       +0.0   -0.0   +0.0   ``redirect_address``,
+                                             ``resolve_data``
+Clock to output, late   -2.4   -2.2   -2.0   ``scan_out[4]``
+Hold requirement        -0.0   +0.0   +0.0   ``resolve_data``
+Clock to output, early  -2.1   -2.0   -1.8   ``scan_out[4]``
 ======================  =====  =====  =====  ==============================
+
+Because the setup and hold values carry the derate difference of the same
+timing, their agreement checks that each value sits on the right pin and
+edge rather than the writer's own path search.

@@ -27,10 +27,14 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 07    3065188   GDS, sign-off    +54.2    0      +11.8    62        0      8,102       07-signoff-pass.rst
 08    9e558be   GDS, sign-off    +46.8    0      +11.7    63        0      8,092       08-loop-nets.rst
 09    6e1ee5d   GDS, sign-off    +46.2    0      +10.0    0         0      8,051       09-die-and-congestion.rst
+10    42e44cc   GDS, sign-off    +44.0    0      +10.1    0         0      8,065       10-closure-signoff.rst
+11    7f1131a   GDS, release     +44.0    0      +10.1    0         0      8,065       11-release.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
 Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
 Run 05 row gives the worse of its two trials (TNS in ns). A dash is a figure
 that the run did not report.
-Overflow is the global router's overflow in tracks before detailed routing.
+Overflow is the global router's overflow in tracks before detailed routing
+(up to run 08 where its first route ends, from run 09 on after its last
+incremental route).
 DRC counts the markers that the sign-off deck judges.
