@@ -22,8 +22,9 @@ views, and ended in `SIGNOFF PASS` with 30 checks passed, the committed
 views equal to the built ones and the record compared with run 10's. The
 project's own sign-off scripts passed too. Nothing is open in
 `signoff/pending` or `tb/pending`. The figures below come from that run. The
-tag marks the commit after 7f1131a, which changes only this README, the run
-records and the figures of the integration notes. The RTL is frozen at
+tag marks a later commit, and the commits between change only documents:
+this README, `tb/README.rst`, `tools/README.rst`, the run records and the
+figures of the integration notes. The RTL is frozen at
 commit 331f00f, with the outline of the specification, section 9.2.
 
 ## Targets against measured results
