@@ -62,6 +62,26 @@ Synthesized cells                      29,759
 Views against the flat block           largest 2.4 ps
 =====================================  ===============================
 
+The view read-back (``make views``) wrote the following figures, from
+``figures.txt`` of the run's views folder.
+
+.. code-block:: text
+
+   lef_size_um                             328.320 x 82.080
+   layout_die_um                           328.320 x 82.080
+   pins_north                              173
+   pins_south                              239
+   pins_west                               11
+   pins_east                               8
+   straps_M8                               15
+   straps_M9                               60
+   setup_difference_ps_SS                  +0.0 redirect_address[13] fall (-85.2 view, -85.2 flat)
+   clock_to_output_difference_ps_SS        -2.4 scan_out[4] rise (654.0 view, 656.4 flat)
+   clock_to_output_difference_ps_TT        -2.2 scan_out[4] rise (454.6 view, 456.8 flat)
+   clock_to_output_difference_ps_FF        -2.0 scan_out[4] rise (340.0 view, 342.0 flat)
+   tolerance_ps                            5
+   verdict                                 PASS
+
 4. Not checked
 ==============
 
