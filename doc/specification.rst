@@ -225,7 +225,9 @@ after global placement. After the clock tree the chains are stitched again in
 clock-leaf order, so that neighbouring flip-flops share a clock buffer and
 the scan links need few hold buffers (run 04). The clock gates (``clock_gate`` around the kit's
 integrated clock gate) enable the return-stack, checkpoint, training and
-output registers, and their test enable is driven by ``scan_enable``.
+output registers, the redirect capture of each thread, the checkpoint valid
+bits (one gate for eight entries) and the sweep counter. Their test enable
+is driven by ``scan_enable``.
 
 9. Floorplan
 ============

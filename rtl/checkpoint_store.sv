@@ -29,16 +29,30 @@ module checkpoint_store #(
   logic [STATE_WIDTH-1:0] state   [64];
   logic [15:0]            history [64];
 
-  // -- Valid bits -------------------------------------------------------------
+  // -- Valid bits, one clock gate per eight entries ---------------------------
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 64; entry++) begin
-      if (reset_q) begin
-        written[entry] <= 1'b0;
-      end else if (write && write_index == entry[5:0]) begin
-        written[entry] <= 1'b1;
+  for (genvar group = 0; group < 8; group++) begin : g_valid
+    logic       valid_clock;
+    logic [7:0] valid;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset_q || (write && write_index[5:3] == 3'(group))),
+      .test_enable (scan_enable),
+      .gated_clk   (valid_clock)
+    );
+
+    always_ff @(posedge valid_clock) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (reset_q) begin
+          valid[slot] <= 1'b0;
+        end else if (write && write_index[2:0] == slot[2:0]) begin
+          valid[slot] <= 1'b1;
+        end
       end
     end
+
+    assign written[group*8 +: 8] = valid;
   end
 
   // -- Entries, one clock gate each -------------------------------------------

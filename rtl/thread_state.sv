@@ -77,12 +77,20 @@ module thread_state #(
     redirect_pending <= rst_n & redirect_take;
   end
 
-  always_ff @(posedge clk) begin
-    if (redirect_take) begin
-      redirect_target <= redirect_address;
-      redirect_tag    <= redirect_checkpoint;
-      redirect_select <= 64'b1 << redirect_checkpoint;
-    end
+  // The capture loads only on a redirect, so it has a clock gate of its own
+  logic redirect_clock;
+
+  clock_gate u_redirect_gate (
+    .clk         (clk),
+    .enable      (redirect_take),
+    .test_enable (scan_enable),
+    .gated_clk   (redirect_clock)
+  );
+
+  always_ff @(posedge redirect_clock) begin
+    redirect_target <= redirect_address;
+    redirect_tag    <= redirect_checkpoint;
+    redirect_select <= 64'b1 << redirect_checkpoint;
   end
 
   // -- Checkpoint named by the redirect ---------------------------------------

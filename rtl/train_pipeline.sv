@@ -146,8 +146,18 @@ module train_pipeline (
 
   // -- Sweep ------------------------------------------------------------------
 
-  // Reset starts a sweep too, because the macros power up with random data
-  always_ff @(posedge clk) begin
+  // Reset starts a sweep too, because the macros power up with random data.
+  // The counter loads only through a sweep, so it has a clock gate.
+  logic sweep_clock;
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (reset_q || sweep_start || sweep_active),
+    .test_enable (scan_enable),
+    .gated_clk   (sweep_clock)
+  );
+
+  always_ff @(posedge sweep_clock) begin
     if (reset_q || sweep_start) begin
       sweep_active <= 1'b1;
       sweep_row    <= 8'd0;
