@@ -86,7 +86,7 @@ $(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl 
     flow/loop_nets.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/route.sum,flow/grt_pre.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/final.sum,flow/final_report.tcl))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tcl))
 
 # ============================================================================
 # Macro set
@@ -183,14 +183,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(LAYOUT_STAMPS)/final.sum
 # ECO
 # ============================================================================
 
-# One repair round on the routed layout. It is the last stage of a flow
-# variant of its own, whose final report and stream-out then run as for the
-# base variant, so the final layout is eco/6_final.*.
+# Power recovery and repair rounds on the routed layout. They are the last
+# stage of a flow variant of its own, whose final report and stream-out then
+# run as for the base variant, so the final layout is eco/6_final.*.
 ECO_VARIANT ?= eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_FLOW    := $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_ROUNDS  := $(shell sed -n 's/^export ECO_ROUNDS *= *//p' flow/config.mk)
 
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 FINAL_DEF := $(ECO_RESULTS)/6_final.def
@@ -205,14 +206,26 @@ $(FINAL_GDS): $(RESULTS)/6_final.gds $(LAYOUT_STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_FLOW) ECO_SOURCE_DB=$(RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(RESULTS)/6_final.spef \
+	$(ECO_FLOW) ECO_ROUND=1 ECO_SOURCE_DB=$(RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(RESULTS)/6_final.spef \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > /dev/null \
 	    || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	grep -E '^(eco:|  [a-z]+ +-?[0-9])' $(ECO_LOGS)/6_0_eco.log
+	grep -E '^(eco:|  [a-z]+ +-?[0-9]|  [a-z]+ +under)' $(ECO_LOGS)/6_0_eco.log
 	grep -q '^eco: done' $(ECO_LOGS)/6_0_eco.log
+	round=1; log=6_0_eco; \
+	while grep -q '^eco: violations remain' $(ECO_LOGS)/$$log.log && [ $$round -lt $(ECO_ROUNDS) ]; do \
+	    mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/$$log.odb; \
+	    mv $(ECO_RESULTS)/eco.spef $(ECO_RESULTS)/$$log.spef; \
+	    round=$$((round + 1)); \
+	    $(ECO_FLOW) ECO_ROUND=$$round ECO_SOURCE_DB=$(ECO_RESULTS)/$$log.odb ECO_SOURCE_SPEF=$(ECO_RESULTS)/$$log.spef \
+	        RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round run > /dev/null \
+	        || { tail -20 $(ECO_LOGS)/6_0_eco_$$round.log; exit 1; }; \
+	    log=6_0_eco_$$round; \
+	    grep -E '^(eco:|  [a-z]+ +-?[0-9]|  [a-z]+ +under)' $(ECO_LOGS)/$$log.log; \
+	    grep -q '^eco: done' $(ECO_LOGS)/$$log.log; \
+	done
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	tclsh scripts/check_withdrawn.tcl $(FINAL_DEF) $(FINAL_V)
-	if grep -q '^eco: done, 0 cells added, 0 resized, 0 nets rerouted' $(ECO_LOGS)/6_0_eco.log; then \
+	if grep -q '^eco: done, 0 cells added, 0 resized, 0 nets rerouted, 0 threshold changes' $(ECO_LOGS)/6_0_eco.log; then \
 	    cmp $(RESULTS)/6_final.v $(FINAL_V); \
 	    cmp <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(RESULTS)/6_final.def) \
 	        <(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(FINAL_DEF)); \

@@ -278,3 +278,39 @@ off, on the fault that the plan's wording allows (``tests/cases`` and
        that this holds for the reported way too, and how the case arises.
      - ``test=hazards``: the sequence above, then way 0's slot, target and
        way; fault ``both_ways_or``
+
+4. Changes after the RTL freeze
+===============================
+
+One change was made to the RTL after the freeze. Its reason is the power
+report of the release 1.0 layout (run 12), which found 1,085 registers
+behind no clock gate. Those that load in few cycles and had an enable in the
+RTL now sit behind clock gates of their own. The function is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 32 31
+
+   * - Id
+     - Registers
+     - Change
+     - Judged by
+   * - CG-01
+     - Redirect capture of each thread (target, tag and one-hot select,
+       116 bits), loaded only on a redirect to that thread
+     - A clock gate enabled by the redirect, in place of the load enable
+     - Bench (14 runs), coverage and mutants of the sign-off command on
+       the changed RTL; the eleven bench runs four-state in the simulator;
+       equivalence of the routed netlist with the changed RTL
+   * - CG-02
+     - Checkpoint valid bits (64 a thread), each loaded on the write of its
+       entry or on reset
+     - One clock gate for eight entries, enabled by reset or a write to one
+       of them
+     - As CG-01
+   * - CG-03
+     - Sweep counter and its active bit (9 bits), loaded only through a
+       sweep or on reset
+     - A clock gate enabled by reset, the start of a sweep or a sweep in
+       progress
+     - As CG-01

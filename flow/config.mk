@@ -119,6 +119,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 # SETUP_SLACK_MARGIN from it, which leaves the floorplan repair at zero.
 export REPAIR_SETUP_MARGIN    = 20
 export HOLD_SLACK_MARGIN      = 10
+export REPAIR_DONT_USE        =
 
 # ============================================================================
 # Routing
@@ -127,6 +128,17 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
+
+# Power recovery in the ECO, on the routed and extracted layout: cells with
+# slack go to a higher threshold, then to a smaller drive. A cell and the
+# drivers of its inputs keep the setup margin, and a cell on the loops
+# between the table copies the loop margin, which holds the loop budget
+# (+100 ps) with 10 ps in hand. A recovery at global routing was tried first:
+# its slack read 140 ps too well, since the estimated wires of a changed
+# cell are not estimated again until the next full estimate.
+export RECOVERY_SETUP_MARGIN = 25
+export RECOVERY_LOOP_MARGIN  = 110
+export RECOVERY_SIZING       = 1
 
 # ============================================================================
 # Final report
@@ -138,7 +150,10 @@ export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
 # ECO
 # ============================================================================
 
-# Slack in ps that a repair round on the routed layout aims for, a little
-# above zero since the new wires are only estimated until they are routed
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 3
+# Slack in ps that a repair round on the routed layout aims for where slack
+# is under the margins above, a little more since the new wires are only
+# estimated until they are routed. A round that leaves violations or slack
+# under the margins is followed by another, up to ECO_ROUNDS.
+export ECO_SETUP_MARGIN = 25
+export ECO_HOLD_MARGIN  = 13
+export ECO_ROUNDS       = 3

@@ -12,6 +12,9 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
+if {$::env(REPAIR_DONT_USE) ne ""} {
+    set_dont_use $::env(REPAIR_DONT_USE)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  -  repair round on the routed layout
+# eco.tcl  -  power recovery and repair round on the routed layout
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -51,20 +51,22 @@ proc census {stage title} {
         if {($setup < 0 && ![lindex $counts 0]) || ($hold < 0 && ![lindex $counts 1])} {
             error "eco: negative slack at $corner, but its report lists no failing check"
         }
-        dict set ::counts $corner $counts
+
+        # Slack under the flow's margins asks for a repair too
+        set short [list [expr {$setup < $::env(REPAIR_SETUP_MARGIN)}] [expr {$hold < $::env(HOLD_SLACK_MARGIN)}]]
+        if {[lindex $short 0] || [lindex $short 1]} {
+            puts [format "  %-6s under the margins of %s ps setup and %s ps hold" $corner \
+                $::env(REPAIR_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN)]
+            incr found
+        }
+        dict set ::counts $corner [list [expr {[lindex $counts 0] + [lindex $short 0]}] \
+            [expr {[lindex $counts 1] + [lindex $short 1]}] {*}[lrange $counts 2 3]]
     }
     return $found
 }
 
 file mkdir $::env(REPORTS_DIR)
 set found [census before "checks of the routed layout"]
-
-if {!$found} {
-    puts "eco: nothing to repair at [join $::env(CORNERS) { or }]; the layout is written unchanged"
-    write_db $out/6_1_fill.odb
-    puts "eco: done, 0 cells added, 0 resized, 0 nets rerouted"
-    exit
-}
 
 # ============================================================================
 # Record of cells and connections
@@ -87,6 +89,48 @@ set connections {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set connections [$net getName] [net_pins $net]
+}
+
+# ============================================================================
+# Power recovery
+# ============================================================================
+
+# Threshold changes keep each cell's footprint and pins, so their wires stay;
+# the nets of cells that go to a smaller drive are routed again below. Only
+# the first round recovers power; later rounds repair what it left.
+source $::env(FLOW_DIR)/power_recovery.tcl
+set recovered [dict create threshold 0 size 0 tried 0 restored 0]
+if {$::env(ECO_ROUND) == 1} {
+    set recovered [::recovery::recover $::env(RECOVERY_SETUP_MARGIN) $::env(RECOVERY_LOOP_MARGIN) \
+        $::env(HOLD_SLACK_MARGIN) $::env(RECOVERY_SIZING)]
+}
+puts "eco: power recovery, [dict get $recovered threshold] cells to a higher threshold and\
+    [dict get $recovered size] to a smaller drive, of [dict get $recovered tried] tried,\
+    [dict get $recovered restored] taken back"
+if {[dict get $recovered threshold] + [dict get $recovered size]} {
+    set found [census recovered "checks after the power recovery"]
+}
+
+# Cells whose master changed only in flavour
+proc threshold_changes {cells} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} continue
+        set master [lindex [dict get $cells $name] 0]
+        set current [[$inst getMaster] getName]
+        if {$current ne $master && [::recovery::same_footprint $current $master]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+if {!$found && ![dict get $recovered size]} {
+    puts "eco: nothing to repair at [join $::env(CORNERS) { or }]; no wire is changed"
+    write_db $out/6_1_fill.odb
+    puts "eco: done, 0 cells added, 0 resized, 0 nets rerouted, [threshold_changes $cells] threshold changes"
+    exit
 }
 
 # ============================================================================
@@ -136,7 +180,8 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [dict get $cells $name] master location
-    if {[[$inst getMaster] getName] ne $master} {
+    set current [[$inst getMaster] getName]
+    if {$current ne $master && ![::recovery::same_footprint $current $master]} {
         incr resized
         continue
     }
@@ -169,7 +214,9 @@ foreach net [$block getNets] {
             set changed 1
         } else {
             lassign [dict get $cells [$inst getName]] master location
-            set changed [expr {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location}]
+            set current [[$inst getMaster] getName]
+            set changed [expr {($current ne $master && ![::recovery::same_footprint $current $master]) \
+                || [$inst getLocation] ne $location}]
         }
     }
     if {$changed} {
@@ -214,4 +261,4 @@ if {[census after "checks after the repair"]} {
     puts "eco: violations remain after the repair"
 }
 
-puts "eco: done, $added cells added, $resized resized, [llength $touched] nets rerouted"
+puts "eco: done, $added cells added, $resized resized, [llength $touched] nets rerouted, [threshold_changes $cells] threshold changes"

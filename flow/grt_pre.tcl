@@ -5,6 +5,9 @@
 # The margin of the repairs behind the clock tree; the floorplan repair
 # keeps none, so that placement sees the netlist that it always saw.
 set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
+if {$::env(REPAIR_DONT_USE) ne ""} {
+    set_dont_use $::env(REPAIR_DONT_USE)
+}
 
 # The repair keeps off the nets between the address mux and the macros
 source $::env(FLOW_DIR)/loop_nets.tcl
