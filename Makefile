@@ -377,6 +377,53 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 	@echo "check-selftest: every check of our own fails on its bad input"
 
 # ============================================================================
+# Power report
+# ============================================================================
+
+# Standard-cell power of the final layout on the bench's workload at SS, by
+# group, kind and threshold flavour, leakage at each corner, clock gating and
+# the stage at which each SLVT cell came in, against the release 1.1 targets.
+# The sessions run side by side on one thread each, at most THREADS at once.
+POWER      := $(FLOW_WORK)/checks/power
+POWER_TEST := $(POWER)/selftest
+
+POWER_STAGES := synthesis=$(RESULTS)/1_2_yosys.v; floorplan repair=$(RESULTS)/2_floorplan.v; \
+    placement=$(RESULTS)/3_place.v; clock tree=$(RESULTS)/4_cts.v; \
+    repair at global routing=$(RESULTS)/5_route.v; finish=$(RESULTS)/6_final.v; ECO=$(FINAL_V)
+
+POWER_VCD  := $(POWER)/activity.vcd
+POWER_RUN  := +test=workload +period_ns=1.176 +activity_dump=$(POWER_VCD)
+
+power_summary = python3 scripts/power_report.py --work $(1) --report $(1)/power_report.txt --stages "$(POWER_STAGES)"
+
+.PHONY: power-report power-report-selftest
+power-report: $(FLOW_WORK)/checks/cells.v $(FINAL_DEF) $(FINAL_V) scripts/power_report.sh \
+        scripts/power_report.tcl scripts/power_report.py checks/power/activity_dump.sv
+	SIMULATE="$(call simulate,$(POWER)/files.f,fetch_predictor_tb,$(POWER_RUN))" \
+	    SESSION="openroad -exit -no_init -no_splash -threads 1" JOBS=$(THREADS) \
+	    CELL_MODELS=$(FLOW_WORK)/checks/cells.v NETLIST=$(FINAL_V) VCD=$(POWER_VCD) DEF=$(FINAL_DEF) \
+	    SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(FUNC_SDC) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    LIBS_SS="$(call corner_libs,SS) $(MACRO_LIBS)" LIBS_TT="$(call corner_libs,TT) $(MACRO_LIBS)" \
+	    LIBS_FF="$(call corner_libs,FF) $(MACRO_LIBS)" STAGES="$(POWER_STAGES)" \
+	    bash scripts/power_report.sh $(POWER)
+
+# The report must fail by its verdict on a copy of the session outputs that
+# lacks the clock-gating data, which only the summary is run on again.
+power-report-selftest:
+	@test -s $(POWER)/instances.tsv || { echo "power-report-selftest: FAIL, no session outputs in $(POWER) (make power-report)"; exit 1; }
+	rm -rf $(POWER_TEST)
+	mkdir -p $(POWER_TEST)
+	cp $(POWER)/*.tsv $(POWER)/*.txt $(POWER)/sim.log $(POWER)/sim.status $(POWER_TEST)/
+	rm $(POWER_TEST)/registers.tsv $(POWER_TEST)/power_report.txt
+	if $(call power_summary,$(POWER_TEST)) > $(POWER_TEST)/summary.txt 2>&1; then \
+	    echo "power-report-selftest: the report passed without its clock-gating data"; exit 1; fi
+	grep -E '^(MISSING|FAIL section)|^power report:' $(POWER_TEST)/summary.txt
+	grep -q '^FAIL section 4. Clock gating: missing file .*registers.tsv' $(POWER_TEST)/summary.txt
+	grep -q '^FIGURE gated_register_share_pct missing' $(POWER_TEST)/summary.txt
+	grep -q '^power report: FAIL, .*, 1 sections missing' $(POWER_TEST)/summary.txt
+	@echo "power-report-selftest: the report failed on a copy without its clock-gating data"
+
+# ============================================================================
 # CI and sign-off
 # ============================================================================
 
