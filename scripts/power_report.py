@@ -233,12 +233,17 @@ def leakage_section(work, cells):
     for corner in CORNERS:
         count, total = leakage[corner]
         line(f"  {corner:<8} {count:>7} {mw(total):>12.4f}")
+    found = {f"leakage_{corner}_default": total for corner, (count, total) in leakage.items()}
+    found["leakage_TT"] = found["leakage_TT_default"]
+    found["leakage_FF"] = found["leakage_FF_default"]
     if cells:
         workload = sum(row["leakage_w"] for row in cells if row["group"] in CELL_GROUPS)
         line()
-        line(f"Leakage depends on the cells' input states. With the states of the workload (section 1),")
-        line(f"standard-cell leakage at SS is {mw(workload):.4f} mW.")
-    return {corner: total for corner, (count, total) in leakage.items()}
+        line(f"Leakage depends on the cells' input states. The sessions above take the timer's default")
+        line(f"states; with the states of the workload (section 1), standard-cell leakage at SS is")
+        line(f"{mw(workload):.4f} mW. That figure is the one judged, as the sign-off power counts it.")
+        found["leakage_SS"] = workload
+    return found
 
 
 # ============================================================================
@@ -437,6 +442,7 @@ def verdicts(found):
     names = [
         ("std_cell_power_ss_mw", "cell_power", mw, "{:.3f}"),
         ("std_cell_leakage_ss_mw", "leakage_SS", mw, "{:.4f}"),
+        ("std_cell_leakage_ss_default_states_mw", "leakage_SS_default", mw, "{:.4f}"),
         ("std_cell_leakage_tt_mw", "leakage_TT", mw, "{:.4f}"),
         ("std_cell_leakage_ff_mw", "leakage_FF", mw, "{:.4f}"),
         ("slvt_share_pct", "slvt_share", float, "{:.2f}"),
@@ -451,7 +457,7 @@ def verdicts(found):
     line()
     targets = [
         ("SLVT share", "slvt_share", float, "%", SLVT_SHARE_LIMIT_PCT, "{:.2f}"),
-        ("standard-cell leakage at SS", "leakage_SS", mw, " mW", LEAKAGE_SS_LIMIT_MW, "{:.4f}"),
+        ("standard-cell leakage at SS, workload states", "leakage_SS", mw, " mW", LEAKAGE_SS_LIMIT_MW, "{:.4f}"),
         ("standard-cell power on the workload at SS", "cell_power", mw, " mW", POWER_SS_LIMIT_MW, "{:.3f}"),
     ]
     missed = 0
@@ -520,7 +526,7 @@ def main():
         missing.append("1. Power on the workload at SS")
         fail("section 1. Power on the workload at SS: no instance data")
     section("2. Standard-cell leakage by corner",
-            lambda: {f"leakage_{corner}": value for corner, value in leakage_section(arguments.work, cells).items()})
+            lambda: leakage_section(arguments.work, cells))
     for title, work in (("3. Threshold flavours", lambda: flavor_section(cells)),
                         ("4. Clock gating", lambda: gating_section(arguments.work, cells)),
                         ("5. SLVT cells by stage of origin", lambda: origin_section(arguments.work, cells, stages))):
