@@ -589,11 +589,11 @@ checks-selftest: $(CELL_MODELS) $(FINAL_V)
 	grep -q '^FAIL: ' $(CHECKS)/selftest/macro_skew.log
 	$(call macro_pin_hold,tests/cases/hold_buffer_on_macro_pin.tcl,$(RESULTS)/3_place.def) \
 	    > $(CHECKS)/selftest/macro_pin_hold.log 2>&1 || true
-	grep -q '^hold buffer at u_copy_a.u_table.way0_half0.u_macro/addr_in\[3\]: u_copy_a.u_table._0813_ BUF ' $(CHECKS)/selftest/macro_pin_hold.log
+	grep -q '^hold buffer at u_copy_a.u_table.way0_half0.u_macro/addr_in\[3\]: u_copy_a.u_table._9813_ BUF ' $(CHECKS)/selftest/macro_pin_hold.log
 	grep -q '^FAIL: 1 macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_hold.log
 	$(call macro_pin_hold,tests/cases/delay_cell_on_macro_pin.tcl,$(RESULTS)/3_place.def) \
 	    > $(CHECKS)/selftest/macro_pin_delay.log 2>&1 || true
-	grep -q '^hold buffer at u_copy_b.u_table.way1_half0.u_macro/ce_in: .* u_copy_b._1686_ HB1 ' $(CHECKS)/selftest/macro_pin_delay.log
+	grep -q '^hold buffer at u_copy_b.u_table.way1_half0.u_macro/ce_in: .* u_copy_b._9686_ HB1 ' $(CHECKS)/selftest/macro_pin_delay.log
 	grep -q '^FAIL: 1 macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_delay.log
 	@echo "checks-selftest: every own sign-off script failed on its bad input" 
 

@@ -16,8 +16,11 @@ foreach iterm [$driver getITerms] {
 }
 set old    [$pin getNet]
 set master [[$block getDataBase] findMaster HB1xp67_ASAP7_75t_R]
-set delay  [odb::dbInst_create $block $master u_copy_b._1686_]
-set new    [odb::dbNet_create $block u_copy_b._1687_]
+set delay  [odb::dbInst_create $block $master u_copy_b._9686_]
+if {$delay eq "NULL"} {
+    error "the fault cell u_copy_b._9686_ exists in this layout already"
+}
+set new    [odb::dbNet_create $block u_copy_b._9687_]
 $pin disconnect
 $pin connect $new
 [$delay findITerm A] connect $old

@@ -6,8 +6,11 @@ set macro  [$block findInst u_copy_a.u_table.way0_half0.u_macro]
 set pin    [$macro findITerm {addr_in[3]}]
 set old    [$pin getNet]
 set master [[$block getDataBase] findMaster BUFx2_ASAP7_75t_R]
-set buffer [odb::dbInst_create $block $master u_copy_a.u_table._0813_]
-set new    [odb::dbNet_create $block u_copy_a.u_table._0814_]
+set buffer [odb::dbInst_create $block $master u_copy_a.u_table._9813_]
+if {$buffer eq "NULL"} {
+    error "the fault cell u_copy_a.u_table._9813_ exists in this layout already"
+}
+set new    [odb::dbNet_create $block u_copy_a.u_table._9814_]
 $pin disconnect
 $pin connect $new
 [$buffer findITerm A] connect $old
