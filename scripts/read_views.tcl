@@ -185,4 +185,112 @@ foreach side {max min} {
     set constant [expr {$side eq "max" ? $required + $margin - $latency : $required - $margin - $latency}]
     fact constant $side [format %.4f $constant] [get_full_name $port]
 }
+
+# ============================================================================
+# Clock pin, leakage and port limits
+# ============================================================================
+
+# Report text, for the figures that only a report gives
+proc captured {script} {
+    sta::redirect_string_begin
+    set status [catch {uplevel 1 $script} message]
+    set text [sta::redirect_string_end]
+    if {$status} {
+        error $message
+    }
+    return $text
+}
+
+# Rows {pin limit value slack} of a slew or capacitance check
+proc limit_rows {check args} {
+    set text [captured {report_check_types -$check {*}$args -max_count 10000000 -digits 4 -no_line_splits}]
+    set rows {}
+    foreach {all pin limit value slack} [regexp -all -inline -line \
+            {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+        lappend rows [list $pin $limit $value $slack]
+    }
+    return $rows
+}
+
+# Rows {pin sense required actual slack} of the pulse-width checks
+proc pulse_rows {} {
+    set text [captured {report_check_types -min_pulse_width -max_count 10000000 -digits 4 -no_line_splits}]
+    set rows {}
+    foreach {all pin sense required actual slack} [regexp -all -inline -line \
+            {^(\S+) \((high|low)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+        lappend rows [list $pin $sense $required $actual $slack]
+    }
+    return $rows
+}
+
+fact leakage [lindex [sta::design_power [sta::cmd_scene]] 2]
+
+set clock [lindex [all_clocks] 0]
+if {$session eq "flat"} {
+    # The block's own figures, as the timing view's writer takes them
+    fact min_period [format %.4f [sta::time_sta_ui [sta::find_clk_min_period $clock 0]]]
+
+    lassign [lmap edge [$clock waveform] {sta::time_sta_ui $edge}] rise_time fall_time
+    set period [sta::time_sta_ui [$clock period]]
+    set waveform [dict create high [expr {$fall_time - $rise_time}] low [expr {$period - $fall_time + $rise_time}]]
+    set worst {}
+    foreach row [pulse_rows] {
+        lassign $row pin sense required actual slack
+        if {![dict exists $worst $sense] || $slack < [dict get $worst $sense]} {
+            dict set worst $sense $slack
+        }
+    }
+    dict for {sense slack} $worst {
+        fact pulse_width $sense [format %.4f [expr {[dict get $waveform $sense] - $slack}]]
+    }
+
+    # Tightest transition limit on the net of each input
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        set limits {}
+        foreach row [limit_rows max_slew -net [[[sta::get_port_pin $port] term] net]] {
+            if {[lindex $row 0] ne $name} {
+                lappend limits [lindex $row 1]
+            }
+        }
+        if {[llength $limits]} {
+            fact slew_limit $name [tcl::mathfunc::min {*}$limits]
+        }
+    }
+
+    # Driver's capacitance limit and the block's own load on each output
+    # net. The timer keeps the port load inside the parasitics that it
+    # reduced before, so the SPEF is read again without it.
+    set_load 0 [all_outputs]
+    read_spef $::env(VIEW_SPEF)
+    foreach port [all_outputs] {
+        foreach row [limit_rows max_capacitance -net [[[sta::get_port_pin $port] term] net]] {
+            fact cap_limit [get_full_name $port] [lindex $row 1] [lindex $row 2]
+        }
+    }
+} else {
+    # The view's own figures, as the parent's timer reads them at its pins
+    set prefix u_block/
+    set text [captured {report_check_types -min_period -max_count 1000 -digits 4 -no_line_splits}]
+    foreach {all pin min_period} [regexp -all -inline -line \
+            {^(\S+)\s+-?[0-9.]+\s+(-?[0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)$} $text] {
+        if {$pin eq "$prefix[get_full_name [lindex [get_property $clock sources] 0]]"} {
+            fact min_period $min_period
+        }
+    }
+    foreach row [pulse_rows] {
+        lassign $row pin sense required
+        if {[string equal -length [string length $prefix] $prefix $pin]} {
+            fact pulse_width $sense $required
+        }
+    }
+    foreach {check kind} {max_slew slew_limit max_capacitance cap_limit} {
+        foreach row [limit_rows $check] {
+            set pin [lindex $row 0]
+            if {[string equal -length [string length $prefix] $prefix $pin]} {
+                fact $kind [string range $pin [string length $prefix] end] [lindex $row 1]
+            }
+        }
+    }
+}
 fact done
