@@ -245,7 +245,7 @@ VIEWS        := $(FLOW_WORK)/views
 VIEW_CORNERS := SS TT FF
 VIEW_FILES   := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 
-.PHONY: views views-selftest
+.PHONY: views views-selftest pins-check
 views: $(VIEWS)/read_views.pass
 
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V): $(FINAL_GDS)
@@ -299,6 +299,13 @@ $(VIEWS)/read_views.pass: $(VIEWS)/$(TOP).lef scripts/read_views.py scripts/read
 	$(call read_views,$(VIEW_CORNERS)) --flat $(VIEWS)/flat --work $(VIEWS)/read \
 	    --figures $(VIEWS)/figures.txt | tee $(VIEWS)/read_views.txt
 	touch $@
+
+# Integrators have placed the abstract of release 1.0, so the die and every
+# pin must stay where it put them.
+PINS_REFERENCE := views/release-1.0/$(TOP).lef
+
+pins-check: $(VIEWS)/$(TOP).lef scripts/compare_pins.py
+	python3 scripts/compare_pins.py --reference $(PINS_REFERENCE) $(VIEWS)/$(TOP).lef
 
 # The read-back must fail on a pin moved to the wrong edge, and on a view
 # with the arcs of one output taken out. Both reuse the flat block at SS
