@@ -307,12 +307,14 @@ PINS_REFERENCE := views/release-1.0/$(TOP).lef
 pins-check: $(VIEWS)/$(TOP).lef scripts/compare_pins.py
 	python3 scripts/compare_pins.py --reference $(PINS_REFERENCE) $(VIEWS)/$(TOP).lef
 
-# The read-back must fail on a pin moved to the wrong edge, and on a view
-# with the arcs of one output taken out. Both reuse the flat block at SS
-# where the read-back of make views left it.
+# The read-back must fail on a pin moved to the wrong edge, on a view with
+# the arcs of one output taken out and on a view without its limits and
+# leakage. These reuse the flat block at SS where the read-back of make
+# views left it. The pin comparison must fail on the moved pin and on a
+# pin taken out, each against the built abstract.
 VIEW_TEST := $(VIEWS)/selftest
 
-views-selftest: $(VIEWS)/$(TOP).lef scripts/read_views.py scripts/read_views.tcl
+views-selftest: $(VIEWS)/$(TOP).lef scripts/read_views.py scripts/read_views.tcl scripts/compare_pins.py
 	rm -rf $(VIEW_TEST)
 	mkdir -p $(VIEW_TEST)
 	sed '/^  PIN redirect_valid$$/,/^  END redirect_valid$$/ s/RECT .*/RECT  100 0 100.024 0.084 ;/' \
@@ -336,7 +338,33 @@ views-selftest: $(VIEWS)/$(TOP).lef scripts/read_views.py scripts/read_views.tcl
 	grep '^FAIL' $(VIEW_TEST)/removed_arc.txt
 	grep -q '^FAIL Liberty SS has an arc for every port .*resolve_ready' $(VIEW_TEST)/removed_arc.txt
 	grep -q '^view read-back: FAIL' $(VIEW_TEST)/removed_arc.txt
-	@echo "views-selftest: the read-back failed on each bad input"
+	sed -E '/^ *(cell_leakage_power|min_period|min_pulse_width_(high|low)|max_transition|max_capacitance) *:/d' \
+	    $(VIEWS)/$(TOP)_SS.lib > $(VIEW_TEST)/no_limits_SS.lib
+	! cmp -s $(VIEWS)/$(TOP)_SS.lib $(VIEW_TEST)/no_limits_SS.lib
+	if $(call read_views,SS) --liberty SS=$(VIEW_TEST)/no_limits_SS.lib --flat $(VIEWS)/flat --reuse-flat \
+	    --work $(VIEW_TEST)/no_limits > $(VIEW_TEST)/no_limits.txt 2>&1; then \
+	    echo "views-selftest: the read-back passed a view without limits and leakage"; exit 1; fi
+	grep '^FAIL' $(VIEW_TEST)/no_limits.txt
+	grep -q '^FAIL Liberty SS leakage against the flat block .*no leakage in the view' $(VIEW_TEST)/no_limits.txt
+	grep -q '^FAIL Liberty SS min_period against the flat block .*no minimum period in the view' $(VIEW_TEST)/no_limits.txt
+	grep -q '^FAIL Liberty SS min_pulse_width on the clock pin .*no high pulse width' $(VIEW_TEST)/no_limits.txt
+	grep -q '^FAIL Liberty SS max_transition on every input .*clk has none' $(VIEW_TEST)/no_limits.txt
+	grep -q '^FAIL Liberty SS max_capacitance on every output .*has none' $(VIEW_TEST)/no_limits.txt
+	grep -q '^view read-back: FAIL' $(VIEW_TEST)/no_limits.txt
+	if python3 scripts/compare_pins.py --reference $(VIEWS)/$(TOP).lef $(VIEW_TEST)/moved_pin.lef \
+	    > $(VIEW_TEST)/pins_moved.txt 2>&1; then \
+	    echo "views-selftest: the pin comparison passed a moved pin"; exit 1; fi
+	cat $(VIEW_TEST)/pins_moved.txt
+	grep -q '^FAIL: pin redirect_valid: shapes M5 100.000 0.000 100.024 0.084' $(VIEW_TEST)/pins_moved.txt
+	grep -qx 'FIGURE pins_differing 1' $(VIEW_TEST)/pins_moved.txt
+	sed '/^  PIN resolve_ready$$/,/^  END resolve_ready$$/d' $(VIEWS)/$(TOP).lef > $(VIEW_TEST)/missing_pin.lef
+	! cmp -s $(VIEWS)/$(TOP).lef $(VIEW_TEST)/missing_pin.lef
+	if python3 scripts/compare_pins.py --reference $(VIEWS)/$(TOP).lef $(VIEW_TEST)/missing_pin.lef \
+	    > $(VIEW_TEST)/pins_missing.txt 2>&1; then \
+	    echo "views-selftest: the pin comparison passed a missing pin"; exit 1; fi
+	cat $(VIEW_TEST)/pins_missing.txt
+	grep -q '^FAIL: pin resolve_ready is missing' $(VIEW_TEST)/pins_missing.txt
+	@echo "views-selftest: the read-back and the pin comparison failed on each bad input"
 
 # ============================================================================
 # Checks
