@@ -450,6 +450,20 @@ give about 2.4 mW for each table macro and 4.7 mW for each counter bank at
 estimates. The drop limit of 3% per rail is the block's share, and the drop
 of the parent's grid down to the M9 pins adds to it.
 
+7.3 Leakage in the timing views
+-------------------------------
+
+Each Liberty view gives the block's leakage as ``cell_leakage_power``, in
+the view's leakage unit of 1 pW. It is the leakage of every cell of the
+final netlist that the kit's Liberty views give a leakage for (registers,
+logic, clock tree and hold buffers) and of the 14 macros, at that view's
+corner. The timer finds it in the session that writes the view, with its
+default input activity propagated through the logic for the state
+probabilities. The macro part comes from the kit's typical macro views at
+every corner. The views give no internal or switching power, so a power
+roll-up takes the block's dynamic power from section 7.2 or from its own
+activity.
+
 8. Scan
 =======
 
@@ -560,11 +574,18 @@ The views have the following limits.
   constraints' derates aside. Each setup and hold value is the writer's own
   arc raised by that port's difference between timing with and without the
   derates (16 to 45 ps for setup at SS in run 10), a constant over the
-  table. The clock-to-output arcs are the writer's own, and each has an
-  early copy that reuses the late transition table.
-- The Liberty views hold the boundary arcs only (setup, hold and clock to
-  output). They hold no output transition or capacitance limits, no minimum
-  period or pulse width on ``clk``, no power or leakage data, and their area
+  table. The late clock-to-output arcs are the writer's own.
+- Each output also has an early clock-to-output arc, marked with
+  ``sdf_cond``, which a reader keeps beside the late one and takes for hold.
+  Its delay and transition tables are the output's earliest arrival and
+  transition at the pin, timed without derates from the min paths with the
+  early clock latency, with the SPEF read again at each load of the table.
+  Their index is that load plus the pin's ``capacitance``, which stands for
+  the block's own wire and pins and which a parent adds to the load of both
+  arcs. The early transition is taken at the pin, after the block's wire,
+  while the late one is the writer's figure at the driver, so the early
+  transition can be the larger of the two.
+- The Liberty views hold no internal or switching power, and their area
   attribute is not the die area, which the LEF gives.
 - The kit has one set of extraction rules, so the SPEF of every corner is the
   same extraction, and it holds grounded capacitance only. Crosstalk is not
@@ -580,6 +601,36 @@ The views have the following limits.
 - The views include no test patterns, fault coverage or memory test, no
   power-intent file (the block has one domain), no noise or current-source
   models, and no antenna data in the LEF.
+
+Each Liberty view also gives the block's leakage (section 7.3) and the
+clock and port limits of the following table, each computed in the session
+that writes that corner's view.
+
+==========================  =======  ===========================================
+Attribute                   Pins     Rule
+==========================  =======  ===========================================
+``min_period``              ``clk``  The clock period less the worst setup
+                                     slack of the paths from register or macro
+                                     to register or macro, with the derates
+                                     and the setup uncertainty of mode
+                                     ``func``. Paths from inputs and to
+                                     outputs are left out, because the port
+                                     budgets bound them.
+``min_pulse_width_high``,   ``clk``  The clock's high or low time less the
+``min_pulse_width_low``              worst slack of that pulse-width check
+                                     over the clock pins inside the block,
+                                     with the derates and the tree's
+                                     reconvergence credit, so the tree's
+                                     distortion is included. The kit's macro
+                                     views give no pulse width, so the
+                                     flip-flops set both figures.
+``max_transition``          inputs   The tightest transition limit of the cell
+                                     and macro pins on the input's net, with
+                                     nothing taken off for the block's wire.
+``max_capacitance``         outputs  The driving cell's capacitance limit less
+                                     the wire and pin capacitance that the
+                                     block already puts on the output's net.
+==========================  =======  ===========================================
 
 A read-back reads each view in a fresh session with no block internals. It
 found the LEF's size equal to the die, every pin on its edge and layer, the
@@ -604,3 +655,11 @@ Clock to output, early  -2.1   -2.0   -1.8   ``scan_out[4]``
 Because the setup and hold values carry the derate difference of the same
 timing, their agreement checks that each value sits on the right pin and
 edge rather than the writer's own path search.
+
+The read-back of views with the attributes above also judges, at each
+corner, the early clock to output against the same 5 ps, the leakage
+against the flat block's within 0.1%, the minimum period against the flat
+block's within 0.1 ps, both pulse widths as present and not more than
+0.1 ps below the flat block's, and every input's transition and every
+output's capacitance limit as present, positive and not above the cells'
+own limit as the rules of the table give it.
