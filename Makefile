@@ -263,8 +263,9 @@ views: $(VIEWS)/read_views.pass
 
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V): $(FINAL_GDS)
 
-# Two sessions for each corner, from constraints without the driving cells.
-# The layout tool extracts the parasitics and, at SS, writes the abstract.
+# Two sessions for each corner, the corners side by side, from constraints
+# without the driving cells. The layout tool extracts the parasitics and, at
+# SS, writes the abstract.
 # OpenROAD writes the timing view from the final DEF and that SPEF, because
 # the layout tool's own writer gave up to 12.5 ps less setup than the flat
 # block at the credit inputs. The scan enable is left free, as in the layout
@@ -277,14 +278,16 @@ $(VIEWS)/$(TOP).lef: $(FINAL_GDS) flow/views.tcl flow/views_timing.tcl $(FUNC_SD
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/views.sdc
+	pids=; \
 	$(foreach corner,$(VIEW_CORNERS),\
-	    { $(call view_settings,$(corner)) VIEW_DB=$(FINAL_ODB) \
+	    ( $(call view_settings,$(corner)) VIEW_DB=$(FINAL_ODB) \
 	      $(layout_script) flow/views.tcl > $(VIEWS)/views_$(corner).log 2>&1 \
-	      || { tail -20 $(VIEWS)/views_$(corner).log; exit 1; }; } && \
-	    { $(call view_settings,$(corner)) VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS)/$(TOP)_$(corner).spef \
+	      || { tail -20 $(VIEWS)/views_$(corner).log; exit 1; }; \
+	      $(call view_settings,$(corner)) VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS)/$(TOP)_$(corner).spef \
 	      VIEW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	      $(VIEWER) flow/views_timing.tcl > $(VIEWS)/views_timing_$(corner).log 2>&1 \
-	      || { tail -20 $(VIEWS)/views_timing_$(corner).log; exit 1; }; } &&) true
+	      || { tail -20 $(VIEWS)/views_timing_$(corner).log; exit 1; } ) & pids="$$pids $$!"; ) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	grep -h '^views:' $(VIEWS)/views_SS.log $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/views_timing_$(corner).log)
 	cp $(FINAL_V) $(VIEWS)/$(TOP).v
 	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
@@ -521,7 +524,7 @@ ci-flow: place
 
 # Targets that the sign-off command does not measure, each judged by its own
 # verdict line. Every script also runs once on a bad input (checks-selftest).
-SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final macro-skew macro-pin-hold
+SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final macro-skew macro-pin-hold pins-check power-report
 
 CHECKS      := $(FLOW_WORK)/checks
 CELL_MODELS := $(CHECKS)/cells.v

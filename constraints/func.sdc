@@ -73,3 +73,11 @@ set_input_delay  {*}$outside -max 590 [get_ports {scan_enable scan_in*}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_enable scan_in*}]
 set_output_delay {*}$outside -max 470 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+
+# Where synthesis and the layout flow leave the enable free, it is timed for
+# the hold of the shift paths only. It is held in both modes, so there it gets
+# the whole period: the 590 ps budget had the repairs build its fanout tree
+# of about 600 SLVT buffers (run 13).
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_enable]
+}

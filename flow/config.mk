@@ -119,7 +119,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 # SETUP_SLACK_MARGIN from it, which leaves the floorplan repair at zero.
 export REPAIR_SETUP_MARGIN    = 20
 export HOLD_SLACK_MARGIN      = 10
-export REPAIR_DONT_USE        =
+
+# The repairs behind the tree and at global routing use no SLVT cell: in
+# release 1.0 they had 3,791 SLVT cells after the tree, and the layout meets
+# the clock without them (run 13). The ECO's repair may still use them where
+# a path needs one.
+export REPAIR_DONT_USE        = *_ASAP7_75t_SL
 
 # ============================================================================
 # Routing

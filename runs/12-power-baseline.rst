@@ -75,7 +75,10 @@ SLVT     3,935   10.4%  0.463        1.160
 
 Leakage depends on the cells' input states. The leakage sessions take
 OpenSTA's default states and give 0.438 mW at SS, while the workload's own
-states give 0.595 mW. The SS libraries are characterized at 100 C and the TT
+states give 0.595 mW. The report of this run judged the leakage target on
+the first figure; the report now judges it on the workload's figure, as the
+sign-off power counts it, and this layout misses it by more (0.595 mW against
+0.30 mW). The SS libraries are characterized at 100 C and the TT
 ones at 25 C, which is why SS leaks seven times as much as TT.
 
 Of the 14,671 registers, 13,586 (92.6%) are behind one of the 200 clock
@@ -195,8 +198,7 @@ ungated registers are the candidates for new clock gates.
 ==============
 
 The savings named in section 5 are estimates from the cells' leakage and
-were not run. The leakage target is judged on the leakage sessions' default
-input states, which give 0.157 mW less at SS than the workload's states. The
+were not run. The
 read data of the macros gets no activity in the four-state simulation
 (section 3). Power is for mode ``func`` on the bench's one workload run at
 SS, without glitches, and the macros' power rests on their typical-only
