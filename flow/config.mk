@@ -92,8 +92,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                  = 8
 
 # Pins: north and south edges take vertical layers, the short edges
-# horizontal ones
+# horizontal ones. Every pin keeps its place in the release 1.0 abstract.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_REFERENCE_LEF    = $(PROJECT_DIR)/views/release-1.0/fetch_predictor.lef
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 

@@ -17,11 +17,12 @@ source $::env(FLOW_DIR)/loop_nets.tcl
 # supply vias in the middle of the logic band, while the vertical layers
 # stay under 30% used. M4 and M6 carry no cell pins, so they keep 15% of
 # their tracks back for vias rather than the platform's 25%; M2, which
-# reaches the pins, keeps 25%.
+# reaches the pins, keeps 25%. With the pins of release 1.0 held, one M4 edge
+# stayed a track over, with free tracks under it, so M4 keeps 10% (run 13).
 foreach {layer adjustment} {
     M2  0.25
     M3  0.25
-    M4  0.15
+    M4  0.10
     M5  0.25
     M6  0.15
     M7  0.25
