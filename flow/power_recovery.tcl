@@ -9,12 +9,14 @@
 # and the hold margin (or their hold slack before, if that was less). The
 # drivers count because a smaller input load speeds up every other path
 # through them. Cells on the loops between the table copies keep the loop
-# margin for setup instead, since the loops have a budget of their own.
+# margin for setup instead, since the loops have a budget of their own, and
+# so do the cells on their nets, which also keep their size.
 # Clock network cells, clock gates and held cells are left alone.
 
 namespace eval ::recovery {
     variable dont_use  {}
     variable loop_ends {}
+    variable loop_nets {}
     variable changed   {}
 }
 
@@ -120,7 +122,30 @@ proc ::recovery::loop_cells {} {
         }
     }
     set ::recovery::loop_ends [list $macros $loop_pins]
+
+    # Nets on the loops: a cell on one keeps the loop margin and its size,
+    # since a new size would route the loop net again
+    variable loop_nets [dict create]
+    foreach name [dict keys $cells] {
+        foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+            foreach net [get_nets -quiet -of_objects $pin] {
+                dict set loop_nets [get_full_name $net] 1
+            }
+        }
+    }
     return $cells
+}
+
+proc ::recovery::on_loop_net {cell} {
+    variable loop_nets
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            if {[dict exists $loop_nets [get_full_name $net]]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 proc ::recovery::on_clock_net {inst} {
@@ -221,7 +246,7 @@ proc ::recovery::recover {setup_margin loop_margin hold_margin sizing} {
     # Thresholds
     foreach candidate [candidates {SL L}] {
         lassign $candidate cell slack
-        set margin [expr {[dict exists $loops [get_full_name $cell]] ? $loop_margin : $setup_margin}]
+        set margin [expr {[on_loop_net $cell] ? $loop_margin : $setup_margin}]
         if {$slack < $margin} continue
         dict incr counts tried
 
@@ -252,7 +277,8 @@ proc ::recovery::recover {setup_margin loop_margin hold_margin sizing} {
     }
     foreach candidate [candidates {SL L R}] {
         lassign $candidate cell slack
-        set margin [expr {[dict exists $loops [get_full_name $cell]] ? $loop_margin : $setup_margin}]
+        if {[on_loop_net $cell]} continue
+        set margin $setup_margin
         if {$slack < $margin} continue
         dict incr counts tried
 

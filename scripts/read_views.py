@@ -11,6 +11,7 @@ import re
 import shlex
 import socket
 import subprocess
+from concurrent.futures import ThreadPoolExecutor
 import sys
 from pathlib import Path
 
@@ -574,11 +575,11 @@ def main():
     else:
         verdict("LEF reads over the technology LEF", False, f"the session did not finish, see {work / 'abstract.log'}")
 
-    # Liberty, one corner a session, and the flat block beside it
+    # Liberty, one corner a session, and the flat block beside it. The
+    # sessions of all corners run side by side, and are judged in order.
     sdc = views / "views.sdc"
-    for corner, libraries in corners.items():
-        liberty = liberties[corner]
-        print(f"corner {corner}: {liberty}")
+
+    def flat_session(corner, libraries):
         flat_log = flat_dir / f"flat_{corner}.log"
         flat = read_log(flat_log) if arguments.reuse_flat else None
         if flat is None:
@@ -587,18 +588,31 @@ def main():
                                        "VIEW_SPEF": str(views / f"{arguments.top}_{corner}.spef"),
                                        "VIEW_SDC": str(sdc), "VIEW_WORK": str(work)},
                                flat_log, arguments.timeout)
-        if not flat[1]:
-            verdict(f"flat block at {corner}", False, f"the session did not finish, see {flat_log}")
-            continue
-        if not liberty.is_file():
-            verdict(f"Liberty {corner} reads in a parent", False, f"no file {liberty}")
-            continue
+        return flat
+
+    def model_session(corner):
         model_work = work / corner
         model_work.mkdir(parents=True, exist_ok=True)
-        model = run_session(timer, {"VIEW_SESSION": "model", "VIEW_TOP": arguments.top,
-                                    "VIEW_LIBS": str(liberty), "VIEW_SDC": str(sdc), "VIEW_WORK": str(model_work)},
-                            model_work / "model.log", arguments.timeout)
-        judge_liberty(corner, liberty, model, flat, lef_pins)
+        return run_session(timer, {"VIEW_SESSION": "model", "VIEW_TOP": arguments.top,
+                                   "VIEW_LIBS": str(liberties[corner]), "VIEW_SDC": str(sdc),
+                                   "VIEW_WORK": str(model_work)},
+                           model_work / "model.log", arguments.timeout)
+
+    with ThreadPoolExecutor(max_workers=2 * len(corners)) as pool:
+        flats = {corner: pool.submit(flat_session, corner, libraries) for corner, libraries in corners.items()}
+        models = {corner: pool.submit(model_session, corner) for corner in corners if liberties[corner].is_file()}
+
+    for corner in corners:
+        liberty = liberties[corner]
+        print(f"corner {corner}: {liberty}")
+        flat = flats[corner].result()
+        if not flat[1]:
+            verdict(f"flat block at {corner}", False, f"the session did not finish, see {flat_dir / f'flat_{corner}.log'}")
+            continue
+        if corner not in models:
+            verdict(f"Liberty {corner} reads in a parent", False, f"no file {liberty}")
+            continue
+        judge_liberty(corner, liberty, models[corner].result(), flat, lef_pins)
 
     # Copies for the repository
     for built in [lef] + [liberties[corner] for corner in corners]:
