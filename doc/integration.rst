@@ -64,7 +64,8 @@ The pins of each port are placed next to the logic that drives or first
 registers them, so the ports of one edge overlap and the bits of a port are
 not in index order. Positions are pin centres, with x measured from the west
 edge of the die. The following table gives the ports of the long edges on the
-layout of commit 42e44cc (run 10).
+layout of commit 42e44cc (run 10). Release 1.1 holds every pin at its release
+1.0 place, layer and shape, which ``make pins-check`` compares.
 
 ==================================  ===  ====  =====  ================  ==================
 Port                                Dir  Bits  Edge   Layers (pins)     x (um)
@@ -204,17 +205,17 @@ The insertion delay of a register is taken from the ``clk`` pin to the
 register's clock pin, midway between its early and late arrival, because the
 port budgets count from the mean of these figures (section 4). The early and
 late arrivals include the derate of 5% on cells and nets. The following table
-gives the figures of the 14,671 registers on the layout of commit 42e44cc
-(run 10) with its extracted parasitics, each corner timed in a session of
-its own in mode ``func``.
+gives the figures of the 14,671 registers on the release 1.1 layout (run 14)
+with its extracted parasitics, each corner timed in a session of its own in
+mode ``func``.
 
 ====================================  =====  =====
 Figure (ps)                           SS     FF
 ====================================  =====  =====
-Register insertion delay, minimum     386.7  203.4
-Register insertion delay, mean        403.3  218.1
-Register insertion delay, maximum     423.4  233.6
-Register skew (maximum less minimum)  36.8   30.2
+Register insertion delay, minimum     376.6  205.0
+Register insertion delay, mean        403.0  220.9
+Register insertion delay, maximum     424.9  234.2
+Register skew (maximum less minimum)  48.3   29.2
 ====================================  =====  =====
 
 The 20 macro clock pins are balanced on their own branch, and their arrivals
@@ -234,8 +235,7 @@ uncertainty of 8 ps, and count its own clock's offset from the block's mean
 insertion delay into it.
 
 The following table gives the block's hold slack against that minimum at FF,
-the binding corner, on the layout of commit 42e44cc (run 10) in mode
-``func``. At an input it is the time by which the parent's data may change
+the binding corner, on the release 1.1 layout (run 14) in mode ``func``. At an input it is the time by which the parent's data may change
 before the block's mean clock arrival, and at an output the time by which
 the parent's capturing clock may arrive after it. It changes with every
 layout, so the parent should not plan on it, and it should keep at least the
@@ -244,12 +244,12 @@ block's hold uncertainty of 8 ps at its side of every port.
 ===================================  ===  =======
 Ports                                Dir  FF (ps)
 ===================================  ===  =======
-``redirect_*``                       in   33.0
-``rst_n``                            in   52.0
-``resolve_valid``, ``resolve_data``  in   29.5
-``resolve_ready``                    out  82.8
-``predict_credit_thread*``           in   44.3
-``predict_*`` outputs                out  49.8
+``redirect_*``                       in   27.3
+``rst_n``                            in   53.8
+``resolve_valid``, ``resolve_data``  in   27.7
+``resolve_ready``                    out  74.0
+``predict_credit_thread*``           in   30.7
+``predict_*`` outputs                out  51.7
 ===================================  ===  =======
 
 4. Port budgets
@@ -281,9 +281,10 @@ Ports                                Dir  Edge   func (ps)  Block (ps)  shift (p
 ``scan_out``                         out  east   470        671         3000
 ===================================  ===  =====  =========  ==========  ============
 
-The constraints of mode ``func`` also give ``scan_enable`` an input budget of
-590 ps, which applies only where the enable is left free, as in the timing
-views (section 9).
+Where the enable is left free, as in the timing views (section 9), the
+constraints of mode ``func`` give ``scan_enable`` the whole period, because
+it is held in both modes and is timed there for the hold of the shift paths
+only.
 
 4.2 Drivers, loads and variation
 --------------------------------
@@ -313,21 +314,21 @@ An early derate on their checks would ease hold, so there is none.
 -----------------------------------
 
 The following table gives the block's setup slack against the budgets at SS
-in mode ``func`` on the layout of commit 42e44cc (run 10), with the worst
-path of each group.
+in mode ``func`` on the release 1.1 layout (run 14), with the worst path of
+each group.
 
 ===================================  ===  ========  ======================================
 Ports                                Dir  Slack ps  Worst path
 ===================================  ===  ========  ======================================
-``redirect_*``                       in   49.2      ``redirect_valid`` to the redirect
-                                                    target register of thread 0
-``rst_n``                            in   96.4      to the output register's clock gate
-``resolve_valid``, ``resolve_data``  in   230.8     ``resolve_valid`` to the record
+``redirect_*``                       in   32.3      ``redirect_checkpoint[5]`` to the
+                                                    redirect select register of thread 0
+``rst_n``                            in   39.5      to an output register
+``resolve_valid``, ``resolve_data``  in   189.3     ``resolve_valid`` to the record
                                                     intake's clock gate
-``resolve_ready``                    out  152.4     from the record intake register
-``predict_credit_thread*``           in   41.6      ``predict_credit_thread0[0]`` to the
+``resolve_ready``                    out  83.0      from the record intake register
+``predict_credit_thread*``           in   27.5      ``predict_credit_thread1[0]`` to the
                                                     credit counter
-``predict_*`` outputs                out  360.5     from the output register
+``predict_*`` outputs                out  364.7     from the output register
 ===================================  ===  ========  ======================================
 
 The scan ports are timed in mode ``func`` with the budgets of ``redirect_*``
@@ -433,16 +434,36 @@ Net      Layer  Direction    Count  Centres (um)                    Extent (um)
 -------------------------
 
 The following table gives the power and the static drop at SS on the
-workload run, from the layout of commit 42e44cc (run 10).
+workload run, from the sign-off command on the release 1.1 layout (run 14).
 
 =======================  ==============  ==================================
 Figure                   Value           Limit
 =======================  ==============  ==================================
-Power of the block       55.0 mW         none
+Power of the block       54.1 mW         none
 Power of the 14 macros   47.8 mW         none
 Static drop, worst rail  0.77% (4.9 mV)  3% of the supply on each rail
                                          (18.9 mV at 0.63 V)
 =======================  ==============  ==================================
+
+The following table gives the standard-cell power of the same layout and
+workload at SS by group and kind, from ``make power-report`` (run 14). It
+reads 1.9% above the sign-off command's standard-cell figure (6.26 mW),
+because it takes the flow's extraction. Leakage is taken with the
+workload's input states.
+
+================  ======  ========  =========  =======  =====
+Group (mW)        Cells   Internal  Switching  Leakage  Total
+================  ======  ========  =========  =======  =====
+Clock-tree cells  1,475   0.630     0.979      0.011    1.620
+Registers         14,671  1.932     0.186      0.057    2.175
+Clock gates       219     0.058     0.002      0.001    0.061
+Other logic       21,376  0.707     1.739      0.075    2.521
+Standard cells    37,741  3.327     2.906      0.144    6.377
+================  ======  ========  =========  =======  =====
+
+Of the registers, 95.1% sit behind one of the 219 clock gates. SLVT cells
+are 0.84% of the standard cells. Standard-cell leakage is 0.012 mW at TT and
+0.008 mW at FF, with the timer's default input states.
 
 The macro power comes from the kit's macro views, which are typical only and
 give about 2.4 mW for each table macro and 4.7 mW for each counter bank at
@@ -638,19 +659,35 @@ supply pins on M9, M1 to M7 blocked over the whole block, M8 and M9 holding
 only the straps, and an arc for every port in each Liberty view. It then
 timed each corner's view inside a parent of its own in OpenSTA against the
 flat block (final netlist and SPEF) at that corner. The following table gives
-the largest difference of each kind on the views of commit 42e44cc (run 10),
+the largest difference of each kind on the views of release 1.1 (run 14),
 view less flat block, against a tolerance of 5 ps for setup and clock to
 output. A negative setup or clock-to-output figure makes the view optimistic.
 
 ======================  =====  =====  =====  ==============================
 Figure (ps)             SS     TT     FF     Port
 ======================  =====  =====  =====  ==============================
-Setup requirement       +0.0   -0.0   +0.0   ``redirect_address``,
-                                             ``resolve_data``
-Clock to output, late   -2.4   -2.2   -2.0   ``scan_out[4]``
-Hold requirement        -0.0   +0.0   +0.0   ``resolve_data``
-Clock to output, early  -2.1   -2.0   -1.8   ``scan_out[4]``
+Setup requirement       -0.0   -0.0   +0.0   ``resolve_data``,
+                                             ``predict_credit_thread*``
+Clock to output, late   -2.2   -2.0   -1.9   ``predict_block1_counters[2]``
+Hold requirement        -0.0   +0.0   +0.0   ``predict_credit_thread0[4]``,
+                                             ``resolve_data``, ``scan_in``
+Clock to output, early  -0.1   -0.1   -0.1   ``predict_block0_start``,
+                                             ``predict_block0_successor``
 ======================  =====  =====  =====  ==============================
+
+The following table gives the view's clock and power figures of release 1.1
+(run 14), each equal to the flat block's.
+
+==============================  ============  ============  ============
+Figure                          SS            TT            FF
+==============================  ============  ============  ============
+Leakage, block (mW)             1.9423        1.8174        1.8130
+Minimum period (ps)             1151.10       898.45        773.54
+Minimum pulse width, high (ps)  47.68         37.24         27.38
+Minimum pulse width, low (ps)   82.94         49.33         38.26
+Input transition limit (ps)     320           320           320
+Output load limit (fF)          85.9 to 92.0  85.9 to 92.0  85.9 to 92.0
+==============================  ============  ============  ============
 
 Because the setup and hold values carry the derate difference of the same
 timing, their agreement checks that each value sits on the right pin and
