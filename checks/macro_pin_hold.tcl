@@ -19,7 +19,10 @@
 # its name or kind. The placement repair buffers these wires for setup, as
 # the budget plans, and the repairs after it must leave them alone. A cell
 # that is not in the placed layout's path of the same pin, and every delay
-# cell, is therefore counted as a hold buffer.
+# cell, is therefore counted as a hold buffer. A cell of the placed path is
+# found again by its name, since the repairs may resize it into another
+# family of the same function (an inverter into a clock inverter); such
+# cells are listed.
 
 set loop_pins      {addr_in ce_in we_in raddr_in waddr_in ren_in wen_in}
 set macro_count    14
@@ -215,15 +218,20 @@ dict for {pin cells} $missing {
 dict for {pin cell} $rebuilt {
     puts "mux rebuilt at $pin: [join $cell { }] for [join [lindex [dict get $mux $pin] end] { }]"
 }
+set resized {}
 dict for {pin cells} $final {
     set reference [expr {[dict exists $placed $pin] ? [dict get $placed $pin] : {}}]
+    set names [lmap item $reference {lindex $item 0}]
     set holds 0
     foreach cell $cells {
         lassign $cell name kind
         dict set repeaters $name $kind
-        if {[string match HB* $kind] || [lsearch -exact $reference $cell] < 0} {
+        set index [lsearch -exact $names $name]
+        if {[string match HB* $kind] || $index < 0} {
             dict set added $name $kind
             incr holds
+        } elseif {[lindex $reference $index 1] ne $kind} {
+            dict set resized $name "[lindex $reference $index 1] to $kind"
         }
     }
     if {$holds} {
@@ -242,7 +250,11 @@ foreach kind [dict values $repeaters] {
 puts "cells after the mux by family: [lsort -stride 2 -index 0 $kinds]"
 puts "FIGURE macro_loop_pins $pins"
 puts "FIGURE macro_loop_cells_after_mux [dict size $repeaters]"
+dict for {name change} $resized {
+    puts "resized into another family on a loop path: $name, $change"
+}
 puts "FIGURE macro_loop_cells_added_after_placement [dict size $added]"
+puts "FIGURE macro_loop_cells_resized_to_other_family [dict size $resized]"
 puts "FIGURE macro_loop_pins_mux_rebuilt [dict size $rebuilt]"
 puts "FIGURE macro_loop_pins_without_mux [dict size $missing]"
 puts "FIGURE macro_loop_pins_with_hold_buffer $flagged"
