@@ -29,10 +29,18 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 09    6e1ee5d   GDS, sign-off    +46.2    0      +10.0    0         0      8,051       09-die-and-congestion.rst
 10    42e44cc   GDS, sign-off    +44.0    0      +10.1    0         0      8,065       10-closure-signoff.rst
 11    7f1131a   GDS, release     +44.0    0      +10.1    0         0      8,065       11-release.rst
+12    6131661   power report     +44.0    0      +10.1    0         0      8,065       12-power-baseline.rst
+13    77ef139   GDS, trials      +24.1    0      +10.7    0 to 6    0      -           13-power-recovery.rst
+14    dc2fcc3   GDS, sign-off    +25.7    0      +16.6    0         0      8,046       14-release-record.rst
+15    df7ef2e   GDS, release     +25.7    0      +16.6    0         0      8,046       15-release-first.rst
+16    6805365   GDS, release     +25.7    0      +16.6    0         0      8,046       16-release.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
 Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
-Run 05 row gives the worse of its two trials (TNS in ns). A dash is a figure
+Run 05 row gives the worse of its two trials (TNS in ns). Run 12 measured
+the release 1.0 layout of run 11. Run 13 row gives the worst of its trials
+that the sign-off command judged (t2 to t4) and the overflow of the release
+settings over three placer seeds. A dash is a figure
 that the run did not report.
 Overflow is the global router's overflow in tracks before detailed routing
 (up to run 08 where its first route ends, from run 09 on after its last
