@@ -15,11 +15,47 @@ KIT  := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 
 # ============================================================================
+# Speed grades
+# ============================================================================
+
+# One RTL, flow and checkout closes each grade: GRADE=850 (the default) or
+# GRADE=900. A grade has its own period, constraints, sign-off configuration,
+# committed views (views/NAME.lef, views/NAME_CORNER.lib) and build folder,
+# so the two build side by side and a clean empties only its own folder. The
+# 900 MHz constraints and design description are made from the 850 MHz ones
+# (make grade-files).
+GRADE ?= 850
+ifeq ($(GRADE),850)
+GRADE_NAME := $(TOP)
+PERIOD_NS  := 1.176
+FUNC_SDC   := constraints/func.sdc
+else ifeq ($(GRADE),900)
+GRADE_NAME := $(TOP)_900
+PERIOD_NS  := 1.111
+FUNC_SDC   := constraints/func_900.sdc
+else
+$(error GRADE is 850 or 900, not $(GRADE))
+endif
+BUILD          := build/$(GRADE)
+
+# Margins in ps that make path-report judges: setup at SS on every path, the
+# loops between the table copies at SS, and hold at FF. The 850 MHz grade
+# keeps the loop budget of +100 ps (Specification, section 11); the 900 MHz
+# grade holds the loops to the setup margin, and what they keep above it is
+# the margin left for the macros' slow-corner timing.
+SETUP_MARGIN_PS := 20
+HOLD_MARGIN_PS  := 10
+LOOP_MARGIN_PS  := $(if $(filter 900,$(GRADE)),20,100)
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+GRADE_FILES    := constraints/func_900.sdc design_900.json
+
+export GRADE BUILD FUNC_SDC
+
+# ============================================================================
 # Sources
 # ============================================================================
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
 # ============================================================================
@@ -39,7 +75,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT,\
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
 
-MACRO_DIR  := build/macros
+MACRO_DIR  := $(BUILD)/macros
 MACRO_SET  := $(MACRO_DIR)/manifest.txt
 MACRO_LEFS := $(MACRO_DIR)/lef/fakeram_256x64.lef $(MACRO_DIR)/lef/fakeregfile_64x64.lef
 MACRO_LIBS := $(MACRO_DIR)/lib/fakeram_256x64.lib $(MACRO_DIR)/lib/fakeregfile_64x64.lib
@@ -52,7 +88,7 @@ export TOP RTL_FILES SLOW_LIBS MACRO_LIBS THREADS
 
 # Trials run in a folder of their own (make place FLOW_WORK=...), and every
 # layout product, report and check below follows it.
-FLOW_WORK := $(CURDIR)/build/flow
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/base
 REPORTS   := $(FLOW_WORK)/reports/asap7/$(TOP)/base
 LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/base
@@ -63,8 +99,8 @@ LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/base
 
 # A stamp changes only when the content of its files does, so a stage is
 # redone only when one of its own inputs changed. Synthesis keeps its stamp
-# in build/, and each layout work folder keeps its own.
-STAMPS        := build/stamps
+# in the grade's build folder, and each layout work folder keeps its own.
+STAMPS        := $(BUILD)/stamps
 LAYOUT_STAMPS := $(FLOW_WORK)/stamps
 
 # $(call stamp,STAMP,FILES)
@@ -103,7 +139,7 @@ $(MACRO_SET): scripts/macro_set.tcl
 # Synthesis
 # ============================================================================
 
-SYNTH_DIR     := build/synth
+SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: synth synth-depths
@@ -294,11 +330,13 @@ $(VIEWS)/$(TOP).lef: $(FINAL_GDS) flow/views.tcl flow/views_timing.tcl $(FUNC_SD
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
 
 # The committed copies in views/ are renewed only by hand, after a layout
-# change; the sign-off command compares them with the views just built.
+# change; the sign-off command compares them with the views just built. Each
+# grade writes only its own: views/$(GRADE_NAME).lef and views/$(GRADE_NAME)_CORNER.lib.
 .PHONY: views-update
 views-update: $(VIEWS)/read_views.pass
 	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/
+	cp $(VIEWS)/$(TOP).lef views/$(GRADE_NAME).lef
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS)/$(TOP)_$(corner).lib views/$(GRADE_NAME)_$(corner).lib;)
 
 # Read-back in fresh sessions with no block internals: the abstract in
 # OpenROAD, each corner's Liberty in a parent of its own in OpenSTA, against
@@ -393,7 +431,7 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb $(SYNTH_NETLIST)
 	$(call prove,$(FLOW_WORK)/equivalence,$(RESULTS)/$(EQ_STAGE).v,$(SYNTH_DIR)/stages)
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out $(FLOW_WORK)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(FLOW_WORK)/signoff-early
 
 FLOORPLAN_CHECK = LAYOUT_DEF=$(1) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
     OUTLINE=$(2) CONFIG=flow/config.mk $(VIEWER) scripts/check_floorplan.tcl
@@ -443,9 +481,9 @@ POWER_STAGES := synthesis=$(RESULTS)/1_2_yosys.v; floorplan repair=$(RESULTS)/2_
     repair at global routing=$(RESULTS)/5_route.v; finish=$(RESULTS)/6_final.v; ECO=$(FINAL_V)
 
 POWER_VCD  := $(POWER)/activity.vcd
-POWER_RUN  := +test=workload +period_ns=1.176 +activity_dump=$(POWER_VCD)
+POWER_RUN  := +test=workload +period_ns=$(PERIOD_NS) +activity_dump=$(POWER_VCD)
 
-power_summary = python3 scripts/power_report.py --work $(1) --report $(1)/power_report.txt --stages "$(POWER_STAGES)"
+power_summary = python3 scripts/power_report.py --grade $(GRADE) --work $(1) --report $(1)/power_report.txt --stages "$(POWER_STAGES)"
 
 .PHONY: power-report power-report-selftest
 power-report: $(FLOW_WORK)/checks/cells.v $(FINAL_DEF) $(FINAL_V) scripts/power_report.sh \
@@ -455,7 +493,7 @@ power-report: $(FLOW_WORK)/checks/cells.v $(FINAL_DEF) $(FINAL_V) scripts/power_
 	    CELL_MODELS=$(FLOW_WORK)/checks/cells.v NETLIST=$(FINAL_V) VCD=$(POWER_VCD) DEF=$(FINAL_DEF) \
 	    SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(FUNC_SDC) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	    LIBS_SS="$(call corner_libs,SS) $(MACRO_LIBS)" LIBS_TT="$(call corner_libs,TT) $(MACRO_LIBS)" \
-	    LIBS_FF="$(call corner_libs,FF) $(MACRO_LIBS)" STAGES="$(POWER_STAGES)" \
+	    LIBS_FF="$(call corner_libs,FF) $(MACRO_LIBS)" STAGES="$(POWER_STAGES)" POWER_GRADE=$(GRADE) \
 	    bash scripts/power_report.sh $(POWER)
 
 # The report must fail by its verdict on a copy of the session outputs that
@@ -481,7 +519,8 @@ power-report-selftest:
 .PHONY: ci ci-flow signoff signoff-scripts clean
 
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) grade-files-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) bench-four-state
 	$(MAKE) bench-selftest
 	$(MAKE) ci-flow
@@ -498,10 +537,10 @@ bench-selftest:
 BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' ',')
 
 bench-four-state:
-	mkdir -p build/tb-four-state
+	mkdir -p $(BUILD)/tb-four-state
 	@failed=0; for run in $(BENCH_RUNS); do \
-	    args=$$(echo $$run | tr ',' ' '); log=build/tb-four-state/$$(echo $$run | tr -d '+' | tr '=,' '_.').log; \
-	    $(call simulate,tb/four_state.f,fetch_predictor_tb,$$args +period_ns=1.176) > $$log 2>&1 || true; \
+	    args=$$(echo $$run | tr ',' ' '); log=$(BUILD)/tb-four-state/$$(echo $$run | tr -d '+' | tr '=,' '_.').log; \
+	    $(call simulate,tb/four_state.f,fetch_predictor_tb,$$args +period_ns=$(PERIOD_NS)) > $$log 2>&1 || true; \
 	    last=$$(grep -v '^$$' $$log | tail -n 1); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
 	    else echo "FAIL  $$args: $$last"; failed=$$((failed + 1)); fi; \
@@ -569,7 +608,8 @@ macro-skew: $(FINAL_DEF)
 .PHONY: path-report
 
 # $(call path_report,CORNER,MODE,SDC)
-path_report = CORNER=$(1) MODE=$(2) SDC=$(3) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+path_report = SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) LOOP_MARGIN_PS=$(LOOP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+    CORNER=$(1) MODE=$(2) SDC=$(3) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
     LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" DEF=$(FINAL_DEF) SPEF=$(ECO_RESULTS)/6_final.spef \
     REPORT=$(CHECKS)/path_report_$(1)_$(2).txt $(VIEWER) scripts/path_report.tcl > $(CHECKS)/path_report_$(1)_$(2).log 2>&1
 
@@ -586,6 +626,43 @@ path-report: $(FINAL_DEF) $(FUNC_SDC) scripts/path_report.tcl
 	cat $(CHECKS)/path_report.txt; \
 	grep -hE '^FAIL|rror' $(CHECKS)/path_report_*.log || true; \
 	exit $$status
+
+# Setup at SS by path group after placement, after the clock tree and after
+# routing (the base layout before the ECO), and the 20 worst endpoints by
+# unit, for the run records; the three sessions run side by side.
+stage_timing = STAGE=$(1) DB=$(2) SPEF=$(3) SDC=$(FUNC_SDC) LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+    REPORT=$(CHECKS)/stage_timing_$(1).txt $(layout_script) scripts/stage_timing.tcl \
+    > $(CHECKS)/stage_timing_$(1).log 2>&1
+
+.PHONY: stage-timing
+stage-timing: $(RESULTS)/6_final.gds scripts/stage_timing.tcl
+	mkdir -p $(CHECKS)
+	status=0; \
+	( $(call stage_timing,place,$(RESULTS)/3_place.odb,) ) & p1=$$!; \
+	( $(call stage_timing,cts,$(RESULTS)/4_cts.odb,) ) & p2=$$!; \
+	( $(call stage_timing,route,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef) ) & p3=$$!; \
+	for pid in $$p1 $$p2 $$p3; do wait $$pid || status=1; done; \
+	cat $(foreach stage,place cts route,$(CHECKS)/stage_timing_$(stage).txt) | grep -v '^FIGURE' \
+	    > $(CHECKS)/stage_timing.txt; \
+	cat $(CHECKS)/stage_timing.txt; \
+	grep -h '^FAIL' $(CHECKS)/stage_timing_*.log || true; \
+	exit $$status
+
+# The margins must fail where a slack is under them: the SS session again,
+# with margins above any slack the layout can have.
+.PHONY: path-report-selftest
+path-report-selftest: $(FINAL_DEF) $(FUNC_SDC) scripts/path_report.tcl
+	mkdir -p $(CHECKS)/selftest
+	if SETUP_MARGIN_PS=2000 LOOP_MARGIN_PS=2000 HOLD_MARGIN_PS=2000 CORNER=SS MODE=func SDC=$(FUNC_SDC) \
+	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(call corner_libs,SS) $(MACRO_LIBS)" \
+	    DEF=$(FINAL_DEF) SPEF=$(ECO_RESULTS)/6_final.spef REPORT=$(CHECKS)/selftest/path_report.txt \
+	    $(VIEWER) scripts/path_report.tcl > $(CHECKS)/selftest/path_report.log 2>&1; then \
+	    echo "path-report-selftest: the report passed slacks under a margin of 2000 ps"; exit 1; fi
+	grep -E '^FAIL' $(CHECKS)/selftest/path_report.log
+	grep -q '^FAIL worst setup at SS in func: slack .* under the margin of 2000.0 ps' $(CHECKS)/selftest/path_report.log
+	grep -q '^FAIL loop a_to_b at SS: slack .* under the margin of 2000.0 ps' $(CHECKS)/selftest/path_report.log
+	grep -q '^FAIL: ss_func: 0 sections missing, 3 slacks under their margins' $(CHECKS)/selftest/path_report.log
+	@echo "path-report-selftest: the report failed on slacks under its margins"
 
 scan-shift: $(CELL_MODELS) $(FINAL_V)
 	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(FINAL_V) $(CHECKS)/scan_shift $(CELL_MODELS)
@@ -640,10 +717,10 @@ checks-selftest: $(CELL_MODELS) $(FINAL_V)
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf build/*
+	rm -rf $(BUILD)
 	$(MAKE) eco
 	status=0; $(MAKE) views || status=1; \
-	    signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=$$?; \
+	    signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	    $(MAKE) signoff-scripts || status=1; \
 	    $(MAKE) path-report || status=1; exit $$status
 
@@ -658,4 +735,18 @@ signoff-scripts:
 	done; exit $$failed
 
 clean:
-	rm -rf build/*
+	rm -rf $(BUILD)
+
+# ============================================================================
+# Grade files
+# ============================================================================
+
+# The 900 MHz grade's constraints and design description, made from the
+# 850 MHz ones; grade-files-check fails where a committed copy differs.
+.PHONY: grade-files grade-files-check
+grade-files:
+	python3 scripts/grade_files.py --grade 900 --out .
+
+grade-files-check:
+	rm -rf $(BUILD)/grade-files
+	python3 scripts/grade_files.py --grade 900 --out $(BUILD)/grade-files --check

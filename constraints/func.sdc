@@ -1,6 +1,8 @@
 # ============================================================================
 # func.sdc  -  functional mode at 850 MHz
 # ============================================================================
+# The 900 MHz grade's constraints (func_900.sdc) are made from this file by
+# scripts/grade_files.py, with the period below changed; edit only this file.
 
 source /opt/signoff/sdc.tcl
 
@@ -8,7 +10,9 @@ source /opt/signoff/sdc.tcl
 # Clock
 # ============================================================================
 
-create_clock -name clk -period 1176 [get_ports clk]
+# Period in ps of the grade: 1176 at 850 MHz
+set func_period_ps 1176
+create_clock -name clk -period $func_period_ps [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 

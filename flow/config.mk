@@ -7,14 +7,21 @@ export PLATFORM     = asap7
 
 export FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
 export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-export MACRO_DIR    = $(PROJECT_DIR)/build/macros
+
+# Speed grade (850 or 900), its build folder and its functional constraints,
+# as the project's Makefile sets them
+export GRADE    ?= 850
+export BUILD    ?= build/$(GRADE)
+export FUNC_SDC ?= constraints/func.sdc
+
+export MACRO_DIR    = $(PROJECT_DIR)/$(BUILD)/macros
 
 # ============================================================================
 # Netlist and constraints
 # ============================================================================
 
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(DESIGN_NAME).v
-export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(BUILD)/synth/$(DESIGN_NAME).v
+export SDC_FILE            = $(PROJECT_DIR)/$(FUNC_SDC)
 
 # The flow times the scan paths too, so that they get hold repair; sign-off
 # holds the enable by case analysis in each mode.
@@ -145,6 +152,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
 export RECOVERY_SETUP_MARGIN = 25
 export RECOVERY_LOOP_MARGIN  = 110
 export RECOVERY_SIZING       = 1
+
+# The 900 MHz grade holds the loops to the setup margin like every other
+# path: what they keep above it is the margin left for the macros'
+# slow-corner timing.
+ifeq ($(GRADE),900)
+export RECOVERY_LOOP_MARGIN  = $(RECOVERY_SETUP_MARGIN)
+endif
 
 # ============================================================================
 # Final report

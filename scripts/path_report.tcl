@@ -34,6 +34,26 @@ proc fail {text} {
 # session fails at its end
 set gaps 0
 
+# Margins of the grade in ps, judged at the end: setup at SS (SETUP_MARGIN_PS),
+# the loops between the table copies at SS (LOOP_MARGIN_PS) and hold at FF
+# (HOLD_MARGIN_PS). A slack under its margin fails the session.
+foreach name {SETUP_MARGIN_PS LOOP_MARGIN_PS HOLD_MARGIN_PS} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+        puts "FAIL: $tag: $name is not set"
+        exit 1
+    }
+}
+set misses 0
+
+proc judge {what slack margin} {
+    if {$slack >= $margin} {
+        line [format "PASS %s: slack %.1f ps, margin %.1f ps" $what $slack $margin]
+    } else {
+        line [format "FAIL %s: slack %.1f ps, under the margin of %.1f ps" $what $slack $margin]
+        incr ::misses
+    }
+}
+
 proc gap {text} {
     return -code error -errorcode MISSING $text
 }
@@ -81,6 +101,7 @@ proc worst_path {title figure_name args} {
     line "  required      $required ps"
     line "  slack         $slack ps"
     figure $figure_name $slack
+    return $slack
 }
 
 # ---------------------------------------------------------------------------
@@ -152,7 +173,12 @@ section {
 # ---------------------------------------------------------------------------
 
 section {
-    worst_path "Worst $kind path at $corner in $mode" ${kind}_slack_$tag -path_delay $side
+    set worst [worst_path "Worst $kind path at $corner in $mode" ${kind}_slack_$tag -path_delay $side]
+    if {$mode eq "func" && $corner eq "SS"} {
+        judge "worst setup at SS in $mode" $worst $::env(SETUP_MARGIN_PS)
+    } elseif {$corner eq "FF"} {
+        judge "worst hold at FF in $mode" $worst $::env(HOLD_MARGIN_PS)
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -229,8 +255,9 @@ if {$late && $mode eq "func"} {
             if {![dict size $reached]} {
                 gap "loop $name: no path from the macros of $from to those of $to"
             }
-            worst_path "Loop $name at $corner: $from macros to the $to address and enable pins" \
-                loop_${name}_slack_$tag -from $starts -to $ends -path_delay max
+            set slack [worst_path "Loop $name at $corner: $from macros to the $to address and enable pins" \
+                loop_${name}_slack_$tag -from $starts -to $ends -path_delay max]
+            judge "loop $name at $corner" $slack $::env(LOOP_MARGIN_PS)
             line "  pins reached  [lsort -stride 2 $reached]"
         }
     }
@@ -278,8 +305,8 @@ if {$mode eq "func"} {
 }
 
 close $report
-if {$gaps} {
-    puts "FAIL: $tag: $gaps sections missing"
+if {$gaps || $misses} {
+    puts "FAIL: $tag: $gaps sections missing, $misses slacks under their margins"
     exit 1
 }
 puts "path report: $corner $mode done"

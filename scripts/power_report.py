@@ -9,10 +9,17 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-# Release 1.1 targets, and the least share of pins that must get their activity from the dump
-SLVT_SHARE_LIMIT_PCT = 3.0
-LEAKAGE_SS_LIMIT_MW  = 0.30
-POWER_SS_LIMIT_MW    = 6.5
+# Targets of each speed grade: SLVT share in %, standard-cell leakage at SS
+# and standard-cell power on the workload at SS in mW. The 850 MHz grade keeps
+# release 1.1's. The 900 MHz grade may spend flavour up to the specification's
+# 35%, and its power bar is release 1.1's 6.23 mW of switching power scaled to
+# 900 MHz (6.60 mW) plus the 0.30 mW leakage bar.
+GRADE_LIMITS = {
+    "850": {"slvt_pct": 3.0,  "leakage_mw": 0.30, "power_mw": 6.5},
+    "900": {"slvt_pct": 35.0, "leakage_mw": 0.30, "power_mw": 6.90},
+}
+
+# The least share of pins that must get their activity from the dump
 COVERAGE_LIMIT_PCT   = 95.0
 
 CORNERS      = ("SS", "TT", "FF")
@@ -456,9 +463,9 @@ def verdicts(found):
             line(f"FIGURE {figure} missing")
     line()
     targets = [
-        ("SLVT share", "slvt_share", float, "%", SLVT_SHARE_LIMIT_PCT, "{:.2f}"),
-        ("standard-cell leakage at SS, workload states", "leakage_SS", mw, " mW", LEAKAGE_SS_LIMIT_MW, "{:.4f}"),
-        ("standard-cell power on the workload at SS", "cell_power", mw, " mW", POWER_SS_LIMIT_MW, "{:.3f}"),
+        ("SLVT share", "slvt_share", float, "%", LIMITS["slvt_pct"], "{:.2f}"),
+        ("standard-cell leakage at SS, workload states", "leakage_SS", mw, " mW", LIMITS["leakage_mw"], "{:.4f}"),
+        ("standard-cell power on the workload at SS", "cell_power", mw, " mW", LIMITS["power_mw"], "{:.3f}"),
     ]
     missed = 0
     for title, key, scale, unit, limit, form in targets:
@@ -482,11 +489,15 @@ def verdicts(found):
 
 def main():
     parser = argparse.ArgumentParser(description="power report of the final layout")
+    parser.add_argument("--grade", required=True, choices=sorted(GRADE_LIMITS), help="speed grade, which sets the targets")
     parser.add_argument("--work", required=True, type=Path, help="folder of the session outputs")
     parser.add_argument("--stages", required=True, metavar="NAME=NETLIST;...",
                         help="netlist of each stage in flow order, the final layout last")
     parser.add_argument("--report", required=True, type=Path)
     arguments = parser.parse_args()
+    global LIMITS
+    LIMITS = GRADE_LIMITS[arguments.grade]
+    line(f"speed grade {arguments.grade} MHz")
     stages = [tuple(part.strip() for part in item.split("=", 1)) for item in arguments.stages.split(";")]
     if len(stages) < 2 or any(len(item) != 2 or not all(item) for item in stages):
         sys.exit("FAIL: power report: --stages needs NAME=NETLIST for every stage")

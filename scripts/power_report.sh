@@ -8,7 +8,7 @@ out=$1
 : "${SIMULATE:?SIMULATE must give the simulator command of the workload run, which reads OUT/files.f}"
 : "${SESSION:?SESSION must name the OpenROAD command of one session}"
 : "${JOBS:?JOBS must give the number of sessions that may run side by side}"
-for name in CELL_MODELS NETLIST VCD DEF SPEF SDC LEFS LIBS_SS LIBS_TT LIBS_FF STAGES; do
+for name in CELL_MODELS NETLIST VCD DEF SPEF SDC LEFS LIBS_SS LIBS_TT LIBS_FF STAGES POWER_GRADE; do
     if [ -z "${!name:-}" ]; then
         echo "FAIL: power report: $name is not set"
         exit 1
@@ -74,6 +74,6 @@ elapsed sessions
 # ---------------------------------------------------------------------------
 
 status=0
-python3 scripts/power_report.py --work "$out" --report "$out/power_report.txt" --stages "$STAGES" || status=$?
+python3 scripts/power_report.py --grade "$POWER_GRADE" --work "$out" --report "$out/power_report.txt" --stages "$STAGES" || status=$?
 elapsed report
 exit "$status"

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# fetch_predictor.toml  -  sign-off configuration of the predictor
+# fetch_predictor.toml  -  sign-off configuration of the predictor, 850 MHz
 # ---------------------------------------------------------------------------
 
 include = "signoff/fetch_predictor.limits.toml"
@@ -7,10 +7,10 @@ design  = "design.json"
 
 # The layout that is signed off; a copy elsewhere can be named with -D layout=...
 [vars]
-layout = "build/flow/results/asap7/fetch_predictor/eco"
+layout = "build/850/flow/results/asap7/fetch_predictor/eco"
 
 [files]
-synth = "build/synth/fetch_predictor.v"
+synth = "build/850/synth/fetch_predictor.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
@@ -20,14 +20,14 @@ gds   = "$layout/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
-lef   = "build/macros/lef/fakeram_256x64.lef"
-lib   = { slow = "build/macros/lib/fakeram_256x64.lib", typical = "build/macros/lib/fakeram_256x64.lib", fast = "build/macros/lib/fakeram_256x64.lib" }
+lef   = "build/850/macros/lef/fakeram_256x64.lef"
+lib   = { slow = "build/850/macros/lib/fakeram_256x64.lib", typical = "build/850/macros/lib/fakeram_256x64.lib", fast = "build/850/macros/lib/fakeram_256x64.lib" }
 model = ["models/fakeram_256x64.v"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-lef   = "build/macros/lef/fakeregfile_64x64.lef"
-lib   = { slow = "build/macros/lib/fakeregfile_64x64.lib", typical = "build/macros/lib/fakeregfile_64x64.lib", fast = "build/macros/lib/fakeregfile_64x64.lib" }
+lef   = "build/850/macros/lef/fakeregfile_64x64.lef"
+lib   = { slow = "build/850/macros/lib/fakeregfile_64x64.lib", typical = "build/850/macros/lib/fakeregfile_64x64.lib", fast = "build/850/macros/lib/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
 # ---------------------------------------------------------------------------

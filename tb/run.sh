@@ -55,7 +55,7 @@ for case in "${cases[@]}"; do
   log="$build/run.$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/fetch_predictor_tb" +verilator+seed+1 $case +period_ns=1.176 > "$log" 2>&1 || true
+  "$build/obj/fetch_predictor_tb" +verilator+seed+1 $case +period_ns=${BENCH_PERIOD_NS:-1.176} > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
   cycles=$(sed -n 's/^FIGURE cycles //p' "$log" | tail -n 1)
