@@ -177,7 +177,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 save_layout = LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def \
     LAYOUT_NETLIST=$(RESULTS)/$(1).v $(layout_script) flow/save_layout.tcl > $(LOGS)/$(1)_save.log
 
-.PHONY: floorplan place cts route final
+.PHONY: floorplan place cts global-route route final
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
@@ -206,6 +206,12 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(LAYOUT_STAMPS)/place.sum
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(LAYOUT_STAMPS)/cts.sum
 	$(FLOW) do-cts
 	$(call save_layout,4_cts)
+
+# Global routing alone, where trials of placement seeds and routing margin
+# are judged (the overflow is in the log's GRT-9010 lines)
+global-route: $(RESULTS)/4_cts.odb $(LAYOUT_STAMPS)/route.sum
+	$(FLOW) do-5_1_grt
+	grep -hE 'GRT-9010|GRT-9038\] Overflow of the first' $(LOGS)/5_1_grt.log || echo "global route: no overflow"
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(LAYOUT_STAMPS)/route.sum
 	$(FLOW) do-route

@@ -139,8 +139,10 @@ proc ::recovery::loop_cells {} {
 proc ::recovery::on_loop_net {cell} {
     variable loop_nets
     foreach pin [get_pins -quiet -of_objects $cell] {
+        # A pin on no net (an unused output) gives an object without a name
         foreach net [get_nets -quiet -of_objects $pin] {
-            if {[dict exists $loop_nets [get_full_name $net]]} {
+            if {[catch {get_full_name $net} name]} continue
+            if {[dict exists $loop_nets $name]} {
                 return 1
             }
         }
