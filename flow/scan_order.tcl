@@ -16,29 +16,66 @@ set chains $::env(SCAN_CHAINS)
 # ----------------------------------------------------------------------------
 
 # Chain heads are the nets behind the scan_in ports and their port buffers;
-# a chain ends at the scan_out port or at the input of its port buffer.
+# a chain ends at the scan_out port or at the input of its port buffer. The
+# repair at placement may have turned a port buffer into a pair of
+# inverters, which counts as a port buffer too: left out, the restitched
+# chain met the port with no buffer between (scan_out[7] at 1111 ps).
 proc is_buffer {inst} {
     regexp {^BUFx} [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+    regexp {^INVx} [[$inst getMaster] getName]
+}
+
+# The only load of a net, or NULL
+proc only_load {net} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![[lindex $loads 0] isInputSignal]} {
+        return NULL
+    }
+    lindex $loads 0
+}
+
+# The cell that drives a net and nothing else, or NULL
+proc sole_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [$net getBTerms] ne ""} {
+        return NULL
+    }
+    $driver getInst
 }
 
 set heads {}
 set tails {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    while {[llength [$net getITerms]] == 1} {
-        set load [lindex [$net getITerms] 0]
-        if {![$load isInputSignal] || ![is_buffer [$load getInst]]} break
-        set net [[[$load getInst] findITerm Y] getNet]
+    while 1 {
+        set load [only_load $net]
+        if {$load eq "NULL"} break
+        set inst [$load getInst]
+        if {[is_buffer $inst]} {
+            set net [[$inst findITerm Y] getNet]
+            continue
+        }
+        set inner [expr {[is_inverter $inst] ? [only_load [[$inst findITerm Y] getNet]] : "NULL"}]
+        if {$inner eq "NULL" || ![is_inverter [$inner getInst]]} break
+        set net [[[$inner getInst] findITerm Y] getNet]
     }
     lappend heads $net
 
     set port [$block findBTerm "scan_out\[$chain\]"]
     set driver [[$port getNet] getFirstOutput]
+    set tail $port
     if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
-        lappend tails [[$driver getInst] findITerm A]
-    } else {
-        lappend tails $port
+        set tail [[$driver getInst] findITerm A]
+    } elseif {$driver ne "NULL" && [is_inverter [$driver getInst]]} {
+        set inner [sole_driver [[[$driver getInst] findITerm A] getNet]]
+        if {$inner ne "NULL" && [is_inverter $inner]} {
+            set tail [$inner findITerm A]
+        }
     }
+    lappend tails $tail
 }
 
 # ----------------------------------------------------------------------------

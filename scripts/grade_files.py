@@ -4,8 +4,8 @@
 # ============================================================================
 # A faster grade is the same design at a shorter period. Its functional
 # constraints and its design description are made from constraints/func.sdc
-# and design.json, with the period alone changed, so that the two grades
-# cannot drift apart:
+# and design.json, with the period and the constraints' name changed, so
+# that the two grades cannot drift apart:
 #
 #   python3 scripts/grade_files.py --grade 900 --out .          write them
 #   python3 scripts/grade_files.py --grade 900 --out DIR --check   compare
@@ -53,13 +53,17 @@ def constraints(grade, period_ps):
     return "".join(header) + body
 
 
-def design(period_ps):
+def design(grade, period_ps):
     description = json.loads(Path("design.json").read_text())
     clocks = description.get("clocks", [])
     if len(clocks) != 1 or clocks[0].get("period_ns") != BASE_PERIOD_PS / 1000:
         fail("design.json does not hold one clock of 1.176 ns")
     clocks[0]["period_ns"] = period_ps / 1000
     clocks[0]["target_ns"] = period_ps / 1000
+    flow = description.get("flow", {})
+    if flow.get("sdc") != ["constraints/func.sdc"]:
+        fail("design.json's flow does not name constraints/func.sdc alone")
+    flow["sdc"] = [f"constraints/func_{grade}.sdc"]
     return json.dumps(description, indent=2) + "\n"
 
 
@@ -73,7 +77,7 @@ def main():
     period_ps = GRADES[args.grade]
     files = {
         Path(f"constraints/func_{args.grade}.sdc"): constraints(args.grade, period_ps),
-        Path(f"design_{args.grade}.json"): design(period_ps),
+        Path(f"design_{args.grade}.json"): design(args.grade, period_ps),
     }
     differ = 0
     for path, text in files.items():
