@@ -25,8 +25,10 @@ synthesize = mkdir -p $(1) && \
 
 LAYOUT_EXE := /usr/local/bin/laypnr
 
-# Settings that the flow hands to the layout tool
-LAYOUT_FLOW_SETTINGS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+# Settings that the flow hands to the layout tool, and the script of the
+# tool's own settings that the flow's hooks source
+LAYOUT_FLOW_SETTINGS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+    LAYOUT_TOOL_TCL=$(CURDIR)/tools/layout_settings.tcl
 
 # One script in a session of its own, as the flow's steps run
 layout_script = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
