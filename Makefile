@@ -116,7 +116,7 @@ $(eval $(call stamp,$(STAMPS)/rtl.sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/config.sum,flow/config.mk))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/floorplan.sum,flow/floorplan.tcl flow/scan_swap.tcl \
     flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layout_checks.tcl))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/place.sum,flow/pins.tcl flow/scan_stitch.tcl \
+$(eval $(call stamp,$(LAYOUT_STAMPS)/place.sum,flow/pins.tcl flow/scan_stitch.tcl tools/layout_settings.tcl \
     flow/place_checks.tcl flow/place_reports.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl \
     flow/loop_nets.tcl))

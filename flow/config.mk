@@ -79,6 +79,7 @@ export TAP_DISTANCE          = 25
 
 # Power grid, then the checks of macros and supply pins
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export PDN_ONGRID            =
 export POST_PDN_TCL          = $(FLOW_DIR)/layout_checks.tcl
 
 # ============================================================================
@@ -96,6 +97,13 @@ export PLACE_DENSITY                = 0.60
 export PLACE_DENSITY_LB_ADDON       = 0
 export GLOBAL_PLACEMENT_ARGS        = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# The layout tool's own settings (LAYOUT_TOOL_TCL, from the Makefile) are
+# sourced ahead of global placement and by the hooks of the repairs behind
+# the tree. With SPEND_SLACK at 1, placement and setup repair give slack
+# beyond their target back for area and power; the 850 MHz grade keeps 0.
+export PRE_GLOBAL_PLACE_TCL         = $(LAYOUT_TOOL_TCL)
+export SPEND_SLACK                  = 0
 export SCAN_CHAINS                  = 8
 
 # Pins: north and south edges take vertical layers, the short edges
@@ -158,6 +166,21 @@ export RECOVERY_SIZING       = 1
 # slow-corner timing.
 ifeq ($(GRADE),900)
 export RECOVERY_LOOP_MARGIN  = $(RECOVERY_SETUP_MARGIN)
+endif
+
+# The 900 MHz grade gives slack beyond the repairs' target back for power:
+# without it, standard-cell power on the workload was 7.03 mW against the
+# grade's 6.90 mW, most of the rise in the buffers of the placement repair
+# (run 18).
+ifeq ($(GRADE),900)
+export SPEND_SLACK           = 1
+endif
+
+# The 900 MHz grade's via stacks from the rails to the M5 straps sit on the
+# M3 and M4 tracks, which gives global routing back M4 tracks at the strap
+# columns, where its overflow was (run 19).
+ifeq ($(GRADE),900)
+export PDN_ONGRID            = M3 M4
 endif
 
 # ============================================================================

@@ -2,6 +2,11 @@
 # cts_post.tcl  -  constraints again on the built tree, then repair
 # ============================================================================
 
+# The layout tool's own settings, where the Makefile names them
+if {[info exists ::env(LAYOUT_TOOL_TCL)] && $::env(LAYOUT_TOOL_TCL) ne ""} {
+    source $::env(LAYOUT_TOOL_TCL)
+}
+
 source $::env(FLOW_DIR)/scan_order.tcl
 source $::env(FLOW_DIR)/loop_nets.tcl
 

@@ -2,6 +2,11 @@
 # grt_pre.tcl  -  global routing capacity, repair margin and loop nets
 # ============================================================================
 
+# The layout tool's own settings, where the Makefile names them
+if {[info exists ::env(LAYOUT_TOOL_TCL)] && $::env(LAYOUT_TOOL_TCL) ne ""} {
+    source $::env(LAYOUT_TOOL_TCL)
+}
+
 # The margin of the repairs behind the clock tree; the floorplan repair
 # keeps none, so that placement sees the netlist that it always saw.
 set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)

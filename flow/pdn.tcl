@@ -38,7 +38,15 @@ foreach {layer width spacing pitch offset} {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Global routing overflowed by a track or two at the M5 strap columns, where
+# each via stack from a rail to a strap blocks M4 tracks. Where PDN_ONGRID
+# names layers (the 900 MHz grade), the stacks sit on those layers' tracks
+# and block fewer of them (run 19).
+if {$::env(PDN_ONGRID) ne ""} {
+    add_pdn_connect -grid core -layers {M2 M5} -ongrid $::env(PDN_ONGRID)
+} else {
+    add_pdn_connect -grid core -layers {M2 M5}
+}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 
