@@ -114,7 +114,7 @@ endef
 
 $(eval $(call stamp,$(STAMPS)/rtl.sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/config.sum,flow/config.mk))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/floorplan.sum,flow/floorplan.tcl flow/scan_swap.tcl \
+$(eval $(call stamp,$(LAYOUT_STAMPS)/floorplan.sum,flow/floorplan.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/stack_regions.tcl \
     flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layout_checks.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/place.sum,flow/pins.tcl flow/scan_stitch.tcl tools/layout_settings.tcl \
     flow/place_checks.tcl flow/place_reports.tcl))

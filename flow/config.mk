@@ -64,8 +64,11 @@ export FLOORPLAN_MARGIN      = 2.16
 export FLOORPLAN_DIE_SIZE    = 328.320 82.080
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 
-# Scan flops replace the plain ones before anything is placed
-export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+# Scan flops replace the plain ones before anything is placed; where
+# STACK_REGION_DENSITY is set (the 900 MHz grade), each thread's return
+# stack is then kept to its own end of the strip
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan_post.tcl
+export STACK_REGION_DENSITY  =
 
 # Macro row, pin channels and their keep-outs
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
@@ -181,6 +184,15 @@ endif
 # columns, where its overflow was (run 19).
 ifeq ($(GRADE),900)
 export PDN_ONGRID            = M3 M4
+endif
+
+# The 900 MHz grade keeps each thread's return stack to its own end of the
+# strip, in a region sized to the stack at 60% density; the checkpoint
+# store follows it. Left free, the placer split the threads on seeds 2 and
+# 3, and global routing overflowed where the stores' wires crossed the
+# middle of the band (run 19).
+ifeq ($(GRADE),900)
+export STACK_REGION_DENSITY  = 0.6
 endif
 
 # ============================================================================
