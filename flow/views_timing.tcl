@@ -284,8 +284,12 @@ dict for {name axis} $load_axis {
 # early clock latency, without derates, as the late arcs are written. A
 # parent counts the pin's own capacitance, which stands for the block's
 # wire and pins, into the load of both arcs, so the early tables are
-# indexed by the load plus that capacitance.
+# indexed by the load plus that capacitance. The late arcs are timed the
+# same way from max paths and take the place of the writer's: on the long
+# scan output paths of the 900 MHz grade the writer's late arcs were up to
+# 6.1 ps short of the flat block, over the read-back's 5 ps (run 20).
 set early {}
+set late {}
 set steps [tcl::mathfunc::max {*}[lmap axis [dict values $load_axis] {llength $axis}]]
 for {set step 0} {$step < $steps} {incr step} {
     dict for {name axis} $load_axis {
@@ -305,9 +309,17 @@ for {set step 0} {$step < $steps} {incr step} {
             }
             dict lappend early $name $table $value
         }
+        foreach {table key} {cell_rise arrival_max_rise cell_fall arrival_max_fall
+                             rise_transition slew_max_rise fall_transition slew_max_fall} {
+            set value [get_property $port_pin $key]
+            if {![string is double -strict $value] || abs($value) > 1e9} {
+                fail "output $name has no $key at [lindex $axis $step] fF"
+            }
+            dict lappend late $name $table $value
+        }
     }
 }
-puts "views: $corner early clock-to-output of [dict size $load_axis] outputs at $steps loads"
+puts "views: $corner early and late clock-to-output of [dict size $load_axis] outputs at $steps loads"
 
 # ============================================================================
 # Rewrite of the written view
@@ -322,7 +334,7 @@ proc shifted {line offset} {
     return "$head[join $shifted ,]$tail"
 }
 
-# An index line with the early axis of an output
+# An index line with the axis of an output's own arcs, early and late
 proc early_index {line port} {
     if {![regexp {^(\s*index_1\(")[^"]*("\);.*)$} $line -> head tail]} {
         fail "no index in '$line'"
@@ -332,13 +344,13 @@ proc early_index {line port} {
     return "$head[join $axis {,  }]$tail"
 }
 
-# A values line with the early figures of one table of an output
-proc early_values {line port table} {
+# A values line with the early or late figures of one table of an output
+proc early_values {line port table {figures early}} {
     if {![regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail]} {
         fail "no values in '$line'"
     }
     set values {}
-    foreach {name value} [dict get $::early $port] {
+    foreach {name value} [dict get [set ::$figures] $port] {
         if {$name eq $table} {
             lappend values [format %.5f $value]
         }
@@ -347,9 +359,10 @@ proc early_values {line port table} {
 }
 
 # A timing group of an input gets the derates into its checks. One of an
-# output is kept as the late arc and repeated with the early figures. The
-# repeat carries an sdf_cond, so that a reader keeps both arcs and takes the
-# earlier one for hold.
+# output takes the late figures of the block's own timing and is repeated
+# with the early figures, both indexed by the load plus the pin's
+# capacitance. The repeat carries an sdf_cond, so that a reader keeps both
+# arcs and takes the earlier one for hold.
 proc timing_group {pin group} {
     global calibration raised
     set type ""
@@ -362,7 +375,7 @@ proc timing_group {pin group} {
     foreach line $group {
         regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table
         if {$type eq "rising_edge" && [regexp {^\s*index_1\(} $line]} {
-            lappend result $line
+            lappend result [early_index $line $pin]
             lappend early [early_index $line $pin]
             continue
         }
@@ -378,7 +391,7 @@ proc timing_group {pin group} {
                 lappend raised($check) $offset
                 set line [shifted $line $offset]
             } elseif {$type eq "rising_edge"} {
-                lappend result $line
+                lappend result [early_values $line $pin $table late]
                 lappend early [early_values $line $pin $table]
                 continue
             }
