@@ -578,11 +578,13 @@ $(CELL_MODELS): checks/cell_models.py
 	mkdir -p $(CHECKS)
 	python3 checks/cell_models.py $(KIT)/verilog/stdcell $@
 
-# Layout picture of the README, drawn from the final DEF
-.PHONY: picture
-picture: doc/layout.png
+# Layout picture of the README, drawn from the final DEF, one for each grade
+PICTURE_FILE := doc/layout$(if $(filter 900,$(GRADE)),_900).png
 
-doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+.PHONY: picture
+picture: $(PICTURE_FILE)
+
+$(PICTURE_FILE): $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=1200 \
 	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER) flow/picture.tcl > $(ECO_LOGS)/6_picture.log
 
