@@ -314,3 +314,79 @@ RTL now sit behind clock gates of their own. The function is unchanged.
      - A clock gate enabled by reset, the start of a sweep or a sweep in
        progress
      - As CG-01
+
+5. Review of the 900 MHz grade's plan
+=====================================
+
+A reading of the plan for the 900 MHz grade against the requirements, with
+nothing run, gave five cases in which the plan's wording allows a faulty
+grade. Each is settled in the grade's files and covered by a run or a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 7 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-01
+     - Port budgets scaled with the period: at 1111 ps a budget kept as a
+       share of the cycle would give the block 35 ps more at the redirect
+       inputs than the neighbours allow, since their launch and the wire
+       between the blocks do not shrink.
+     - high
+     - The budgets stay 590, 530 and 470 ps in absolute time. The grade's
+       constraints are made from the 850 MHz ones with the period alone
+       changed (``scripts/grade_files.py``), and ``make
+       grade-files-check``, part of ``make ci``, fails on any other
+       difference.
+     - The sign-off command's constraint checks and ``make path-report``
+       (port groups against their budgets) in the 900 MHz release run;
+       ``grade-files-check`` on a changed copy fails
+   * - SG-02
+     - The loop margin of the 850 MHz grade (+100 ps) carried over to 900
+       MHz, or the loops left unjudged: the first leaves no room to close,
+       the second hides how much of the macros' slow-corner timing the
+       loops can absorb.
+     - medium
+     - The 900 MHz grade holds the loops to the setup margin of +20 ps
+       (``LOOP_MARGIN_PS``, the power recovery's loop margin follows the
+       grade), and ``make path-report`` judges each loop against it and
+       gives the slack above it.
+     - ``make path-report`` in both release runs; ``make
+       path-report-selftest`` (margins of 2000 ps fail)
+   * - SG-03
+     - The power budget taken as release 1.1's 6.5 mW, or the 850 MHz
+       figure scaled without its leakage: the first cannot be met at 900
+       MHz by the same design, the second leaves no bar on leakage.
+     - medium
+     - 6.90 mW: release 1.1's switching power (6.23 mW) scaled to 900 MHz
+       (6.60 mW) plus the 0.30 mW leakage bar; leakage at most 0.30 mW and
+       SLVT at most 35% beside it (``scripts/power_report.py``, by grade).
+     - ``make power-report GRADE=900`` in the 900 MHz release run; ``make
+       power-report-selftest``
+   * - SG-04
+     - Power of the 900 MHz layout measured at 850 MHz: the workload run,
+       the power session or the sign-off command's power left at 1176 ps
+       would read about 6% low.
+     - high
+     - The grade's workload run takes ``+period_ns=1.111``, the power
+       session reads the grade's constraints (``func_900.sdc``), and the
+       grade's design description gives the sign-off command 1.111 ns;
+       the report names the grade it judges.
+     - The 900 MHz release run: the power report's header and the sign-off
+       command's ``period_ns`` figure of 1.111
+   * - SG-05
+     - The two grades' builds or views mixed: one grade's clean build
+       emptying the other's folder, ``make views-update`` overwriting the
+       other grade's views, or one grade's record replacing the other's rows.
+     - high
+     - Each grade builds in ``build/GRADE``, writes only
+       ``views/NAME.lef`` and ``views/NAME_CORNER.lib`` of its own
+       configuration, and compares those as ``[[rebuilt]]``;
+       ``runs/signoff.csv`` keys its rows by configuration name.
+     - The release runs of both grades from one checkout, one after the
+       other; the 900 MHz record run, after which the 850 MHz rows were
+       unchanged

@@ -595,17 +595,18 @@ The views have the following limits.
   constraints' derates aside. Each setup and hold value is the writer's own
   arc raised by that port's difference between timing with and without the
   derates (16 to 45 ps for setup at SS in run 10), a constant over the
-  table. The late clock-to-output arcs are the writer's own.
-- Each output also has an early clock-to-output arc, marked with
+  table.
+- Each output has a late clock-to-output arc and an early one, marked with
   ``sdf_cond``, which a reader keeps beside the late one and takes for hold.
-  Its delay and transition tables are the output's earliest arrival and
-  transition at the pin, timed without derates from the min paths with the
-  early clock latency, with the SPEF read again at each load of the table.
-  Their index is that load plus the pin's ``capacitance``, which stands for
-  the block's own wire and pins and which a parent adds to the load of both
-  arcs. The early transition is taken at the pin, after the block's wire,
-  while the late one is the writer's figure at the driver, so the early
-  transition can be the larger of the two.
+  Since release 1.2 both come from the block's own timing, not from the
+  writer: their delay and transition tables are the output's latest and
+  earliest arrival and transition at the pin, timed without derates from
+  the max paths with the late clock latency and from the min paths with the
+  early one, with the SPEF read again at each load of the table. Their
+  index is that load plus the pin's ``capacitance``, which stands for the
+  block's own wire and pins and which a parent adds to the load of both
+  arcs. The writer's late arcs of the long scan-output paths of the 900 MHz
+  layout were up to 6.1 ps short of the flat block.
 - The Liberty views hold no internal or switching power, and their area
   attribute is not the die area, which the LEF gives.
 - The kit has one set of extraction rules, so the SPEF of every corner is the
@@ -700,3 +701,123 @@ block's within 0.1 ps, both pulse widths as present and not more than
 0.1 ps below the flat block's, and every input's transition and every
 output's capacitance limit as present, positive and not above the cells'
 own limit as the rules of the table give it.
+
+10. The 900 MHz grade
+=====================
+
+The 900 MHz grade is the same block closed at 1111 ps: the same function,
+ports, die, pins, supply pins, straps on M5 to M9 and scan chains, and the
+same port budgets in picoseconds (section 4). This section gives what
+differs. Its figures are those of the layout that run 20 signed off and run
+21 rebuilt (commit 7a9c8a4), from the sign-off command and from ``make
+path-report GRADE=900`` and ``make power-report GRADE=900``.
+
+10.1 Views to use
+-----------------
+
+============================  ==========================================
+View                          900 MHz grade
+============================  ==========================================
+Abstract                      ``views/fetch_predictor_900.lef``, equal to
+                              the 850 MHz grade's file
+Timing, SS 0.63 V 100 C       ``views/fetch_predictor_900_SS.lib``
+Timing, TT                    ``views/fetch_predictor_900_TT.lib``
+Timing, FF                    ``views/fetch_predictor_900_FF.lib``
+Constraints                   ``constraints/func_900.sdc`` and
+                              ``constraints/shift.sdc``
+Netlist, GDS, SPEF            ``make views GRADE=900`` into
+                              ``build/900/flow/views/``
+============================  ==========================================
+
+The cell and library names inside the Liberty views are those of the 850
+MHz grade, so a parent reads one grade's views, not both.
+
+10.2 Clock
+----------
+
+``clk`` runs at 1111 ps in mode ``func``, with the uncertainties of the 850
+MHz grade; mode ``shift`` is unchanged. The following table gives the
+register insertion delay, taken as in section 3.1.
+
+====================================  =====  =====
+Figure (ps)                           SS     FF
+====================================  =====  =====
+Register insertion delay, minimum     361.7  192.2
+Register insertion delay, mean        383.6  208.8
+Register insertion delay, maximum     418.0  225.1
+Register skew (maximum less minimum)  56.4   32.8
+====================================  =====  =====
+
+The mean insertion delay at SS is 19.4 ps below the 850 MHz grade's, so a
+parent that balances its tree to the block must take the grade's own
+figure. The 20 macro clock pins spread over 35.7 ps at SS (``make
+macro-skew``), within the loop budget's 40 ps.
+
+10.3 Slack at the ports
+-----------------------
+
+The following table gives the block's setup slack against the budgets at
+SS and its hold slack against the minimum of 0 ps at FF, in mode ``func``,
+with the meaning of sections 3.2 and 4.3.
+
+===================================  ===  ============  ===========
+Ports                                Dir  Setup SS ps   Hold FF ps
+===================================  ===  ============  ===========
+``redirect_*``                       in   26.3          13.2
+``rst_n``                            in   27.2          38.5
+``resolve_valid``, ``resolve_data``  in   54.4          12.2
+``resolve_ready``                    out  75.4          87.7
+``predict_credit_thread*``           in   24.8          20.7
+``predict_*`` outputs                out  306.1         57.3
+===================================  ===  ============  ===========
+
+The redirect and credit inputs keep 25 to 27 ps, against 32.3 and 27.5 ps
+in the 850 MHz grade; the hold slack at the inputs is 12 to 21 ps, against
+27 to 31 ps.
+
+10.4 Power and leakage
+----------------------
+
+=======================================  ==============  ==============
+Figure, workload at SS                   850 MHz         900 MHz
+=======================================  ==============  ==============
+Power of the block (sign-off)            54.1 mW         57.0 mW
+Power of the 14 macros (sign-off)        47.8 mW         50.5 mW
+Standard-cell power (power report)       6.377 mW        6.668 mW
+Standard-cell leakage at SS              0.144 mW        0.167 mW
+Standard-cell leakage at TT, FF          0.012, 0.008    0.016, 0.010
+SLVT share of the standard cells         0.84%           1.33%
+Static drop, worst rail                  0.77% (4.9 mV)  0.81% (5.1 mV)
+=======================================  ==============  ==============
+
+The 900 MHz standard-cell power splits into 1.543 mW for the clock tree,
+2.330 mW for the registers, 0.065 mW for the clock gates and 2.731 mW for
+the other logic. Each Liberty view's ``cell_leakage_power`` gives the
+block's leakage with the macros at that corner: 1.9643 mW at SS, 1.8208 mW
+at TT and 1.8150 mW at FF.
+
+10.5 Limits in the views
+------------------------
+
+==============================  ============  ============  ============
+Figure                          SS            TT            FF
+==============================  ============  ============  ============
+Minimum period (ps)             1086.1        872.3         756.3
+Minimum pulse width, high (ps)  48.51         33.66         27.82
+Minimum pulse width, low (ps)   70.79         44.82         39.02
+Input transition limit (ps)     320           320           320
+Output load limit (fF)          81.4 to 92.0  81.4 to 92.0  81.4 to 92.0
+==============================  ============  ============  ============
+
+The read-back of run 20 found every view within 0.2 ps of the flat block
+in setup, hold and both clock-to-output arcs, and every limit and the
+leakage equal to the flat block's.
+
+10.6 Inside the block
+---------------------
+
+Two settings of the layout differ from the 850 MHz grade and are invisible
+at the boundary: each thread's return stack sits in a region at its own end
+of the strip, 12.3 um wide, and the via stacks from the M2 rails to the M5
+straps sit on the M3 and M4 tracks. The straps, pins and obstructions of
+the abstract are those of the 850 MHz grade.

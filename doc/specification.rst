@@ -406,3 +406,35 @@ of that thread can mispredict. A target whose bits 47..40 differ from its
 block's start address cannot be held in the table, so such blocks are never
 written. ``resolve_ready`` comes from registers, so it falls only in the
 second cycle of a reset. No record is taken while ``rst_n`` is low.
+
+14. Speed grades
+================
+
+The predictor is closed in two speed grades from one RTL, one set of macros,
+one outline and one set of pins. The 850 MHz grade is the one that the
+sections above describe. The 900 MHz grade runs ``clk`` at 1111 ps. Its port
+budgets stay those of section 12 in picoseconds, because the neighbours'
+launch and the wire between the blocks do not shrink with the cycle, so the
+65 ps comes out of the block's own paths. The following table gives what
+differs between the grades; every other figure of this specification holds
+for both.
+
+===========================================  =========================  =============================
+Item                                         850 MHz                    900 MHz
+===========================================  =========================  =============================
+Period of ``clk`` in mode ``func``           1176 ps                    1111 ps
+Setup margin at SS on every path             +20 ps                     +20 ps
+Loops between the table copies (section 11)  +100 ps                    +20 ps
+Standard-cell power on the workload at SS    6.5 mW                     6.90 mW
+Standard-cell leakage at SS                  0.30 mW                    0.30 mW
+SLVT share of instances                      3%                         35%
+Sign-off configuration                       ``fetch_predictor``        ``fetch_predictor_900``
+Timing views                                 ``fetch_predictor_*.lib``  ``fetch_predictor_900_*.lib``
+===========================================  =========================  =============================
+
+At 900 MHz the loop budget of section 11 leaves 741 ps for logic and wire
+against the planned 515 ps. The loops are held to the setup margin of every
+other path, and what they keep above it is the margin left for the macros'
+slow-corner timing, which the typical-only macro views with their 10% derate
+only estimate. The 900 MHz power bar is the 850 MHz grade's switching power
+(6.23 mW) scaled to 900 MHz, 6.60 mW, plus the 0.30 mW leakage bar.
