@@ -376,8 +376,10 @@ grade. Each is settled in the grade's files and covered by a run or a check.
        session reads the grade's constraints (``func_900.sdc``), and the
        grade's design description gives the sign-off command 1.111 ns;
        the report names the grade it judges.
-     - The 900 MHz release run: the power report's header and the sign-off
-       command's ``period_ns`` figure of 1.111
+     - The 900 MHz release run: the power report's header, and the sign-off
+       command's ``period/clk`` item, which found the workload run at
+       1.112 ns (the bench's 1 ps time unit rounds the half period up)
+       against the mode's 1.111 ns
    * - SG-05
      - The two grades' builds or views mixed: one grade's clean build
        emptying the other's folder, ``make views-update`` overwriting the

@@ -34,13 +34,22 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 14    dc2fcc3   GDS, sign-off    +25.7    0      +16.6    0         0      8,046       14-release-record.rst
 15    df7ef2e   GDS, release     +25.7    0      +16.6    0         0      8,046       15-release-first.rst
 16    6805365   GDS, release     +25.7    0      +16.6    0         0      8,046       16-release.rst
+17    96ca8c0   GDS, ECO         +22.1    0      +15.2    1         -      -           17-grade-900-baseline.rst
+18    16e3685   GDS, steps       +26.6    0      +10.5    0         0      7,959       18-grade-900-closure.rst
+19    16e3685   global route     -        -      -        0 to 41   -      -           19-grade-900-routing.rst
+20    e66dcdb   GDS, sign-off    +26.6    0      +10.5    0         0      7,959       20-grades-signoff.rst
+21    7a9c8a4   GDS, release     +26.6    0      +10.5    0         0      7,959       21-release-1.2.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
 Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
 Run 05 row gives the worse of its two trials (TNS in ns). Run 12 measured
 the release 1.0 layout of run 11. Run 13 row gives the worst of its trials
 that the sign-off command judged (t2 to t4) and the overflow of the release
-settings over three placer seeds. A dash is a figure
+settings over three placer seeds. Runs 17 to 21 are of the 900 MHz grade
+(1111 ps), and their rows give its figures: run 17 the release 1.1 flow at
+1111 ps, by the ECO's own checks; run 18 its last step; run 19 the overflow
+of every trial over three seeds; runs 20 and 21 also signed off the 850 MHz
+grade, whose figures equal run 16's. A dash is a figure
 that the run did not report.
 Overflow is the global router's overflow in tracks before detailed routing
 (up to run 08 where its first route ends, from run 09 on after its last

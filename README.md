@@ -5,16 +5,150 @@ of a two-thread server processor. Each cycle it predicts two chained fetch
 blocks (exit slot, exit type and successor address) from a fetch-block table
 with skewed-index direction counters, per-thread return stacks and
 checkpoints, and sends them to the fetch target queue under credits. It is
-built flat in ASAP7 at 850 MHz as a 4:1 strip of 328.320 x 82.080 um, with
-14 SRAM macros: eight 256x64 single-port table macros and six 64x64 register
-files for the counters.
+built flat in ASAP7 as a 4:1 strip of 328.320 x 82.080 um, with 14 SRAM
+macros: eight 256x64 single-port table macros and six 64x64 register files
+for the counters. It comes in two speed grades from one RTL, outline and
+set of pins: 850 MHz (1176 ps) and 900 MHz (1111 ps).
 
-![Routed layout](doc/layout.png)
+![Routed layout, 900 MHz grade](doc/layout_900.png)
 
-The picture shows the routed block of release 1.1 (run 14, commit dc2fcc3,
-the layout that runs 15 and 16 rebuilt), drawn by `make picture`: the macro
-row on the north edge, copy A to the west and copy B
-to the east, and the logic band below it.
+The picture shows the routed block of the 900 MHz grade (run 20, commit
+16e3685, the layout that run 21 rebuilt from 7a9c8a4), drawn by `make
+picture GRADE=900`: the macro row on the north edge, copy A to the west and
+copy B to the east, the logic band below it, and each thread's return stack
+in its region at its own end of the strip. The 850 MHz
+grade's layout is that of release 1.1 (`doc/layout.png`, run 14).
+
+## Release 1.2
+
+Release 1.2 adds the 900 MHz speed grade beside the 850 MHz grade of release
+1.1. Both are closed from the same RTL, macros, outline, pins and port
+budgets (590, 530 and 470 ps in either grade), so the 65 ps come out of the
+block's own paths. A grade variable picks the period, the constraints, the
+sign-off configuration, the settings that differ by grade, the power
+report's workload period and limits, the committed views and the build
+folder:
+
+```
+make signoff THREADS=8 SIGNOFF_FLAGS=--release             # 850 MHz, build/850
+make signoff GRADE=900 THREADS=8 SIGNOFF_FLAGS=--release   # 900 MHz, build/900
+```
+
+The grades build side by side or one after the other; a clean build empties
+only its own folder, and `make views-update` writes only the grade's own
+views (`views/fetch_predictor*.{lef,lib}` and
+`views/fetch_predictor_900*.{lef,lib}`). The 900 MHz constraints and design
+description are made from the 850 MHz ones with the period alone changed
+(`make grade-files`; `make ci` checks them). The sign-off configurations are
+`signoff/fetch_predictor.toml` and `signoff/fetch_predictor_900.toml`, and
+`runs/signoff.csv` keeps the rows of each.
+
+A clean `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of each grade,
+run side by side from one fresh checkout of commit 7a9c8a4 with an empty
+home folder (run 21), rebuilt each grade to GDS, ran the ECO, built and read
+back its views, and ended in `SIGNOFF PASS` with 30 checks passed, the lock,
+the committed views and the record compared. The project's own sign-off
+scripts passed for each grade, `make power-report` and `make pins-check`
+among them, and so did the path report's margins. Nothing is open in
+`signoff/pending` or `tb/pending`. The figures below come from that run. The
+commits after 7a9c8a4 change only documents: this README, the run records
+and the notes that give their figures.
+
+What release 1.2 changed:
+
+- The 900 MHz grade's power recovery holds the table-copy loops to the setup
+  margin of +20 ps, and `make path-report` judges setup, the loops and hold
+  against the grade's margins (runs 17 and 18).
+- The release 1.1 flow met 1111 ps unchanged: the credit and redirect inputs
+  kept 62 to 72 ps after routing, so no RTL change was needed (run 17). Its
+  standard-cell power was 7.10 mW against the grade's 6.90 mW. Placement and
+  setup repair now give slack beyond their target back for power, and each
+  thread's return stack is held at its own end of the strip, where the
+  checkpoint store follows it: 6.668 mW (run 18).
+- Global routing overflowed at the M5 strap columns where the threads' stores
+  meet the copies, most on seeds 2 and 3, whose placements split the threads
+  across the strip. With the rail-to-strap via stacks on the M3 and M4 tracks
+  and the return stacks at their ends, seeds 1, 2 and 3 end without overflow
+  after the repairs (run 19). Both settings are by grade; the 850 MHz layout
+  is unchanged.
+- The ECO's power recovery no longer stops on a cell with an unused output,
+  and the scan restitch takes an inverter pair that the placement repair made
+  of a port buffer as that buffer (run 18).
+- The timing views' late clock-to-output arcs come from the block's own
+  timing, like the early ones: the writer's were up to 6.1 ps short on the
+  900 MHz scan outputs. The 850 MHz views were renewed with them; its abstract
+  is unchanged.
+- The 850 MHz grade, rebuilt from the release 1.2 commit, gives the release
+  1.1 layout again: netlist, placement and wiring equal.
+
+### Targets of the 900 MHz grade
+
+Each figure of the 900 MHz column comes from run 21 (commit 7a9c8a4), each
+of the 850 MHz column from run 21 (the same commit), unless the row says
+otherwise.
+
+| Target | Limit | 900 MHz grade | 850 MHz grade |
+|---|---|---|---|
+| Core clock, setup at SS (func) | 1111 ps (900 MHz), 1176 ps (850 MHz); slack >= +20 ps | +26.6 ps | +25.7 ps |
+| Setup at TT and FF (func) | slack >= 0 | +163.6 ps, +234.7 ps | +204.6 ps, +289.7 ps |
+| Hold at FF (func and shift) | slack >= +10 ps | +10.5 ps (SS +27.3, TT +16.2) | +16.6 ps |
+| Hold buffers on the 164 address and enable pins of the loops | 0 | 0 (`make macro-pin-hold`) | 0 |
+| Scan shift (shift, SS) | 10 ns, slack >= 0 | +6.39 ns | +6.32 ns |
+| Table-copy loops at SS (`make path-report`) | >= +20 ps at 900 MHz, >= +100 ps at 850 MHz | +30.6 ps (A to B), +27.2 ps (B to A): 10.6 and 7.2 ps left above the margin for the macros' slow-corner timing | +105.8 ps, +111.9 ps |
+| Port budgets | 590, 530, 470 ps in both grades | met: redirect +26.3, reset +27.2, credits +24.8, records in +54.4, ready out +75.4, predictions out +306.1 ps | met: +32.3, +39.5, +27.5, +189.3, +83.0, +364.7 ps |
+| Standard-cell power on the workload at SS (`make power-report`) | <= 6.90 mW at 900 MHz, <= 6.5 mW at 850 MHz | 6.668 mW | 6.377 mW |
+| Standard-cell leakage at SS, workload states | <= 0.30 mW | 0.167 mW | 0.144 mW |
+| SLVT share of placed standard cells | <= 35% (specification); <= 3.0% at 850 MHz (release 1.1) | 1.33% (490 of 36,711) | 0.84% (318 of 37,741) |
+| Power on the workload at SS, macros included (sign-off) | - | 57.02 mW, macros 50.46 mW | 54.08 mW, macros 47.82 mW |
+| Static IR drop per rail at SS, at the grade's power | <= 3% | 0.81% (5.1 mV) | 0.77% (4.9 mV) |
+| Global routing overflow, seeds 1, 2 and 3 (after the repairs) | 0 | 0, 0, 0 (first route 0, 2, 0; run 19) | 0, 6, 1 (run 13; open item) |
+| Die and pins | release 1.0's abstract (`make pins-check`) | 328.320 x 82.080 um; 433 of 433 pins equal | the same |
+| Macros | 8 x 256x64, 6 x 64x64; no withdrawn 256x128 | 14 as specified, 0 withdrawn | the same |
+| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.863 | 1.863 |
+| Routing layers | signals M2 to M7 | 0 nets above M7 | 0 nets above M7 |
+| Scan chains | 8, every flip-flop | 8 chains, 14,671 flip-flops shifted | the same |
+| Cells (synthesized) | <= 100,000 | 29,240 (36,711 placed) | 29,456 (37,741 placed) |
+| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 | the same (one RTL) |
+| Coverage | >= 90% lines and branches | 100%, 99.2% | the same (one RTL) |
+| Hand-off views against the flat block | within 5 ps | largest 0.2 ps, every corner (`make views GRADE=900`) | largest 0.1 ps |
+| Macro clock spread (loop budget) | <= 40 ps | 35.7 ps | 20.7 ps |
+
+### Targets of the 850 MHz grade
+
+The 850 MHz grade keeps every target of release 1.1. Its figures come from
+run 21 (commit 7a9c8a4); the layout equals release 1.1's, so its layout
+figures equal those of run 16.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Die outline | 4:1 strip, at most 27,100 um2 | 328.320 x 82.080 um (4.000:1), 26,948.5 um2 | 21 |
+| Pins | die and every pin as in release 1.0's abstract | 433 of 433 pins equal in direction, layer and shape | 21 (`make pins-check`) |
+| Core clock, setup at SS (func) | 1176 ps, slack >= +20 ps | +25.7 ps | 21 |
+| Setup at TT and FF (func) | slack >= 0 | +205 ps, +290 ps | 21 |
+| Hold at SS, TT, FF (func and shift) | slack >= +10 ps at FF | +44.1, +26.2, +16.6 ps | 21 |
+| Scan shift clock (shift, SS) | 10 ns, slack >= 0 | +6.32 ns | 21 |
+| Table-copy loop, copy A macros to copy B address pins, routed at SS | slack >= +100 ps | +105.8 ps | 21 (`make path-report`) |
+| Table-copy loop, copy B macros to copy A address pins, routed at SS | slack >= +100 ps | +111.9 ps | 21 (`make path-report`) |
+| Hold buffers between the address mux and the macros (loop budget) | 0 | 0 of 164 address and enable pins, every cell traced (one inverter resized into a clock inverter, listed) | 21 |
+| Macro clock spread (loop budget) | <= 40 ps | 20.7 ps | 21 |
+| Global routing overflow | 0 at its end | 0 (seed 1; seeds 2 and 3 in open items) | 21 |
+| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.863 | 21 |
+| Redirect to first two blocks | <= 6 cycles | 4 to 5 cycles (asserted in every run) | 21 |
+| Lookup spacing per thread | 2 cycles | asserted in every run | 21 |
+| SLVT share | <= 35% of instances (specification), <= 3.0% (release 1.1) | 0.84% | 21 |
+| Standard-cell leakage at SS, workload states | <= 0.30 mW (release 1.1) | 0.144 mW | 21 (`make power-report`) |
+| Standard-cell power on the workload at SS | <= 6.5 mW (release 1.1) | 6.377 mW | 21 (`make power-report`) |
+| Static IR drop per rail at SS | <= 3% | 0.77% (4.9 mV) | 21 |
+| Withdrawn 256x128 instances | 0 | 0 | 21 |
+| Routing layers | signals M2 to M7 | 0 nets above M7 | 21 |
+| Scan chains | 8, every flip-flop | 8 chains of 1,833 and 1,834, 14,671 flip-flops shifted | 21 |
+| Cells (synthesized) | <= 100,000; planned size corrected to about 30,000 | 29,456 (37,741 placed with scan, tree and hold cells) | 21 |
+| Utilization | 52% at start | 52.2% start, 59.8% final | 21 |
+| Power on the workload at SS | - | 54.08 mW (sign-off), macros 47.6 mW | 21 |
+| Hand-off views against the flat block | within 5 ps | largest 0.1 ps, late and early clock to output (2.2 ps in release 1.1) | 21 (`make views`) |
+| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 | 21 |
+| Coverage | >= 90% lines and branches | 100%, 99.2% | 21 |
+| Bench runs in four states | every listed run passes | 11 of 11 | `make ci`, e66dcdb (CI check of a fresh clone) |
 
 ## Release 1.1
 
@@ -57,7 +191,7 @@ figure, both from `make power-report`.
 | Registers behind a clock gate | - | 92.6% (200 gates) | 95.1% (219 gates) |
 | Power on the workload at SS, macros included | - | 54.90 mW | 54.00 mW |
 
-## Targets against measured results
+### Targets of release 1.1
 
 Each figure names the run in `runs/` and the commit that gave it.
 
@@ -106,15 +240,26 @@ Each figure names the run in `runs/` and the commit that gave it.
 
 ## Open items and weaknesses
 
-- The routing result depends on the placer's seed: the release layout (seed
-  1) ends global routing without overflow, but seeds 2 and 3 end with 6 and
-  1 tracks over the adjusted capacity, with free tracks under each. Of three
-  attempts (stronger spreading, more routing rounds, a smaller M4 reserve)
-  only the last helped, from 20 and 10 tracks (run 13).
-- The placer chooses where each thread's units go: the checkpoint stores and
-  return stacks are not one thread at each end as the plan has it. Region
-  guides cost 200 to 400 ps (run 05) or quadrupled the wire length (run 09),
-  so none is used.
+- 850 MHz grade: the routing result depends on the placer's seed. The
+  release layout (seed 1) ends global routing without overflow, but seeds 2
+  and 3 end with 6 and 1 tracks over the adjusted capacity, with free tracks
+  under each (run 13). The 900 MHz grade's cure (return stacks held at
+  their ends, via stacks on the tracks; run 19) is set by grade, so that the
+  850 MHz layout stays the one released in 1.1; it is not tried there.
+- 850 MHz grade: the placer chooses where each thread's units go, and on
+  seeds 2 and 3 it split the threads across the strip (run 19). The 900 MHz
+  grade holds each return stack at its own end with a region sized to the
+  stack; regions over whole units cost 200 to 400 ps (run 05) or packed the
+  middle of the strip (run 19), because the placer keeps every other cell
+  out of a region.
+- 900 MHz grade: hold at FF is +10.5 ps, half a picosecond over the target;
+  the ECO repairs hold only under 10 ps (run 18). The loops keep 10.6 and
+  7.2 ps above their +20 ps margin for the macros' slow-corner timing, which
+  the typical-only macro views do not give, and the macro clock spread is
+  35.7 ps of the loop budget's 40 ps.
+- The sign-off command's power check reads the 900 MHz workload run at
+  1.112 ns against the mode's 1.111 ns: the bench's time unit of 1 ps rounds
+  the half period up.
 - Timing through the macros, and the macros' power and drop, rest on the
   kit's typical-only views, so those figures are estimates. The power report
   gives the macros' read data no activity, since the four-state simulation
@@ -128,10 +273,12 @@ Each figure names the run in `runs/` and the commit that gave it.
   by each port's derated-minus-plain difference, and the read-back computes
   the new limits with the same rules and timer, so its agreement checks
   where each value sits rather than deriving it a second way. The views'
-  leakage takes the timer's default input activity, their minimum period
-  counts the scan shift paths (the enable is free in the views' constraints),
-  and an early transition can exceed the late one, since it is taken after
-  the block's wire (doc/integration.rst, section 9.2).
+  leakage takes the timer's default input activity, and their minimum
+  period counts the scan shift paths (the enable is free in the views'
+  constraints) (doc/integration.rst, section 9.2). The clock-to-output arcs
+  are the block's own timing since release 1.2, so the read-back's
+  agreement on them (0.1 to 0.2 ps) checks the table's indexing rather than
+  a second timing.
 - OpenSTA passes no rising edge through the kit's clock gate while
   `scan_enable` is held at 1, so the path report and the view read-back time
   mode `func` only; mode `shift` is judged by the sign-off command alone.
@@ -147,8 +294,10 @@ Each figure names the run in `runs/` and the commit that gave it.
   counter, which its clock gate of release 1.1 makes unreachable
   (rtl/train_pipeline.sv, line 164).
 - The integration notes give the pins, straps and scan chains of the layout
-  of run 10, which release 1.1 keeps (pins by `make pins-check`); clock,
-  hold, port slack, power and view figures are those of run 14.
+  of run 10, which releases 1.1 and 1.2 keep (pins by `make pins-check`);
+  the 850 MHz clock, hold, port slack, power and view figures are those of
+  run 14, whose layout run 21 rebuilt, and section 10 gives the 900 MHz
+  grade's from run 20.
 
 ## Release 1.0
 
@@ -179,19 +328,27 @@ abstract), and its RTL is that of commit 331f00f.
 
 ## Building
 
+Every command below takes `GRADE=850` (the default) or `GRADE=900`, and
+works in `build/GRADE`.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the bench, coverage and mutants, the bench in four states, the bench's self-test, the flow through placement, equivalence, the early sign-off and the floorplan check |
-| `make final` | RTL to GDS under `build/` |
+| `make ci` | the test command: the grade files against their source, sign-off checks of the bench, coverage and mutants, the bench in four states, the bench's self-test, the flow through placement, equivalence, the early sign-off and the floorplan check |
+| `make final` | RTL to GDS under `build/GRADE/` |
+| `make global-route` | the layout through global routing, for seed and congestion trials |
 | `make eco` | the ECO stage on the routed layout |
 | `make signoff` | clean rebuild to GDS, the hand-off views and their read-back, the sign-off command, the project's own sign-off scripts (scan shift, four-state control outputs, SLVT share, withdrawn shape, macro clock spread, hold buffers between the address mux and the macros, pins against release 1.0, power report) and the path report |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) and their read-back |
-| `make views-update` | copies the built LEF and Liberty views into `views/` after a layout change |
+| `make views-update` | copies the grade's built LEF and Liberty views into `views/` after a layout change, under the grade's own names |
 | `make views-selftest` | the read-back on a moved pin, a removed arc and a view without its limits and leakage, and the pin comparison on a moved and a removed pin, which they must fail |
 | `make pins-check` | the built abstract's die and pins against release 1.0's (`views/release-1.0/`) |
-| `make power-report` | power of the final layout on the workload at SS by group, kind and flavour, leakage at SS, TT and FF, clock gating and the SLVT cells' stages, against the release 1.1 targets |
+| `make power-report` | power of the final layout on the workload at SS by group, kind and flavour, leakage at SS, TT and FF, clock gating and the SLVT cells' stages, at the grade's clock and against the grade's targets |
 | `make power-report-selftest` | the power report's summary on session outputs without the clock-gating data, which it must fail |
-| `make path-report` | the run record's path lines: worst paths, both loops, port groups, clock |
+| `make path-report` | the run record's path lines (worst paths, both loops, port groups, clock), with setup, loops and hold judged against the grade's margins |
+| `make path-report-selftest` | the path report with margins of 2000 ps, which it must fail |
+| `make stage-timing` | setup at SS by path group after placement, clock tree and routing, and the 20 worst endpoints by unit |
+| `make grade-files`, `make grade-files-check` | write, or compare, the 900 MHz constraints and design description made from the 850 MHz ones |
+| `make picture` | the layout picture of the README (`doc/layout.png`, or `doc/layout_900.png` for the 900 MHz grade) |
 | `make checks-selftest` | every own sign-off script on its bad input |
 | `make bench-selftest` | the hazard and reset runs with the model comparison off, once for each fault |
 | `make bench-four-state` | every listed bench run in the project's simulator, four-state |
