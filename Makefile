@@ -46,7 +46,17 @@ BUILD          := build/$(GRADE)
 SETUP_MARGIN_PS := 20
 HOLD_MARGIN_PS  := 10
 LOOP_MARGIN_PS  := $(if $(filter 900,$(GRADE)),20,100)
-SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+# CHANGE=thread_enable has the views, checks, reports and sign-off judge the
+# metal-only change of release 1.3 in place of the base it is made on
+CHANGE ?=
+ifeq ($(CHANGE),)
+CHANGE_TAG :=
+else ifeq ($(CHANGE),thread_enable)
+CHANGE_TAG := _eco
+else
+$(error CHANGE is empty or thread_enable, not $(CHANGE))
+endif
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME)$(CHANGE_TAG).toml
 GRADE_FILES    := constraints/func_900.sdc design_900.json
 
 export GRADE BUILD FUNC_SDC
@@ -116,7 +126,7 @@ $(eval $(call stamp,$(STAMPS)/rtl.sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/config.sum,flow/config.mk))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/floorplan.sum,flow/floorplan.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/stack_regions.tcl \
     flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layout_checks.tcl))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/place.sum,flow/pins.tcl flow/scan_stitch.tcl tools/layout_settings.tcl \
+$(eval $(call stamp,$(LAYOUT_STAMPS)/place.sum,flow/pins.tcl flow/scan_stitch.tcl flow/spare_cells.tcl tools/layout_settings.tcl \
     flow/place_checks.tcl flow/place_reports.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl \
     flow/loop_nets.tcl))
@@ -293,10 +303,129 @@ eco-selftest: $(RESULTS)/6_final.gds
 	@echo "eco-selftest: the ECO found violations on its bad input and changed the layout"
 
 # ============================================================================
+# Frozen base
+# ============================================================================
+
+# Once a grade's base is frozen, make base-digest records its placement and
+# wiring in signoff/base_GRADE.digest. The sorted component lines stay in the
+# build folder, from which the check names the cells that differ while they
+# are there; after a clean build it names the parts that differ. The check
+# fails until the grade's digest exists.
+BASE_DIGEST := signoff/base_$(GRADE).digest
+BASE_CELLS  := $(FLOW_WORK)/checks/base_cells.gz
+BASE_TEST   := $(FLOW_WORK)/checks/base_digest
+
+.PHONY: base-digest base-digest-check base-digest-selftest
+base-digest: $(FINAL_DEF) scripts/base_digest.py
+	python3 scripts/base_digest.py write $(FINAL_DEF) --grade $(GRADE) --out $(BASE_DIGEST) --cells $(BASE_CELLS)
+
+base-digest-check: $(FINAL_DEF) scripts/base_digest.py
+	python3 scripts/base_digest.py check $(FINAL_DEF) --digest $(BASE_DIGEST) --cells $(BASE_CELLS)
+
+# The check must pass the layout that it was written from and fail on a copy
+# with one cell moved by one site (54 nm), on one with one wire segment moved
+# by 36 nm, and without a digest.
+base_digest_check = python3 scripts/base_digest.py check $(1) --digest $(BASE_TEST)/base.digest \
+    --cells $(BASE_TEST)/base.cells.gz > $(2) 2>&1
+
+base-digest-selftest: $(FINAL_DEF) scripts/base_digest.py
+	rm -rf $(BASE_TEST)
+	mkdir -p $(BASE_TEST)
+	python3 scripts/base_digest.py write $(FINAL_DEF) --grade $(GRADE) --out $(BASE_TEST)/base.digest \
+	    --cells $(BASE_TEST)/base.cells.gz
+	$(call base_digest_check,$(FINAL_DEF),$(BASE_TEST)/equal.txt) || { cat $(BASE_TEST)/equal.txt; exit 1; }
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	     inside && moved == "" && / \+ PLACED \( / && $$2 !~ /^spare_/ && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ { \
+	         for (i = 1; i < NF; i++) if ($$i == "PLACED") { $$(i + 2) += 54; break }; moved = $$2 } \
+	     { print } END { print moved > "$(BASE_TEST)/moved_cell.txt" }' $(FINAL_DEF) > $(BASE_TEST)/moved_cell.def
+	! cmp -s $(FINAL_DEF) $(BASE_TEST)/moved_cell.def
+	if $(call base_digest_check,$(BASE_TEST)/moved_cell.def,$(BASE_TEST)/moved_cell.log); then \
+	    echo "base-digest-selftest: the check passed a cell moved by one site"; exit 1; fi
+	cat $(BASE_TEST)/moved_cell.log
+	grep -q '^  components   DIFFERS' $(BASE_TEST)/moved_cell.log
+	grep -qF "now    $$(cat $(BASE_TEST)/moved_cell.txt) " $(BASE_TEST)/moved_cell.log
+	grep -q '^FAIL: base digest: components differ' $(BASE_TEST)/moved_cell.log
+	awk '/^NETS/ { inside = 1 } /^END NETS/ { inside = 0 } \
+	     inside && !moved && $$1 == "NEW" && $$3 == "(" && $$4 ~ /^[0-9]+$$/ { $$4 += 36; moved = 1 } \
+	     { print }' $(FINAL_DEF) > $(BASE_TEST)/moved_wire.def
+	! cmp -s $(FINAL_DEF) $(BASE_TEST)/moved_wire.def
+	if $(call base_digest_check,$(BASE_TEST)/moved_wire.def,$(BASE_TEST)/moved_wire.log); then \
+	    echo "base-digest-selftest: the check passed a moved wire segment"; exit 1; fi
+	cat $(BASE_TEST)/moved_wire.log
+	grep -q '^  nets         DIFFERS' $(BASE_TEST)/moved_wire.log
+	grep -q '^FAIL: base digest: nets differ' $(BASE_TEST)/moved_wire.log
+	if python3 scripts/base_digest.py check $(FINAL_DEF) --digest $(BASE_TEST)/absent.digest \
+	    > $(BASE_TEST)/absent.log 2>&1; then \
+	    echo "base-digest-selftest: the check passed without a digest"; exit 1; fi
+	grep -q '^FAIL: base digest: no digest .* not frozen' $(BASE_TEST)/absent.log
+	@echo "base-digest-selftest: the check failed on a moved cell, a moved wire and a missing digest"
+
+# ============================================================================
+# Metal-only change: the per-thread prediction enable
+# ============================================================================
+
+# Release 1.3 adds the thread enable as a metal-only change on the frozen
+# base, the ECO layout above, in a flow variant of its own. The change is
+# made of spare cells (flow/enable_eco.tcl), the changed nets are routed
+# with every other wire held (flow/enable_eco_route.tcl, within
+# ENABLE_ECO_LAYERS of flow/config.mk), and the result is spliced into the base's DEF
+# (scripts/def_nets.py, flow/enable_eco_merge.tcl). The final report and
+# stream-out run as for the other variants. Its equivalence is judged
+# against the synthesis of the patched RTL.
+ENABLE_VARIANT := thread_enable
+ENABLE_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ENABLE_VARIANT)
+ENABLE_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(ENABLE_VARIANT)
+ENABLE_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(ENABLE_VARIANT)
+ENABLE_FLOW    := $(FLOW) FLOW_VARIANT=$(ENABLE_VARIANT)
+
+ENABLE_ODB := $(ENABLE_RESULTS)/6_final.odb
+ENABLE_DEF := $(ENABLE_RESULTS)/6_final.def
+ENABLE_V   := $(ENABLE_RESULTS)/6_final.v
+ENABLE_GDS := $(ENABLE_RESULTS)/6_final.gds
+
+$(eval $(call stamp,$(LAYOUT_STAMPS)/enable.sum,flow/enable_eco.tcl flow/enable_eco_route.tcl \
+    flow/enable_eco_merge.tcl scripts/def_nets.py flow/config.mk))
+
+.PHONY: enable-eco
+enable-eco: $(ENABLE_GDS)
+
+$(ENABLE_ODB) $(ENABLE_DEF) $(ENABLE_V): $(ENABLE_GDS)
+
+$(ENABLE_GDS): $(FINAL_GDS) $(LAYOUT_STAMPS)/enable.sum
+	rm -rf $(ENABLE_RESULTS) $(ENABLE_REPORTS) $(ENABLE_LOGS)
+	mkdir -p $(ENABLE_RESULTS) $(ENABLE_REPORTS) $(ENABLE_LOGS)
+	cp $(ECO_RESULTS)/6_final.sdc $(ENABLE_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(ENABLE_RESULTS)/6_1_fill.sdc
+	$(ENABLE_FLOW) ENABLE_ECO_BASE_DB=$(FINAL_ODB) ENABLE_ECO_BASE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    RUN_SCRIPT=$(CURDIR)/flow/enable_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_edit run > /dev/null || { tail -20 $(ENABLE_LOGS)/6_0_edit.log; exit 1; }
+	grep -h '^enable eco:' $(ENABLE_LOGS)/6_0_edit.log
+	$(ENABLE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/enable_eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_route run > /dev/null || { tail -20 $(ENABLE_LOGS)/6_0_route.log; exit 1; }
+	grep -h '^enable eco route:' $(ENABLE_LOGS)/6_0_route.log
+	python3 scripts/def_nets.py $(ENABLE_RESULTS)/enable_eco_edit.def $(ENABLE_RESULTS)/enable_eco_routed.def \
+	    $(ENABLE_RESULTS)/eco_nets.txt $(ENABLE_RESULTS)/enable_eco.def
+	$(ENABLE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/enable_eco_merge.tcl \
+	    RUN_LOG_NAME_STEM=6_0_merge run > /dev/null || { tail -20 $(ENABLE_LOGS)/6_0_merge.log; exit 1; }
+	$(ENABLE_FLOW) do-6_final.sdc do-6_report do-gds
+	tclsh scripts/check_withdrawn.tcl $(ENABLE_DEF) $(ENABLE_V)
+	cat $(ENABLE_RESULTS)/eco_cells.txt
+
+# The layout that the views, checks and reports below judge: the base, or
+# the metal-only change with CHANGE=thread_enable, each with folders of its
+# own
+SIGNED_RESULTS := $(if $(CHANGE),$(ENABLE_RESULTS),$(ECO_RESULTS))
+SIGNED_LOGS    := $(if $(CHANGE),$(ENABLE_LOGS),$(ECO_LOGS))
+SIGNED_ODB     := $(SIGNED_RESULTS)/6_final.odb
+SIGNED_DEF     := $(SIGNED_RESULTS)/6_final.def
+SIGNED_V       := $(SIGNED_RESULTS)/6_final.v
+SIGNED_GDS     := $(SIGNED_RESULTS)/6_final.gds
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
-VIEWS        := $(FLOW_WORK)/views
+VIEWS        := $(FLOW_WORK)/views$(CHANGE_TAG)
 VIEW_CORNERS := SS TT FF
 VIEW_FILES   := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 
@@ -316,33 +445,35 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V): $(FINAL_GDS)
 view_settings = SCAN_ENABLE_FREE=1 VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" \
     VIEW_SDC=$(VIEWS)/views.sdc VIEW_OUT=$(VIEWS) VIEW_TOP=$(TOP)
 
-$(VIEWS)/$(TOP).lef: $(FINAL_GDS) flow/views.tcl flow/views_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/$(TOP).lef: $(SIGNED_GDS) flow/views.tcl flow/views_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/views.sdc
 	pids=; \
 	$(foreach corner,$(VIEW_CORNERS),\
-	    ( $(call view_settings,$(corner)) VIEW_DB=$(FINAL_ODB) \
+	    ( $(call view_settings,$(corner)) VIEW_DB=$(SIGNED_ODB) \
 	      $(layout_script) flow/views.tcl > $(VIEWS)/views_$(corner).log 2>&1 \
 	      || { tail -20 $(VIEWS)/views_$(corner).log; exit 1; }; \
-	      $(call view_settings,$(corner)) VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$(VIEWS)/$(TOP)_$(corner).spef \
+	      $(call view_settings,$(corner)) VIEW_DEF=$(SIGNED_DEF) VIEW_SPEF=$(VIEWS)/$(TOP)_$(corner).spef \
 	      VIEW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	      $(VIEWER) flow/views_timing.tcl > $(VIEWS)/views_timing_$(corner).log 2>&1 \
 	      || { tail -20 $(VIEWS)/views_timing_$(corner).log; exit 1; } ) & pids="$$pids $$!"; ) \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	grep -h '^views:' $(VIEWS)/views_SS.log $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/views_timing_$(corner).log)
-	cp $(FINAL_V) $(VIEWS)/$(TOP).v
-	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
+	cp $(SIGNED_V) $(VIEWS)/$(TOP).v
+	cp $(SIGNED_GDS) $(VIEWS)/$(TOP).gds
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
 
 # The committed copies in views/ are renewed only by hand, after a layout
 # change; the sign-off command compares them with the views just built. Each
 # grade writes only its own: views/$(GRADE_NAME).lef and views/$(GRADE_NAME)_CORNER.lib.
+# The metal-only change writes its Liberty as views/$(GRADE_NAME)_eco_CORNER.lib;
+# its abstract must equal the base's.
 .PHONY: views-update
 views-update: $(VIEWS)/read_views.pass
 	mkdir -p views
-	cp $(VIEWS)/$(TOP).lef views/$(GRADE_NAME).lef
-	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS)/$(TOP)_$(corner).lib views/$(GRADE_NAME)_$(corner).lib;)
+	$(if $(CHANGE),cmp $(VIEWS)/$(TOP).lef views/$(GRADE_NAME).lef,cp $(VIEWS)/$(TOP).lef views/$(GRADE_NAME).lef)
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS)/$(TOP)_$(corner).lib views/$(GRADE_NAME)$(CHANGE_TAG)_$(corner).lib;)
 
 # Read-back in fresh sessions with no block internals: the abstract in
 # OpenROAD, each corner's Liberty in a parent of its own in OpenSTA, against
@@ -351,7 +482,7 @@ TIMER := sta -no_init -no_splash -exit -threads $(THREADS)
 
 # $(call read_views,CORNERS): the command, to which a call adds its files
 read_views = VIEWER="$(VIEWER)" TIMER="$(TIMER)" SCAN_ENABLE_FREE=1 python3 scripts/read_views.py \
-    --top $(TOP) --views $(VIEWS) --layout-def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+    --top $(TOP) --views $(VIEWS) --layout-def $(SIGNED_DEF) --tech-lef $(TECH_LEF) \
     $(foreach corner,$(1),--corner $(corner)="$(call corner_libs,$(corner)) $(MACRO_LIBS)")
 
 $(VIEWS)/read_views.pass: $(VIEWS)/$(TOP).lef scripts/read_views.py scripts/read_views.tcl
@@ -484,7 +615,8 @@ POWER_TEST := $(POWER)/selftest
 
 POWER_STAGES := synthesis=$(RESULTS)/1_2_yosys.v; floorplan repair=$(RESULTS)/2_floorplan.v; \
     placement=$(RESULTS)/3_place.v; clock tree=$(RESULTS)/4_cts.v; \
-    repair at global routing=$(RESULTS)/5_route.v; finish=$(RESULTS)/6_final.v; ECO=$(FINAL_V)
+    repair at global routing=$(RESULTS)/5_route.v; finish=$(RESULTS)/6_final.v; ECO=$(FINAL_V)$(if $(CHANGE),; \
+    metal change=$(ENABLE_V))
 
 POWER_VCD  := $(POWER)/activity.vcd
 POWER_RUN  := +test=workload +period_ns=$(PERIOD_NS) +activity_dump=$(POWER_VCD)
@@ -492,18 +624,20 @@ POWER_RUN  := +test=workload +period_ns=$(PERIOD_NS) +activity_dump=$(POWER_VCD)
 power_summary = python3 scripts/power_report.py --grade $(GRADE) --work $(1) --report $(1)/power_report.txt --stages "$(POWER_STAGES)"
 
 .PHONY: power-report power-report-selftest
-power-report: $(FLOW_WORK)/checks/cells.v $(FINAL_DEF) $(FINAL_V) scripts/power_report.sh \
+power-report: $(FLOW_WORK)/checks/cells.v $(SIGNED_DEF) $(SIGNED_V) scripts/power_report.sh \
         scripts/power_report.tcl scripts/power_report.py checks/power/activity_dump.sv
 	SIMULATE="$(call simulate,$(POWER)/files.f,fetch_predictor_tb,$(POWER_RUN))" \
 	    SESSION="openroad -exit -no_init -no_splash -threads 1" JOBS=$(THREADS) \
-	    CELL_MODELS=$(FLOW_WORK)/checks/cells.v NETLIST=$(FINAL_V) VCD=$(POWER_VCD) DEF=$(FINAL_DEF) \
-	    SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(FUNC_SDC) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    CELL_MODELS=$(FLOW_WORK)/checks/cells.v NETLIST=$(SIGNED_V) VCD=$(POWER_VCD) DEF=$(SIGNED_DEF) \
+	    SPEF=$(SIGNED_RESULTS)/6_final.spef SDC=$(FUNC_SDC) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	    LIBS_SS="$(call corner_libs,SS) $(MACRO_LIBS)" LIBS_TT="$(call corner_libs,TT) $(MACRO_LIBS)" \
 	    LIBS_FF="$(call corner_libs,FF) $(MACRO_LIBS)" STAGES="$(POWER_STAGES)" POWER_GRADE=$(GRADE) \
 	    bash scripts/power_report.sh $(POWER)
 
 # The report must fail by its verdict on a copy of the session outputs that
-# lacks the clock-gating data, which only the summary is run on again.
+# lacks the clock-gating data, which only the summary is run on again, and on
+# a copy in which 0.1 mW of other logic's internal power is moved onto the
+# first spare cell, which leaves every total as it was.
 power-report-selftest:
 	@test -s $(POWER)/instances.tsv || { echo "power-report-selftest: FAIL, no session outputs in $(POWER) (make power-report)"; exit 1; }
 	rm -rf $(POWER_TEST)
@@ -517,6 +651,21 @@ power-report-selftest:
 	grep -q '^FIGURE gated_register_share_pct missing' $(POWER_TEST)/summary.txt
 	grep -q '^power report: FAIL, .*, 1 sections missing' $(POWER_TEST)/summary.txt
 	@echo "power-report-selftest: the report failed on a copy without its clock-gating data"
+	rm -rf $(POWER_TEST)/spares
+	mkdir -p $(POWER_TEST)/spares
+	cp $(POWER)/*.tsv $(POWER)/*.txt $(POWER)/sim.log $(POWER)/sim.status $(POWER_TEST)/spares/
+	rm $(POWER_TEST)/spares/power_report.txt
+	awk -F'\t' -v OFS='\t' 'FNR == 1 { pass++; if (pass == 2) print; next } \
+	    pass == 1 { if ($$3 == "other" && taken < 1e-4) { taken += $$4; zero[FNR] = 1 }; next } \
+	    zero[FNR] { $$4 = 0 } $$3 == "spare" && !given { $$4 = sprintf("%.9e", $$4 + taken); given = 1 } \
+	    { print } END { if (!given) exit 1 }' $(POWER)/instances.tsv $(POWER)/instances.tsv \
+	    > $(POWER_TEST)/spares/instances.tsv
+	if $(call power_summary,$(POWER_TEST)/spares) > $(POWER_TEST)/spares/summary.txt 2>&1; then \
+	    echo "power-report-selftest: the report passed spare cells over their bar"; exit 1; fi
+	grep -E '^(FAIL|FIGURE spare)|^power report:' $(POWER_TEST)/spares/summary.txt
+	grep -q '^FAIL spare-cell power on the workload at SS .* mW is above 0.05 mW' $(POWER_TEST)/spares/summary.txt
+	grep -q '^power report: FAIL, [1-4] of 4 targets missed, 0 sections missing' $(POWER_TEST)/spares/summary.txt
+	@echo "power-report-selftest: the report failed on spare cells over their bar"
 
 # ============================================================================
 # CI and sign-off
@@ -569,9 +718,10 @@ ci-flow: place
 
 # Targets that the sign-off command does not measure, each judged by its own
 # verdict line. Every script also runs once on a bad input (checks-selftest).
-SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final macro-skew macro-pin-hold pins-check power-report
+SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final macro-skew macro-pin-hold pins-check power-report \
+    spare-report base-digest-check
 
-CHECKS      := $(FLOW_WORK)/checks
+CHECKS      := $(FLOW_WORK)/checks$(CHANGE_TAG)
 CELL_MODELS := $(CHECKS)/cells.v
 
 $(CELL_MODELS): checks/cell_models.py
@@ -579,18 +729,20 @@ $(CELL_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py $(KIT)/verilog/stdcell $@
 
 # Layout picture of the README, drawn from the final DEF, one for each grade
-PICTURE_FILE := doc/layout$(if $(filter 900,$(GRADE)),_900).png
+# and one of the change, with the spare cells and those it uses marked
+PICTURE_FILE := doc/layout$(if $(filter 900,$(GRADE)),_900)$(CHANGE_TAG).png
 
 .PHONY: picture
 picture: $(PICTURE_FILE)
 
-$(PICTURE_FILE): $(FINAL_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=1200 \
-	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER) flow/picture.tcl > $(ECO_LOGS)/6_picture.log
+$(PICTURE_FILE): $(SIGNED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SIGNED_DEF) PICTURE=$@ PICTURE_WIDTH=1200 \
+	    PICTURE_SPARES=$(if $(CHANGE),$(ENABLE_RESULTS)/eco_cells.txt) \
+	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER) flow/picture.tcl > $(SIGNED_LOGS)/6_picture.log
 
 # $(call macro_skew,EXTRA): clock spread at the 20 macro clock pins at SS
 macro_skew = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-    DEF=$(FINAL_DEF) SPEF=$(ECO_RESULTS)/6_final.spef SDCS=$(ECO_RESULTS)/6_final.sdc \
+    DEF=$(SIGNED_DEF) SPEF=$(SIGNED_RESULTS)/6_final.spef SDCS=$(SIGNED_RESULTS)/6_final.sdc \
     $(VIEWER) checks/macro_clock_skew.tcl
 
 .PHONY: scan-shift four-state slvt-share withdrawn-final macro-skew macro-pin-hold checks-selftest
@@ -599,14 +751,14 @@ macro_skew = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(
 # the macros of the final layout or DEF, against the mux of the synthesized
 # netlist and the placed layout. The self-test plants its cells in the placed
 # layout itself, so that they are the only cells it adds.
-macro_pin_hold = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(or $(2),$(FINAL_DEF)) \
+macro_pin_hold = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(or $(2),$(SIGNED_DEF)) \
     PLACED_DEF=$(RESULTS)/3_place.def SYNTH=$(SYNTH_NETLIST) TOP=$(TOP) $(VIEWER) checks/macro_pin_hold.tcl
 
-macro-pin-hold: $(FINAL_DEF) $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
+macro-pin-hold: $(SIGNED_DEF) $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
 	mkdir -p $(CHECKS)
 	$(call macro_pin_hold,) > $(CHECKS)/macro_pin_hold.log 2>&1 || { grep -E '^(hold|no mux|FAIL)|rror' $(CHECKS)/macro_pin_hold.log; exit 1; }
 	grep -E '^(FIGURE|PASS)' $(CHECKS)/macro_pin_hold.log
-macro-skew: $(FINAL_DEF)
+macro-skew: $(SIGNED_DEF)
 	$(call macro_skew,) > $(CHECKS)/macro_skew.log 2>&1 || { grep -E 'FAIL|rror' $(CHECKS)/macro_skew.log; exit 1; }
 	grep -E '^(earliest|latest|FIGURE|PASS)' $(CHECKS)/macro_skew.log
 
@@ -618,13 +770,13 @@ macro-skew: $(FINAL_DEF)
 # $(call path_report,CORNER,MODE,SDC)
 path_report = SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) LOOP_MARGIN_PS=$(LOOP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
     CORNER=$(1) MODE=$(2) SDC=$(3) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-    LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" DEF=$(FINAL_DEF) SPEF=$(ECO_RESULTS)/6_final.spef \
+    LIBS="$(call corner_libs,$(1)) $(MACRO_LIBS)" DEF=$(SIGNED_DEF) SPEF=$(SIGNED_RESULTS)/6_final.spef \
     REPORT=$(CHECKS)/path_report_$(1)_$(2).txt $(VIEWER) scripts/path_report.tcl > $(CHECKS)/path_report_$(1)_$(2).log 2>&1
 
 # Mode shift is left to the sign-off command's own path reports: with
 # scan_enable held at 1, OpenSTA passes no rising edge through the kit's
 # clock gate, and the registers behind one go unclocked in this session.
-path-report: $(FINAL_DEF) $(FUNC_SDC) scripts/path_report.tcl
+path-report: $(SIGNED_DEF) $(FUNC_SDC) scripts/path_report.tcl
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/path_report*.txt
 	status=0; \
@@ -659,11 +811,11 @@ stage-timing: $(RESULTS)/6_final.gds scripts/stage_timing.tcl
 # The margins must fail where a slack is under them: the SS session again,
 # with margins above any slack the layout can have.
 .PHONY: path-report-selftest
-path-report-selftest: $(FINAL_DEF) $(FUNC_SDC) scripts/path_report.tcl
+path-report-selftest: $(SIGNED_DEF) $(FUNC_SDC) scripts/path_report.tcl
 	mkdir -p $(CHECKS)/selftest
 	if SETUP_MARGIN_PS=2000 LOOP_MARGIN_PS=2000 HOLD_MARGIN_PS=2000 CORNER=SS MODE=func SDC=$(FUNC_SDC) \
 	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(call corner_libs,SS) $(MACRO_LIBS)" \
-	    DEF=$(FINAL_DEF) SPEF=$(ECO_RESULTS)/6_final.spef REPORT=$(CHECKS)/selftest/path_report.txt \
+	    DEF=$(SIGNED_DEF) SPEF=$(SIGNED_RESULTS)/6_final.spef REPORT=$(CHECKS)/selftest/path_report.txt \
 	    $(VIEWER) scripts/path_report.tcl > $(CHECKS)/selftest/path_report.log 2>&1; then \
 	    echo "path-report-selftest: the report passed slacks under a margin of 2000 ps"; exit 1; fi
 	grep -E '^FAIL' $(CHECKS)/selftest/path_report.log
@@ -672,8 +824,8 @@ path-report-selftest: $(FINAL_DEF) $(FUNC_SDC) scripts/path_report.tcl
 	grep -q '^FAIL: ss_func: 0 sections missing, 3 slacks under their margins' $(CHECKS)/selftest/path_report.log
 	@echo "path-report-selftest: the report failed on slacks under its margins"
 
-scan-shift: $(CELL_MODELS) $(FINAL_V)
-	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(FINAL_V) $(CHECKS)/scan_shift $(CELL_MODELS)
+scan-shift: $(CELL_MODELS) $(SIGNED_V)
+	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(SIGNED_V) $(CHECKS)/scan_shift $(CELL_MODELS)
 
 # Control outputs known in every cycle after reset, from an unknown start
 four-state: $(CELL_MODELS)
@@ -685,19 +837,40 @@ four-state: $(CELL_MODELS)
 	grep -qx 'BENCH PASS' $(CHECKS)/four_state/sim.log
 	! grep -qx 'BENCH FAIL' $(CHECKS)/four_state/sim.log
 
-slvt-share: $(FINAL_DEF)
-	python3 checks/slvt_share.py $(FINAL_DEF)
+slvt-share: $(SIGNED_DEF)
+	python3 checks/slvt_share.py $(SIGNED_DEF)
 
-withdrawn-final: $(FINAL_V)
-	tclsh scripts/check_withdrawn.tcl $(FINAL_V)
-	tclsh scripts/check_withdrawn.tcl $(FINAL_DEF)
+withdrawn-final: $(SIGNED_V)
+	tclsh scripts/check_withdrawn.tcl $(SIGNED_V)
+	tclsh scripts/check_withdrawn.tcl $(SIGNED_DEF)
+
+# Spare cells by type and group with their places, and the farthest logic
+# cell from a spare gate group, for the run record
+.PHONY: spare-report spare-report-selftest
+spare-report: $(SIGNED_DEF) scripts/spare_report.py
+	mkdir -p $(CHECKS)
+	python3 scripts/spare_report.py $(SIGNED_DEF) --lef $(CELL_LEFS) --report $(CHECKS)/spare_report.txt
+
+# The report must fail on the final layout without spare group g05, a grid
+# group in the bottom row whose logic cells have no other group within 20 um
+spare-report-selftest: $(SIGNED_DEF) scripts/spare_report.py
+	mkdir -p $(CHECKS)/selftest
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_g05_/d}' $(SIGNED_DEF) > $(CHECKS)/selftest/spare_group_removed.def
+	! cmp -s $(SIGNED_DEF) $(CHECKS)/selftest/spare_group_removed.def
+	if python3 scripts/spare_report.py $(CHECKS)/selftest/spare_group_removed.def --lef $(CELL_LEFS) \
+	    --report $(CHECKS)/selftest/spare_report.txt > $(CHECKS)/selftest/spare_report.log 2>&1; then \
+	    echo "spare-report-selftest: the report passed a layout without group g05"; exit 1; fi
+	grep -E '^(FAIL|FIGURE spare_reach)' $(CHECKS)/selftest/spare_report.log
+	grep -q '^FAIL [0-9]* logic cells farther than 20.0 um from every spare group' $(CHECKS)/selftest/spare_report.log
+	rm $(CHECKS)/selftest/spare_group_removed.def
+	@echo "spare-report-selftest: the report failed on a layout without group g05"
 
 # Each own sign-off script must fail on a bad input
-checks-selftest: $(CELL_MODELS) $(FINAL_V)
+checks-selftest: $(CELL_MODELS) $(SIGNED_V)
 	mkdir -p $(CHECKS)/selftest
 	python3 checks/slvt_share.py tests/cases/slvt_over_limit.def > $(CHECKS)/selftest/slvt.txt || true
 	grep -q '^FAIL: SLVT share' $(CHECKS)/selftest/slvt.txt
-	sed -f tests/cases/scan_chain_cut.sed $(FINAL_V) > $(CHECKS)/selftest/cut.v
+	sed -f tests/cases/scan_chain_cut.sed $(SIGNED_V) > $(CHECKS)/selftest/cut.v
 	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(CHECKS)/selftest/cut.v $(CHECKS)/selftest/scan \
 	    $(CELL_MODELS) > $(CHECKS)/selftest/scan.txt 2>&1 || true
 	grep -q '^FAIL: ' $(CHECKS)/selftest/scan.txt
@@ -724,13 +897,24 @@ checks-selftest: $(CELL_MODELS) $(FINAL_V)
 # the main figures.
 SIGNOFF_FLAGS ?=
 
+# The base of the grade first, then its metal-only change on that base
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) eco
 	status=0; $(MAKE) views || status=1; \
-	    signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
+	    signoff run signoff/$(GRADE_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) signoff-scripts || status=1; \
-	    $(MAKE) path-report || status=1; exit $$status
+	    $(MAKE) path-report || status=1; \
+	    $(MAKE) change-signoff || status=1; exit $$status
+
+# The metal-only change alone, on the base in the build folder
+.PHONY: change-signoff
+change-signoff:
+	$(MAKE) enable-eco patched synth-patched
+	status=0; $(MAKE) views CHANGE=thread_enable || status=1; \
+	    signoff run signoff/$(GRADE_NAME)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) signoff-scripts CHANGE=thread_enable || status=1; \
+	    $(MAKE) path-report CHANGE=thread_enable || status=1; exit $$status
 
 # Every script runs; one that fails counts as open only while signoff/pending
 # lists it under its own name.
@@ -744,6 +928,69 @@ signoff-scripts:
 
 clean:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Release 1.3 change: thread enables
+# ============================================================================
+
+# Configuration operation 3 (the thread enables) is a change on spare
+# gates, so the released RTL, model and bench stay as they are and the
+# change stands as patches in eco/. The copy in $(BUILD)/patched/ carries
+# them, and design_eco.json names it. The copy is made again only when a
+# source or a patch changes.
+PATCHED        := $(BUILD)/patched
+PATCHES        := eco/rtl.patch eco/model.patch eco/bench.patch
+PATCHED_INPUTS := $(sort $(wildcard rtl/*.sv rtl/*.f model/*.sv models/*.v tb/*.sv tb/*.f tb/*.sh tb/*.rst \
+    tb/cells/*.v)) $(PATCHES)
+
+$(eval $(call stamp,$(STAMPS)/patched.sum,$(PATCHED_INPUTS)))
+
+.PHONY: patched bench-four-state-patched
+patched: $(PATCHED)/applied
+
+# The file list spells out the copy's paths, so that runs start from the
+# project's root.
+$(PATCHED)/applied: $(STAMPS)/patched.sum
+	rm -rf $(PATCHED)
+	mkdir -p $(PATCHED)
+	cp -r rtl model models tb $(PATCHED)/
+	$(foreach patch,$(PATCHES),patch -d $(PATCHED) -p1 --batch --forward --no-backup-if-mismatch < $(patch);)
+	awk -v dir=$(PATCHED)/ '$$0 == "-f rtl/files.f" { while ((getline line < (dir "rtl/files.f")) > 0) print dir line; next } \
+	    /^(\/\/|--)/ { print; next } { print dir $$0 }' $(PATCHED)/tb/four_state.f > $(PATCHED)/four_state.f
+	cp $< $@
+
+# The bench's self-test also runs the thread-enable faults on the copy
+bench-selftest: patched
+
+# Synthesis of the patched RTL, which the change's equivalence check takes
+# as its reference netlist
+PATCHED_SYNTH_DIR     := $(BUILD)/synth_patched
+PATCHED_SYNTH_NETLIST := $(PATCHED_SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth-patched
+synth-patched: $(PATCHED_SYNTH_NETLIST)
+
+$(PATCHED_SYNTH_NETLIST): RTL_FILES := $(addprefix $(PATCHED)/,$(RTL_FILES))
+$(PATCHED_SYNTH_NETLIST): $(PATCHED)/applied $(MACRO_SET) $(FUNC_SDC) tools/synth.tcl
+	@echo "synthesis of the patched RTL: $(PATCHED_SYNTH_DIR)"
+	@$(call synthesize,$(PATCHED_SYNTH_DIR),)
+	tclsh scripts/check_withdrawn.tcl $@
+
+# Every listed run of design_eco.json on the copy in the simulator,
+# four-state, as bench-four-state runs those of design.json
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("design_eco.json"))["bench"]["plusargs"]))' | tr ' ' ',')
+
+bench-four-state-patched: patched
+	mkdir -p $(BUILD)/tb-four-state-patched
+	@failed=0; for run in $(ECO_BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); log=$(BUILD)/tb-four-state-patched/$$(echo $$run | tr -d '+' | tr '=,' '_.').log; \
+	    $(call simulate,$(PATCHED)/four_state.f,fetch_predictor_tb,$$args +period_ns=$(PERIOD_NS)) > $$log 2>&1 || true; \
+	    last=$$(grep -v '^$$' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
+	    else echo "FAIL  $$args: $$last"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ -z "$(ECO_BENCH_RUNS)" ]; then echo "bench-four-state-patched: FAIL, no runs listed"; exit 1; fi; \
+	echo "bench-four-state-patched: $$failed failed"; [ $$failed -eq 0 ]
 
 # ============================================================================
 # Grade files

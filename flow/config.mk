@@ -64,11 +64,14 @@ export FLOORPLAN_MARGIN      = 2.16
 export FLOORPLAN_DIE_SIZE    = 328.320 82.080
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 
-# Scan flops replace the plain ones before anything is placed; where
-# STACK_REGION_DENSITY is set (the 900 MHz grade), each thread's return
-# stack is then kept to its own end of the strip
+# Scan flops replace the plain ones before anything is placed. Each
+# thread's return stack is then kept to its own end of the strip, in a
+# region sized to the stack at STACK_REGION_DENSITY; the checkpoint store
+# follows it. Left free, the placer split the threads on seeds 2 and 3, and
+# global routing overflowed where the stores' wires crossed the middle of
+# the band (run 19).
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan_post.tcl
-export STACK_REGION_DENSITY  =
+export STACK_REGION_DENSITY  = 0.6
 
 # Macro row, pin channels and their keep-outs
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
@@ -80,9 +83,12 @@ export MACRO_ROWS_HALO_Y     = 1.08
 export TAPCELL_TCL           = $(FLOW_DIR)/tapcell.tcl
 export TAP_DISTANCE          = 25
 
-# Power grid, then the checks of macros and supply pins
+# Power grid, then the checks of macros and supply pins. The via stacks
+# from the rails to the M5 straps sit on the M3 and M4 tracks, which gives
+# global routing back M4 tracks at the strap columns, where its overflow
+# was (run 19).
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
-export PDN_ONGRID            =
+export PDN_ONGRID            = M3 M4
 export POST_PDN_TCL          = $(FLOW_DIR)/layout_checks.tcl
 
 # ============================================================================
@@ -101,12 +107,21 @@ export PLACE_DENSITY_LB_ADDON       = 0
 export GLOBAL_PLACEMENT_ARGS        = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Spare gates in groups on a grid of SPARE_PITCH um over the logic band,
+# whose half diagonal (18.4 um) keeps every logic cell within 20 um of a
+# group; a cell that global placement leaves more than SPARE_REACH um from
+# every group gets a group of its own, which leaves 1.5 um for legalization.
+# Extra groups and eight spare scan flops stand beside the thread selector,
+# the configuration registers and each copy's address and enable muxes.
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_PITCH                  = 26
+export SPARE_REACH                  = 18.5
+
 # The layout tool's own settings (LAYOUT_TOOL_TCL, from the Makefile) are
 # sourced ahead of global placement and by the hooks of the repairs behind
 # the tree. With SPEND_SLACK at 1, placement and setup repair give slack
-# beyond their target back for area and power; the 850 MHz grade keeps 0.
+# beyond their target back for area and power.
 export PRE_GLOBAL_PLACE_TCL         = $(LAYOUT_TOOL_TCL)
-export SPEND_SLACK                  = 0
 export SCAN_CHAINS                  = 8
 
 # Pins: north and south edges take vertical layers, the short edges
@@ -136,8 +151,16 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 # put 35 ps of buffer on a credit input path that kept 51 ps of hold. The
 # repairs behind the tree keep 20 ps of setup in hand, and their hooks set
 # SETUP_SLACK_MARGIN from it, which leaves the floorplan repair at zero.
+# A metal-only change can add no hold buffer, so the base keeps at least
+# 13 ps of hold at FF in both modes for it. The 850 MHz grade kept 16.6 ps
+# with a repair margin of 10 ps (release 1.1), and each ps more of margin
+# costs hold buffers under its 6.5 mW bar; the 900 MHz grade ended at
+# 10.5 ps with that margin and is repaired to 14 ps.
 export REPAIR_SETUP_MARGIN    = 20
 export HOLD_SLACK_MARGIN      = 10
+ifeq ($(GRADE),900)
+export HOLD_SLACK_MARGIN      = 14
+endif
 
 # The repairs behind the tree and at global routing use no SLVT cell: in
 # release 1.0 they had 3,791 SLVT cells after the tree, and the layout meets
@@ -171,29 +194,14 @@ ifeq ($(GRADE),900)
 export RECOVERY_LOOP_MARGIN  = $(RECOVERY_SETUP_MARGIN)
 endif
 
-# The 900 MHz grade gives slack beyond the repairs' target back for power:
-# without it, standard-cell power on the workload was 7.03 mW against the
-# grade's 6.90 mW, most of the rise in the buffers of the placement repair
-# (run 18).
-ifeq ($(GRADE),900)
+# Slack beyond the repairs' target goes back for power. Without it, the
+# 900 MHz grade drew 7.03 mW on the workload against its 6.90 mW, most of
+# the rise in the buffers of the placement repair (run 18), and the 850 MHz
+# base with spare cells and the return stacks at the ends drew 6.62 mW
+# against its 6.5 mW (run 22).
 export SPEND_SLACK           = 1
-endif
 
-# The 900 MHz grade's via stacks from the rails to the M5 straps sit on the
-# M3 and M4 tracks, which gives global routing back M4 tracks at the strap
-# columns, where its overflow was (run 19).
-ifeq ($(GRADE),900)
-export PDN_ONGRID            = M3 M4
-endif
 
-# The 900 MHz grade keeps each thread's return stack to its own end of the
-# strip, in a region sized to the stack at 60% density; the checkpoint
-# store follows it. Left free, the placer split the threads on seeds 2 and
-# 3, and global routing overflowed where the stores' wires crossed the
-# middle of the band (run 19).
-ifeq ($(GRADE),900)
-export STACK_REGION_DENSITY  = 0.6
-endif
 
 # ============================================================================
 # Final report
@@ -206,9 +214,26 @@ export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
 # ============================================================================
 
 # Slack in ps that a repair round on the routed layout aims for where slack
-# is under the margins above, a little more since the new wires are only
+# is under the margins, a little more since the new wires are only
 # estimated until they are routed. A round that leaves violations or slack
-# under the margins is followed by another, up to ECO_ROUNDS.
+# under the margins is followed by another, up to ECO_ROUNDS. On the routed
+# layout hold is held to ECO_HOLD_FLOOR, by the power recovery and the
+# repair alike, so that the base keeps its 13 ps for a metal-only change
+# whatever margin the earlier repairs used.
+export ECO_HOLD_FLOOR   = 14
 export ECO_SETUP_MARGIN = 25
-export ECO_HOLD_MARGIN  = 13
+export ECO_HOLD_MARGIN  = 16
 export ECO_ROUNDS       = 3
+
+# ============================================================================
+# Metal-only change
+# ============================================================================
+
+# The thread enable's changed nets are routed on M2 to M5 only, so M6 and
+# up, and every via above V4, stay as in the base. The read flags' enable
+# net (read_enable) must be routed again in full and has wire on M5, so M5
+# and V4 change in any case. A signal for the new gates is taken from the
+# net of its family with the most setup slack, and where that has less
+# than ENABLE_ECO_SLACK_FLOOR ps, through a spare buffer beside its driver.
+export ENABLE_ECO_LAYERS      = M2-M5
+export ENABLE_ECO_SLACK_FLOOR = 60

@@ -53,10 +53,10 @@ proc census {stage title} {
         }
 
         # Slack under the flow's margins asks for a repair too
-        set short [list [expr {$setup < $::env(REPAIR_SETUP_MARGIN)}] [expr {$hold < $::env(HOLD_SLACK_MARGIN)}]]
+        set short [list [expr {$setup < $::env(REPAIR_SETUP_MARGIN)}] [expr {$hold < $::env(ECO_HOLD_FLOOR)}]]
         if {[lindex $short 0] || [lindex $short 1]} {
             puts [format "  %-6s under the margins of %s ps setup and %s ps hold" $corner \
-                $::env(REPAIR_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN)]
+                $::env(REPAIR_SETUP_MARGIN) $::env(ECO_HOLD_FLOOR)]
             incr found
         }
         dict set ::counts $corner [list [expr {[lindex $counts 0] + [lindex $short 0]}] \
@@ -102,7 +102,7 @@ source $::env(FLOW_DIR)/power_recovery.tcl
 set recovered [dict create threshold 0 size 0 tried 0 restored 0]
 if {$::env(ECO_ROUND) == 1} {
     set recovered [::recovery::recover $::env(RECOVERY_SETUP_MARGIN) $::env(RECOVERY_LOOP_MARGIN) \
-        $::env(HOLD_SLACK_MARGIN) $::env(RECOVERY_SIZING)]
+        $::env(ECO_HOLD_FLOOR) $::env(RECOVERY_SIZING)]
 }
 puts "eco: power recovery, [dict get $recovered threshold] cells to a higher threshold and\
     [dict get $recovered size] to a smaller drive, of [dict get $recovered tried] tried,\

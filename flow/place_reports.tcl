@@ -105,7 +105,11 @@ foreach {name left right} $regions {
         if {$centre < $left || $centre >= $right} continue
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
         set path [$inst getName]
-        dict incr units [expr {[regexp {^(u_\w+)[./]} $path -> unit] ? $unit : "(other)"}]
+        if {[string match spare_* $path]} {
+            dict incr units (spare)
+        } else {
+            dict incr units [expr {[regexp {^(u_\w+)[./]} $path -> unit] ? $unit : "(other)"}]
+        }
     }
     set ranked [lsort -stride 2 -index 1 -integer -decreasing $units]
     set top {}
@@ -192,9 +196,14 @@ puts [join $rows \n]
 # Threshold share
 # ============================================================================
 
+# Spare cells are counted apart, by name, and stay out of the shares
 set flavors {L 0 R 0 SL 0}
+set spares  {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} continue
+    if {[string match spare_* [$inst getName]]} {
+        dict incr spares $flavor
+    } else {
         dict incr flavors $flavor
     }
 }
@@ -203,6 +212,9 @@ foreach flavor {L R SL} {
     lappend lines [format "vt_%-3s %8d cells  %5.1f%%" $flavor [dict get $flavors $flavor] \
         [expr {100.0 * [dict get $flavors $flavor] / max($cells, 1)}]]
 }
+lappend lines [format "spare  %8d cells  (L %d, R %d, SL %d)" \
+    [expr {[dict get $spares L] + [dict get $spares R] + [dict get $spares SL]}] \
+    [dict get $spares L] [dict get $spares R] [dict get $spares SL]]
 
 set channel [open $out/density.txt w]
 puts $channel [join $lines \n]

@@ -421,11 +421,15 @@ proc next_links {net} {
 }
 
 set scan_flops 0
+set spare_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match SDFH* $name]} {
         incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        }
     } elseif {[regexp {^DFF} $name]} {
         incr plain_flops
     }
@@ -473,7 +477,7 @@ set stitched [dict size $visited]
 verdict "scan chains" [expr {![llength $chain_faults] && [llength $lengths] == $chain_count}] \
     "[llength $lengths] chains of $lengths flops [lrange $chain_faults 0 2]"
 verdict "every flop on a chain" [expr {$stitched == $scan_flops && $plain_flops == 0 && $scan_flops > 0}] \
-    "$stitched of $scan_flops scan flops, $plain_flops plain flops"
+    "$stitched of $scan_flops scan flops ($spare_flops of them spare), $plain_flops plain flops"
 if {[llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     verdict "chains balanced" [expr {$spread <= 1}] "lengths differ by $spread"

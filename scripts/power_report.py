@@ -19,22 +19,28 @@ GRADE_LIMITS = {
     "900": {"slvt_pct": 35.0, "leakage_mw": 0.30, "power_mw": 6.90},
 }
 
+# The specification's bar for the spare cells together, in either grade:
+# at most 50 uW of standard-cell power on the workload at SS
+SPARE_LIMIT_MW = 0.050
+
 # The least share of pins that must get their activity from the dump
 COVERAGE_LIMIT_PCT   = 95.0
 
-CORNERS      = ("SS", "TT", "FF")
-FLAVORS      = ("R", "L", "SL")
-MACROS       = ("fakeram_256x64", "fakeregfile_64x64")
-MACRO_COUNT  = 14
-PHYSICAL     = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|TAPCELL_WITH_FILLER|DECAPx\w*)_ASAP7_75t_\w+$")
-FLAVOR       = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
-GROUPS       = ("clock_tree", "register", "clock_gate", "other", "macro", "physical")
-CELL_GROUPS  = ("clock_tree", "register", "clock_gate", "other")
-GROUP_TITLES = {
+CORNERS       = ("SS", "TT", "FF")
+FLAVORS       = ("R", "L", "SL")
+MACROS        = ("fakeram_256x64", "fakeregfile_64x64")
+MACRO_COUNT   = 14
+PHYSICAL      = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|TAPCELL_WITH_FILLER|DECAPx\w*)_ASAP7_75t_\w+$")
+FLAVOR        = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+GROUPS        = ("clock_tree", "register", "clock_gate", "other", "spare", "macro", "physical")
+DESIGN_GROUPS = ("clock_tree", "register", "clock_gate", "other")
+CELL_GROUPS   = DESIGN_GROUPS + ("spare",)
+GROUP_TITLES  = {
     "clock_tree": "clock-tree cells",
     "register":   "registers",
     "clock_gate": "clock gates",
     "other":      "other logic",
+    "spare":      "spare cells",
     "macro":      "macros",
     "physical":   "physical cells",
 }
@@ -128,9 +134,15 @@ def instances(work):
     for index, row in enumerate(rows, start=2):
         if row["group"] not in GROUPS:
             raise Missing(f"instances.tsv line {index}: unknown group {row['group']}")
+        if spare(row["instance"]) != (row["group"] == "spare"):
+            raise Missing(f"instances.tsv line {index}: {row['instance']} in group {row['group']}")
         for kind in ("internal_w", "switching_w", "leakage_w"):
             row[kind] = number(row[kind], f"instances.tsv line {index}")
     return rows
+
+
+def spare(name):
+    return name.startswith("spare_")
 
 
 def standard(master):
@@ -195,13 +207,16 @@ def power_section(work, cells, cycles):
         count, internal, switching, leakage = totals[group]
         line(f"  {GROUP_TITLES[group]:<18} {count:>7} {mw(internal):>10.4f} {mw(switching):>10.4f} "
              f"{mw(leakage):>10.4f} {mw(internal + switching + leakage):>10.4f}")
-    kinds = [sum(totals[group][index] for group in CELL_GROUPS) for index in (1, 2, 3)]
-    cell_count = sum(totals[group][0] for group in CELL_GROUPS)
-    cell_power = sum(kinds)
+    for title, groups in (("standard cells", CELL_GROUPS), ("without spares", DESIGN_GROUPS)):
+        kinds = [sum(totals[group][index] for group in groups) for index in (1, 2, 3)]
+        line(f"  {title:<18} {sum(totals[group][0] for group in groups):>7} {mw(kinds[0]):>10.4f} "
+             f"{mw(kinds[1]):>10.4f} {mw(kinds[2]):>10.4f} {mw(sum(kinds)):>10.4f}")
+    cell_power = sum(sum(totals[group][1:]) for group in CELL_GROUPS)
+    design_power = sum(sum(totals[group][1:]) for group in DESIGN_GROUPS)
     everything = sum(sum(totals[group][1:]) for group in GROUPS)
-    line(f"  {'standard cells':<18} {cell_count:>7} {mw(kinds[0]):>10.4f} {mw(kinds[1]):>10.4f} "
-         f"{mw(kinds[2]):>10.4f} {mw(cell_power):>10.4f}")
     line(f"  {'all':<18} {len(cells):>7} {'':>10} {'':>10} {'':>10} {mw(everything):>10.4f}")
+    line()
+    line("Standard cells include the spare cells, which are counted apart in every other row.")
 
     if annotated < COVERAGE_LIMIT_PCT:
         raise Missing(f"activity from the dump on {annotated:.2f}% of pins, under {COVERAGE_LIMIT_PCT}%")
@@ -210,7 +225,9 @@ def power_section(work, cells, cycles):
         raise Missing(f"physical cells draw {mw(physical):.6f} mW")
     if abs(everything - design_total) > 1e-3 * design_total:
         raise Missing(f"the instances add up to {mw(everything):.4f} mW, the design to {mw(design_total):.4f} mW")
-    return {"cell_power": cell_power, "total_power": everything, "coverage": annotated}
+    return {"cell_power": cell_power, "design_power": design_power, "spare_power": sum(totals["spare"][1:]),
+            "spare_leakage": totals["spare"][3], "spare_cells": totals["spare"][0],
+            "total_power": everything, "coverage": annotated}
 
 
 # ============================================================================
@@ -220,15 +237,20 @@ def power_section(work, cells, cycles):
 
 def leakage_section(work, cells):
     leakage = {}
+    spares = {}
     for corner in CORNERS:
         rows = table(work / f"leakage_{corner}.tsv", ["instance", "master", "leakage_w"])
         total = 0.0
         count = 0
+        spares[corner] = [0, 0.0]
         for index, row in enumerate(rows, start=2):
             value = number(row["leakage_w"], f"leakage_{corner}.tsv line {index}")
             if standard(row["master"]):
                 total += value
                 count += 1
+                if spare(row["instance"]):
+                    spares[corner][0] += 1
+                    spares[corner][1] += value
         leakage[corner] = (count, total)
     counts = {count for count, total in leakage.values()}
     if len(counts) != 1:
@@ -236,10 +258,10 @@ def leakage_section(work, cells):
 
     line("Each corner in a session of its own, with that corner's libraries alone.")
     line()
-    line(f"  {'corner':<8} {'cells':>7} {'leakage mW':>12}")
+    line(f"  {'corner':<8} {'cells':>7} {'leakage mW':>12} {'spare cells':>12} {'their mW':>10}")
     for corner in CORNERS:
         count, total = leakage[corner]
-        line(f"  {corner:<8} {count:>7} {mw(total):>12.4f}")
+        line(f"  {corner:<8} {count:>7} {mw(total):>12.4f} {spares[corner][0]:>12} {mw(spares[corner][1]):>10.4f}")
     found = {f"leakage_{corner}_default": total for corner, (count, total) in leakage.items()}
     found["leakage_TT"] = found["leakage_TT_default"]
     found["leakage_FF"] = found["leakage_FF_default"]
@@ -263,11 +285,19 @@ def flavor_section(cells):
     leakage = defaultdict(float)
     power = defaultdict(float)
     groups = Counter()
+    spares = Counter()
+    spare_leakage = 0.0
+    spare_power = 0.0
     placed = 0
     for row in cells:
         if not standard(row["master"]):
             continue
         kind = flavor(row["master"])
+        if row["group"] == "spare":
+            spares[kind] += 1
+            spare_leakage += row["leakage_w"]
+            spare_power += row["internal_w"] + row["switching_w"] + row["leakage_w"]
+            continue
         placed += 1
         counts[kind] += 1
         if kind == "SL":
@@ -281,15 +311,19 @@ def flavor_section(cells):
         raise Missing(f"cells of flavour {' '.join(sorted(other))}")
 
     slvt = share(counts["SL"], placed)
-    line(f"Placed standard cells, physical cells left out: {placed}. Power and leakage on the workload")
-    line("at SS, the leakage with the workload's state probabilities.")
+    line(f"Placed standard cells, physical and spare cells left out: {placed}. Power and leakage on the")
+    line("workload at SS, the leakage with the workload's state probabilities. The spare cells follow")
+    line("in a row of their own, outside the shares.")
     line()
     line(f"  {'flavour':<8} {'cells':>7} {'share':>8} {'leakage mW':>12} {'power mW':>10}")
     for kind in FLAVORS:
         line(f"  {kind:<8} {counts[kind]:>7} {share(counts[kind], placed):>7.2f}% "
              f"{mw(leakage[kind]):>12.4f} {mw(power[kind]):>10.4f}")
+    by_flavor = " ".join(f"{kind} {spares[kind]}" for kind in FLAVORS if spares[kind])
+    line(f"  {'spare':<8} {sum(spares.values()):>7} {'':>8} {mw(spare_leakage):>12.4f} {mw(spare_power):>10.4f}"
+         f"  ({by_flavor or 'none'})")
     line()
-    line("SLVT cells by group: " + ", ".join(f"{GROUP_TITLES[group]} {groups[group]}" for group in CELL_GROUPS))
+    line("SLVT cells by group: " + ", ".join(f"{GROUP_TITLES[group]} {groups[group]}" for group in DESIGN_GROUPS))
     return {"slvt_share": slvt}
 
 
@@ -305,6 +339,8 @@ def stem(name):
 
 def gating_section(work, cells):
     registers = table(work / "registers.tsv", ["register", "master", "gate"])
+    spare_flops = [row for row in registers if spare(row["register"])]
+    registers = [row for row in registers if not spare(row["register"])]
     strays = read_lines(work / "clock_strays.txt")
     power = {row["instance"]: row["internal_w"] + row["switching_w"] + row["leakage_w"]
              for row in cells if row["group"] == "register"}
@@ -332,6 +368,8 @@ def gating_section(work, cells):
     line(f"  behind a clock gate            {len(gated)} ({gated_share:.2f}%), {len(gates)} gates")
     line(f"  on the ungated clock           {len(registers) - len(gated)}, "
          f"{mw(sum(group[2] for group in ungated.values())):.4f} mW")
+    line(f"  spare flops, not counted above {len(spare_flops)}, "
+         f"{sum(row['gate'] == 'clk' for row in spare_flops)} on the ungated clock")
     line(f"  clock pins of other cells      {len(strays)}")
     for text in strays:
         line(f"    {text}")
@@ -448,6 +486,10 @@ def verdicts(found):
     line()
     names = [
         ("std_cell_power_ss_mw", "cell_power", mw, "{:.3f}"),
+        ("std_cell_power_ss_without_spares_mw", "design_power", mw, "{:.3f}"),
+        ("spare_power_ss_mw", "spare_power", mw, "{:.4f}"),
+        ("spare_leakage_ss_mw", "spare_leakage", mw, "{:.4f}"),
+        ("spare_cells", "spare_cells", int, "{}"),
         ("std_cell_leakage_ss_mw", "leakage_SS", mw, "{:.4f}"),
         ("std_cell_leakage_ss_default_states_mw", "leakage_SS_default", mw, "{:.4f}"),
         ("std_cell_leakage_tt_mw", "leakage_TT", mw, "{:.4f}"),
@@ -466,6 +508,7 @@ def verdicts(found):
         ("SLVT share", "slvt_share", float, "%", LIMITS["slvt_pct"], "{:.2f}"),
         ("standard-cell leakage at SS, workload states", "leakage_SS", mw, " mW", LIMITS["leakage_mw"], "{:.4f}"),
         ("standard-cell power on the workload at SS", "cell_power", mw, " mW", LIMITS["power_mw"], "{:.3f}"),
+        ("spare-cell power on the workload at SS", "spare_power", mw, " mW", SPARE_LIMIT_MW, "{:.4f}"),
     ]
     missed = 0
     for title, key, scale, unit, limit, form in targets:
@@ -479,7 +522,7 @@ def verdicts(found):
         else:
             fail(f"{title} {form.format(value)}{unit} is above {limit}{unit}")
             missed += 1
-    return missed
+    return missed, len(targets)
 
 
 # ============================================================================
@@ -547,10 +590,10 @@ def main():
             missing.append(title)
             fail(f"section {title}: no instance data")
 
-    missed = verdicts(found)
+    missed, targets = verdicts(found)
     line()
     if missing or missed:
-        line(f"power report: FAIL, {missed} of 3 targets missed, {len(missing)} sections missing")
+        line(f"power report: FAIL, {missed} of {targets} targets missed, {len(missing)} sections missing")
     else:
         line("power report: PASS")
     arguments.report.parent.mkdir(parents=True, exist_ok=True)

@@ -214,6 +214,8 @@ close $table
 report_power -digits 4
 step "power computed"
 
+# Spare cells are known by their name alone, since a metal-only change may
+# reconnect them into the clock tree or the logic.
 set table [open $out/instances.tsv w]
 puts $table "instance\tmaster\tgroup\tinternal_w\tswitching_w\tleakage_w"
 foreach inst [concat $cells $physical] {
@@ -223,6 +225,8 @@ foreach inst [concat $cells $physical] {
         set kind physical
     } elseif {[lsearch -exact $macro_masters $master] >= 0} {
         set kind macro
+    } elseif {[string match spare_* $name]} {
+        set kind spare
     } elseif {[dict exists $group $name]} {
         set kind [dict get $group $name]
     } elseif {[dict exists $registers $name]} {

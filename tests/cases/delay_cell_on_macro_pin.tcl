@@ -1,6 +1,8 @@
 # Deliberate fault for the macro pin hold check: a delay cell under the name
 # of a synthesized logic cell is put in front of the cell that drives one
-# table macro's enable pin, so it stands behind the placement's repeater.
+# table macro's enable pin where that cell is a repeater, so that it stands
+# behind the repeater, and in front of the pin itself where the mux drives
+# it.
 set block  $::layout_block
 set macro  [$block findInst u_copy_b.u_table.way1_half0.u_macro]
 set driver NULL
@@ -9,10 +11,16 @@ foreach iterm [[[$macro findITerm ce_in] getNet] getITerms] {
         set driver [$iterm getInst]
     }
 }
+set inputs {}
 foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal]} {
-        set pin $iterm
+        lappend inputs $iterm
     }
+}
+if {[llength $inputs] == 1} {
+    set pin [lindex $inputs 0]
+} else {
+    set pin [$macro findITerm ce_in]
 }
 set old    [$pin getNet]
 set master [[$block getDataBase] findMaster HB1xp67_ASAP7_75t_R]
