@@ -392,3 +392,99 @@ grade. Each is settled in the grade's files and covered by a run or a check.
      - The release runs of both grades from one checkout, one after the
        other; the 900 MHz record run, after which the 850 MHz rows were
        unchanged
+
+6. Review of the plan of release 1.3
+====================================
+
+Two readings of the plan for spare cells and the per-thread prediction
+enable, side by side, each looking for faults in ordinary operation, at
+limits and mode changes, and against the budgets, gave six faults, four of
+them found by both. The plan was fixed for each before any script was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 7 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ECO-01
+     - The thread enables folded into new registers in front of the thread
+       selector make the read condition one cycle late: a pass in the cycle
+       after an invalidate's training cycle takes the table port for a
+       read, the sweep never clears row 0, and an enable packet's edge
+       moves by a cycle.
+     - high
+     - The enable acts only on the registered read flags ``a_read`` and
+       ``b_read``. The macro requests, the address and enable muxes and the
+       sweep's hold on the write ports keep the release 1.2 condition, so
+       no spare gate joins the loops between the copies.
+     - Bench run ``test=thread_enable`` (an operation-3 packet in each
+       cycle from t-1 to t+2 around a lookup of each thread), the release
+       1.2 sweep and enable cases on the change's netlist (gate-level runs
+       of the change's sign-off), and ``make bench-selftest`` with a
+       one-cycle-late enable and a sweep that skips row 0
+   * - ECO-02
+     - A metal-only change has no timing reserve and no check of what its
+       routing moves: the 900 MHz base ended at +10.5 ps of hold at FF,
+       and an incremental route of the changed nets moves neighbouring
+       wires and clock trunks, which no buffer or resize can then mend.
+     - high
+     - Each base keeps hold at FF of at least +13 ps in both modes. The
+       change routes only its own nets, with every other net held as
+       special wiring (``flow/enable_eco_route.tcl``), on M2 to M4 only.
+       The change's ``[frozen]`` table names the layers that must stay,
+       and a goal holds ``nets_rerouted`` to the script's list. A trial of
+       the change ran on the 900 MHz base before it was frozen.
+     - The bases' release runs (hold at FF), the trial (run 24) and the
+       change's ``frozen`` check and goals (runs 25 and 26)
+   * - ECO-03
+     - A disabled thread still trains the tables at both edges of the
+       enable: up to four queued writes land after the disable, and after
+       a re-enable up to 64 unresolved no-read blocks train as misses to
+       way 0 with counters 0, evicting the other thread's descriptors.
+     - medium
+     - Both edges are stated in the Interface Definition (section 8.4 and
+       the hazard table), and the integration notes tell the core to
+       enable a thread again only once it has no such block unresolved.
+       A metal-only change cannot mark those records.
+     - Bench cases for a disable with writes queued and a re-enable with
+       no-read blocks unresolved (``test=thread_enable``)
+   * - ECO-04
+     - Free-running spare flops use the 850 MHz grade's power headroom: 80
+       flops on the ungated tree draw 115 to 170 uW against 123 uW left
+       under the 6.5 mW bar, and a metal-only change cannot recover it.
+     - medium
+     - Eight free spare flops beside the configuration registers and the
+       thread selector; the spare cells together are held to 50 uW of
+       standard-cell power in either grade, and ``make power-report``
+       fails above it.
+     - ``make power-report`` of each base, with and without the spare
+       cells (run 22); ``make power-report-selftest``
+   * - ECO-05
+     - The sign-off command draws 30 and 20 mutants over the whole RTL, so
+       a run is expected to draw less than one of the few new expressions,
+       and the new logic would go untested by mutants.
+     - medium
+     - The change is held to the command's usual mutant bars on the
+       patched RTL, and the new logic is covered by directed cases, by
+       coverage with no new line or branch uncovered, and by the bench's
+       self-test against wrong versions of it.
+     - ``make bench-selftest`` (an enable one cycle late, a sweep that
+       skips row 0, a discard on the wrong thread) and the change's
+       coverage and mutants checks
+   * - ECO-06
+     - The released bench sends code 3 as a reserved no-op with a random
+       payload in three cases; after the change such a packet disables
+       thread 1 for the rest of a phase, so the runs behind the mutant and
+       coverage figures stop training both threads while still passing.
+     - medium
+     - The patched bench sends operation 3 with both enable bits set where
+       the released bench meant a no-op, adds directed operation-3 cases,
+       and the interface and integration notes say that code 3 is no
+       longer reserved.
+     - The patched bench's runs; the random runs print each thread's
+       share of the trained records

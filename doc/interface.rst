@@ -162,14 +162,20 @@ counters     5:0       prediction record: counters read, bank 0 in bits 5..4
 A configuration packet has bit 116 high, and its operation in bits 115..114.
 Bits 80..0 are not used by a packet.
 
-====  ===========  ===========================================================
-Op    Name         Action
-====  ===========  ===========================================================
-0     enable       prediction enable := bit 113
-1     invalidate   start a sweep
-2     seed         hash seed := bits 112..81, and start a sweep
-3     reserved     no action
-====  ===========  ===========================================================
+====  ==============  ========================================================
+Op    Name            Action
+====  ==============  ========================================================
+0     enable          prediction enable := bit 113
+1     invalidate      start a sweep
+2     seed            hash seed := bits 112..81, and start a sweep
+3     thread enable   enable of thread 0 := bit 112, enable of thread 1 :=
+                      bit 113
+====  ==============  ========================================================
+
+Operation 3 is the function of the release 1.3 change. The base layers of
+release 1.3 keep the function of release 1.2, in which code 3 is reserved
+and takes no action, and the change adds operation 3 on spare gates. A
+thread-enable packet does not use bits 111..81.
 
 4. Hash functions
 =================
@@ -207,7 +213,8 @@ checkpoint keeps.
 A block with start address ``a`` is looked up with the thread's path history
 ``h`` before the block, the thread's return stack and the current seed. The
 tables are read only when, in the cycle before the lookup, prediction was
-enabled and no sweep was active. Otherwise the block is a "no-read" block.
+enabled, the block's thread was enabled and no sweep was active. Otherwise
+the block is a "no-read" block.
 The set, tag and counter indices of a block use the seed in force in the
 cycle before its lookup cycle.
 
@@ -425,17 +432,20 @@ when credits or the other thread's redirect delay the pass.
 
 A record or packet taken in cycle a is processed in cycle a+1, its training
 cycle. In the training cycle a packet is applied, and a record is either
-discarded (a sweep is active in that cycle) or used as the following
-sections give. Its path history is read from thread ``thread``'s checkpoint
-``checkpoint``, as written up to the end of the cycle before the training
-cycle.
+discarded (a sweep is active in that cycle, or the record's thread is
+disabled in it) or used as the following sections give. Its path history
+is read from thread ``thread``'s checkpoint ``checkpoint``, as written up to
+the end of the cycle before the training cycle.
 
 ``resolve_ready`` is high in cycle c unless ``rst_n`` was low in cycle c-1
 or ``Q + W`` is more than 3. It comes from registers, so it falls only in the
 second cycle of a reset, and a record offered while ``rst_n`` is low is never
 taken. Here ``Q`` is the number of table writes queued
 in cycle c and ``W`` is 1 when the record in its training cycle in cycle c
-makes a table write, else 0.
+makes a table write, else 0. A record discarded during a sweep has ``W``
+at 0. A record discarded because its thread is disabled has the ``W`` that
+it would have had with the thread enabled: the thread enables do not act on
+``resolve_ready``.
 
 8.2 Counter update
 ------------------
@@ -488,7 +498,8 @@ old one in both copies.
 ----------------------------
 
 A packet takes effect at the end of its training cycle t. An enable packet
-sets the prediction enable. An invalidate or seed packet starts a sweep,
+sets the prediction enable, and a thread-enable packet sets the enables of
+both threads. An invalidate or seed packet starts a sweep,
 which is active in cycles t+1 to t+256, empties the table-write queue at the
 end of cycle t, and restarts from the beginning when another invalidate or
 seed packet arrives while it runs. A sweep clears every descriptor of both
@@ -500,12 +511,25 @@ reaches the table after the sweep, and ``resolve_ready`` is high through the
 sweep (section 8.1: Q and W are 0 from cycle t+1 on). Passes go on during a
 sweep, and their blocks are no-read blocks (section 5).
 
+A disabled thread goes on running. Its passes are selected and delivered
+as before, and their blocks are no-read blocks. A block looked up in cycle
+t+2 or later sees the new enable, and one looked up in cycle t or t+1 the
+old one. Records of the thread that are in their training cycle from t+1
+on, while it stays disabled, are discarded. Table writes that its records
+made before are not dropped, and those in the queue at the end of cycle t
+reach both copies as usual. A record of a no-read block carries hit 0, way 0 and
+counters 0, so when it trains after the thread is enabled again, it trains
+as a miss to way 0 with counters 0, as does a record of a block predicted
+during a sweep.
+
 The configuration registers are given in the following table.
 
 ==================  =====  ==================================================
 Register            Reset  Meaning
 ==================  =====  ==================================================
 prediction enable   1      blocks read the tables
+thread enable 0, 1  1, 1   the thread's blocks read the tables, and its
+                           records train (operation 3, release 1.3 change)
 hash seed           0      ``s`` of section 4
 ==================  =====  ==================================================
 
@@ -517,8 +541,8 @@ hash seed           0      ``s`` of section 4
 
 - In cycle z every output is at its reset value: ``predict_valid``,
   ``resolve_ready`` and every ``predict_*`` data output are 0. Every credit
-  count is 16, both threads are idle, all checkpoints are empty, the enable
-  is 1 and the seed is 0.
+  count is 16, both threads are idle, all checkpoints are empty, the
+  prediction enable and both thread enables are 1, and the seed is 0.
 - A redirect or credits on the port in cycle z are taken. A redirect taken
   in cycle z is handled as in section 7 with r = z.
 - ``resolve_ready`` rises in cycle z+1, so the first record can be taken in
@@ -575,6 +599,21 @@ Configuration packet during a sweep        Applied. Invalidate and seed restart
                                            the sweep.
 Record during a sweep                      Discarded, and ``resolve_ready``
                                            stays high.
+Thread-enable packet and a lookup of its   A block looked up two or more
+thread                                     cycles after the training cycle
+                                           sees the new enable. One looked
+                                           up in the training cycle or the
+                                           cycle after sees the old one.
+Thread disabled with its table writes      The queued writes are not dropped
+queued                                     and reach both copies (section
+                                           8.4).
+Record of a disabled thread                Discarded. ``resolve_ready`` is
+                                           not affected and still counts
+                                           the write it would have queued.
+Thread enabled again with no-read blocks   Their records train as misses to
+unresolved                                 way 0 with counters 0, as records
+                                           of blocks predicted during a
+                                           sweep do (section 8.4).
 Transfers in the first cycle after reset   Redirect and credits taken;
                                            ``resolve_ready`` is low (section 9).
 =========================================  ====================================

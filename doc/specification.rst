@@ -210,6 +210,49 @@ checkpoints are empty after reset, each thread is idle until its first
 redirect, and both credit counts are 16. Section 9 of the Interface
 Definition gives the cycles.
 
+7.1 Thread enables
+------------------
+
+Release 1.3 adds configuration operation 3, which sets an enable for each
+thread (Interface Definition, sections 3.5 and 8.4). The base layers of
+release 1.3 keep the function of release 1.2, in which code 3 is reserved,
+and the change adds the operation on spare gates in the metal layers,
+register by register as its RTL gives it. The RTL, reference model and
+testbench of release 1.2 stay as released, and the change is kept as
+patches against them, which ``make patched`` applies to a copy. Both
+enables are 1 after reset, and with both at 1 the block behaves as in
+release 1.2.
+
+The following table gives what the change adds to the RTL.
+
+==========  ==================  ============================================
+Instance    Signal              Change
+==========  ==================  ============================================
+u_train     ``thread_enable``   new 2-bit register, set to 1 by the
+                                registered reset and loaded from bits
+                                113..112 by an operation-3 packet at the end
+                                of its training cycle
+u_train     ``record_kept``     new, the record strobe and the enable of
+                                the record's thread, for the counter writes
+u_train     ``table_kept``      new, the table write and the enable of the
+                                record's thread, for the write queue
+u_select    ``a_read``,         also need the enable of the thread whose
+            ``b_read``          block the copy looks up in the next cycle
+==========  ==================  ============================================
+
+``resolve_ready`` keeps its expression and is not affected by the enables.
+It still counts the table write that a discarded record would have queued,
+so with three writes queued it is low in that record's training cycle, as
+in release 1.2. The gate that forms it sits on the port budget of
+``resolve_ready``, and the enable of the record's thread comes from the
+intake register, so the change leaves that path alone. The macro
+requests, the address and enable muxes and the sweep's hold on the write
+ports keep the condition of prediction enabled and no sweep active. A
+disabled thread's lookups therefore still enable the macros, and only the
+read flag that qualifies the hit, way and counters is cleared. The new
+logic sits in front of the read-flag registers, so the loops between the
+copies (section 11) keep their paths.
+
 8. Clocks, modes and test
 =========================
 
@@ -406,6 +449,12 @@ of that thread can mispredict. A target whose bits 47..40 differ from its
 block's start address cannot be held in the table, so such blocks are never
 written. ``resolve_ready`` comes from registers, so it falls only in the
 second cycle of a reset. No record is taken while ``rst_n`` is low.
+
+A block predicted while its thread was disabled is a no-read block, and its
+record carries hit 0, way 0 and counters 0. If that record trains after the
+thread is enabled again, it trains as a miss to way 0 with counters 0 and
+can replace a valid entry in way 0, as a record of a block predicted during
+a sweep does.
 
 14. Speed grades
 ================

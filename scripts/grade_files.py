@@ -3,9 +3,10 @@
 # grade_files.py  -  the files of a speed grade, made from the 850 MHz ones
 # ============================================================================
 # A faster grade is the same design at a shorter period. Its functional
-# constraints and its design description are made from constraints/func.sdc
-# and design.json, with the period and the constraints' name changed, so
-# that the two grades cannot drift apart:
+# constraints and its design descriptions are made from constraints/func.sdc,
+# design.json and design_eco.json, with the period, the constraints' name and
+# the patched copy's build folder changed, so that the two grades cannot
+# drift apart:
 #
 #   python3 scripts/grade_files.py --grade 900 --out .          write them
 #   python3 scripts/grade_files.py --grade 900 --out DIR --check   compare
@@ -23,6 +24,7 @@ from pathlib import Path
 GRADES = {"900": 1111}
 
 BASE_PERIOD_PS = 1176
+PATCHED_850    = "build/850/patched/"
 PERIOD_LINE    = re.compile(r"^set func_period_ps (\d+)$", re.M)
 
 
@@ -53,17 +55,36 @@ def constraints(grade, period_ps):
     return "".join(header) + body
 
 
-def design(grade, period_ps):
-    description = json.loads(Path("design.json").read_text())
+def design(grade, period_ps, source="design.json"):
+    description = json.loads(Path(source).read_text())
     clocks = description.get("clocks", [])
     if len(clocks) != 1 or clocks[0].get("period_ns") != BASE_PERIOD_PS / 1000:
-        fail("design.json does not hold one clock of 1.176 ns")
+        fail(f"{source} does not hold one clock of 1.176 ns")
     clocks[0]["period_ns"] = period_ps / 1000
     clocks[0]["target_ns"] = period_ps / 1000
     flow = description.get("flow", {})
     if flow.get("sdc") != ["constraints/func.sdc"]:
-        fail("design.json's flow does not name constraints/func.sdc alone")
+        fail(f"{source}'s flow does not name constraints/func.sdc alone")
     flow["sdc"] = [f"constraints/func_{grade}.sdc"]
+    return description
+
+
+# The release 1.3 change: the same description, with the RTL, bench and
+# model in the grade's own copy of the patched sources
+def design_eco(grade, period_ps):
+    description = design(grade, period_ps, "design_eco.json")
+    bench = description.get("bench", {})
+    paths = description.get("files", []) + bench.get("files", []) + [description.get("model")]
+    if not paths or not all(isinstance(path, str) and path.startswith(PATCHED_850) for path in paths):
+        fail(f"design_eco.json names a source outside {PATCHED_850}")
+    patched = f"build/{grade}/patched/"
+    description["files"] = [patched + path[len(PATCHED_850):] for path in description["files"]]
+    bench["files"] = [patched + path[len(PATCHED_850):] for path in bench["files"]]
+    description["model"] = patched + description["model"][len(PATCHED_850):]
+    return description
+
+
+def json_text(description):
     return json.dumps(description, indent=2) + "\n"
 
 
@@ -77,7 +98,8 @@ def main():
     period_ps = GRADES[args.grade]
     files = {
         Path(f"constraints/func_{args.grade}.sdc"): constraints(args.grade, period_ps),
-        Path(f"design_{args.grade}.json"): design(args.grade, period_ps),
+        Path(f"design_{args.grade}.json"): json_text(design(args.grade, period_ps)),
+        Path(f"design_{args.grade}_eco.json"): json_text(design_eco(args.grade, period_ps)),
     }
     differ = 0
     for path, text in files.items():

@@ -6,9 +6,11 @@
 # the RTL file it changes, or a bench knob on the unchanged RTL), the run and
 # the failure that the run must stop with. In the runs "+test=hazards
 # +judge=directed" the comparison with the model is off, so those faults
-# must be caught by the hazard case's own checks. SIMULATE is the simulator's
-# command (the Makefile passes it); it takes -f FILELIST, --top and
-# plusargs. Work goes to build/tb-selftest/.
+# must be caught by the hazard case's own checks. A file named patched/FILE
+# is changed in the copy with the release 1.3 change applied (make patched,
+# in $BUILD/patched), whose model and bench then run too. SIMULATE is the
+# simulator's command (the Makefile passes it); it takes -f FILELIST, --top
+# and plusargs. Work goes to build/tb-selftest/.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 : "${SIMULATE:?SIMULATE must name the simulator command}"
@@ -18,6 +20,8 @@ rm -rf "$root"
 mkdir -p "$root"
 
 hazards="+test=hazards +judge=directed"
+thread_enable="+test=thread_enable +judge=directed"
+patched=${BUILD:-build/850}/patched
 
 #   name | changed RTL file or bench knob | run | expected failure (extended regular expression)
 faults=(
@@ -29,27 +33,40 @@ faults=(
   "predict_valid_in_reset|predict_output.sv|+test=reset|mismatch on predict_valid in reset cycle"
   "reset_one_cycle|+reset=one_cycle|+test=reset|rst_n low for 1 cycle"
   "credit_without_entry|+credits=unowned|+test=reset|credits driven for thread . against 0 FTQ entries"
+  "thread_enable_late|patched/thread_select.sv|$thread_enable|block of disabled thread . reads the tables"
+  "sweep_skips_row_0|patched/train_pipeline.sv|$thread_enable|block in table row 0 misses after the sweep of an invalidate"
+  "discard_wrong_thread|patched/train_pipeline.sv|$thread_enable|record trained while its thread is disabled is discarded"
 )
 
 run_fault() {
   local name=$1 fault=$2 plusargs=$3 expected=$4
   local work="$root/$name"
-  mkdir -p "$work"
-  cp -r rtl "$work/rtl"
-  if [[ $fault == +* ]]; then
-    plusargs="$plusargs $fault"
-  else
-    sed -f "tests/cases/$name.sed" "rtl/$fault" > "$work/rtl/$fault"
-    if cmp -s "rtl/$fault" "$work/rtl/$fault"; then
-      echo "$name: FAIL, the fault changed nothing in rtl/$fault"
+  local source=""
+  if [[ $fault == patched/* ]]; then
+    source="$patched/"
+    fault=${fault#patched/}
+    if [ ! -f "$patched/applied" ]; then
+      echo "$name: FAIL, no patched copy in $patched (make patched)"
       return 1
     fi
   fi
-  # the bench's file list with the RTL list spelled out from the changed copy
-  awk -v dir="$work/rtl/" '$0 == "-f rtl/files.f" {
-      while ((getline line < "rtl/files.f") > 0) { sub(/^rtl\//, dir, line); print line }
+  mkdir -p "$work"
+  cp -r "${source}rtl" "$work/rtl"
+  if [[ $fault == +* ]]; then
+    plusargs="$plusargs $fault"
+  else
+    sed -f "tests/cases/$name.sed" "${source}rtl/$fault" > "$work/rtl/$fault"
+    if cmp -s "${source}rtl/$fault" "$work/rtl/$fault"; then
+      echo "$name: FAIL, the fault changed nothing in ${source}rtl/$fault"
+      return 1
+    fi
+  fi
+  # the bench's file list with the RTL list spelled out from the changed
+  # copy, and the other files from the same source
+  awk -v dir="$work/rtl/" -v source="$source" '$0 == "-f rtl/files.f" {
+      while ((getline line < (source "rtl/files.f")) > 0) { sub(/^rtl\//, dir, line); print line }
       next
-    } { print }' tb/four_state.f > "$work/files.f"
+    } /^(\/\/|--)/ { print; next } { print source $0 }' "${source}tb/four_state.f" > "$work/files.f"
   local log="$work/run.log"
   # shellcheck disable=SC2086
   $SIMULATE -f "$work/files.f" --top fetch_predictor_tb $plusargs +period_ns=1.176 > "$log" 2>&1 || true

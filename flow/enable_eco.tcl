@@ -1,0 +1,628 @@
+# ============================================================================
+# enable_eco.tcl  -  per-thread prediction enable on spare cells
+# ============================================================================
+
+# Metal-only change on the frozen base: the two thread enable registers, the
+# decode of operation 3, the per-thread read flags of the lookup stages and
+# the discard of a disabled thread's records are made of spare cells and
+# joined to the base's nets. No cell is added, moved, resized or removed.
+# The changed nets lose their wires here and are routed again by
+# enable_eco_route.tcl with every other wire held.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ENABLE_ECO_BASE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The base's timing picks the nets that the new gates load: a net with
+# little setup slack is left alone where another carries its signal.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ENABLE_ECO_BASE_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set out   $::env(RESULTS_DIR)
+set changed {}
+set used {}
+
+# ============================================================================
+# Base nets
+# ============================================================================
+
+# Instance names may carry the netlist's escapes before brackets
+proc inst_named {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "enable eco: [llength $found] instances match $pattern, not 1"
+    }
+    return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "enable eco: [$inst getName]/$pin has no net"
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc inputs_of {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "enable eco: [$inst getName] has no output"
+}
+
+proc is_kind {inst kind} {
+    regexp "^${kind}x" [[$inst getMaster] getName]
+}
+
+# Nets that carry one signal through buffers and inverters, each with its
+# polarity against the first (1 same, 0 inverted) and its count of cells
+# from it
+proc family {net} {
+    set seen [dict create [$net getName] [list $net 1 0]]
+    set queue [list [list $net 1 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item current polarity depth
+        set steps {}
+        set driver [$current getFirstOutput]
+        if {$driver ne "NULL"} {
+            set cell [$driver getInst]
+            foreach {kind flip} {BUF 0 INV 1} {
+                if {[is_kind $cell $kind]} {
+                    lappend steps [list [[$cell findITerm A] getNet] [expr {$flip ? !$polarity : $polarity}]]
+                }
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            foreach {kind flip} {BUF 0 INV 1} {
+                if {[is_kind $cell $kind]} {
+                    set output [[$cell findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend steps [list $output [expr {$flip ? !$polarity : $polarity}]]
+                    }
+                }
+            }
+        }
+        foreach step $steps {
+            lassign $step next next_polarity
+            if {$next eq "NULL" || [$next isSpecial] || [dict exists $seen [$next getName]]} continue
+            dict set seen [$next getName] [list $next $next_polarity [expr {$depth + 1}]]
+            lappend queue [list $next $next_polarity [expr {$depth + 1}]]
+        }
+    }
+    dict values $seen
+}
+
+# Worst setup slack in ps through a net's driver
+proc net_slack {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 1e30
+    }
+    set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+    expr {[string is double -strict $slack] ? $slack : 1e30}
+}
+
+# Whether a net has wire above the change's layers, which the router would
+# take up and route anew
+set ::top_level [[[ord::get_db_tech] findLayer [lindex [split $::env(ENABLE_ECO_LAYERS) -] 1]] getRoutingLevel]
+proc high_wire {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set walk [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $walk begin $wire
+    while {[$walk next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+        if {[$layer getRoutingLevel] > $::top_level} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The member of a family with the wanted polarity that the filter lets
+# through, with no wire above the change's layers, the most setup slack and
+# then the fewest cells from the family's first net; NULL if there is none
+proc pick {members polarity {filter {}}} {
+    set best NULL
+    set rank {-1e30 0}
+    foreach member $members {
+        lassign $member net sign depth
+        if {$sign != $polarity} continue
+        if {$filter ne "" && ![{*}$filter $net]} continue
+        if {[$net getFirstOutput] eq "NULL" || [high_wire $net]} continue
+        set this [list [expr {min([net_slack $net], 1000.0)}] $depth]
+        if {[lindex $this 0] > [lindex $rank 0]
+            || ([lindex $this 0] == [lindex $rank 0] && [lindex $this 1] < [lindex $rank 1])} {
+            set rank $this
+            set best $net
+        }
+    }
+    return $best
+}
+
+# Registers of the base, by their RTL names
+set intake_valid [inst_named {^u_train\.intake_valid\$}]
+set is_packet    [inst_named {^u_train\.intake\[116\]\$}]
+set op_high      [inst_named {^u_train\.intake\[115\]\$}]
+set op_low       [inst_named {^u_train\.intake\[114\]\$}]
+set sweep        [inst_named {^u_train\.sweep_active\$}]
+set reset        [inst_named {^reset_q\$}]
+set a_read       [inst_named {^u_select\.a_read\$}]
+set b_read       [inst_named {^u_select\.b_read\$}]
+set a_thread     [inst_named {^u_select\.a_thread\$}]
+set enable_bit(0) [inst_named {^u_train\.intake\[112\]\$}]
+set enable_bit(1) [inst_named {^u_train\.intake\[113\]\$}]
+
+# The record strobe, record = intake_valid & ~is_packet & ~sweep_active: the
+# one AND3 whose inputs carry exactly those three, through buffers and
+# inverters from their registers
+proc members {net polarity} {
+    set names {}
+    foreach member [family $net] {
+        lassign $member item sign depth
+        if {$sign == $polarity} {
+            lappend names [$item getName]
+        }
+    }
+    return $names
+}
+set not_packet [members [pin_net $is_packet QN] 1]
+set not_sweep  [members [pin_net $sweep QN] 1]
+set valid      [members [pin_net $intake_valid QN] 0]
+set record_gate NULL
+foreach net_name $not_packet {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^AND3x} [[$cell getMaster] getName]]} continue
+        set inputs [lmap pin [inputs_of $cell] {[$pin getNet] getName}]
+        set hits {}
+        foreach group [list $not_packet $not_sweep $valid] {
+            set count 0
+            foreach name $inputs {
+                if {$name in $group} {
+                    incr count
+                }
+            }
+            lappend hits $count
+        }
+        if {$hits eq {1 1 1}} {
+            if {$record_gate ne "NULL" && $record_gate ne $cell} {
+                error "enable eco: two gates could be the record strobe"
+            }
+            set record_gate $cell
+        }
+    }
+}
+if {$record_gate eq "NULL"} {
+    error "enable eco: no AND3 record strobe of intake_valid, is_packet and sweep_active"
+}
+set record [[output_of $record_gate] getNet]
+puts "enable eco: record strobe [$record getName] from [$record_gate getName]"
+
+# The address path of the start lookup: the fan-in of copy A's macro address
+# and enable pins back to the registers. A new pass's thread is taken from a
+# member of the selected thread's family outside it, so that the address
+# path gains no load.
+set ::address_path {}
+set queue {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_copy_a.* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set base [regsub {\[.*} [[$iterm getMTerm] getName] ""]
+        if {$base in {addr_in ce_in raddr_in ren_in} && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $::address_path [$net getName]]} continue
+    dict set ::address_path [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} continue
+    foreach pin [$cell getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend queue [$pin getNet]
+        }
+    }
+}
+proc off_address_path {net} {
+    expr {![dict exists $::address_path [$net getName]]}
+}
+puts "enable eco: [dict size $::address_path] nets on the start lookup's address path"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+set ::free {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_g[0-9]+_[a-z0-9]+_[0-9]+$} [$inst getName]]} continue
+    if {[[output_of $inst] getNet] eq "NULL"} {
+        dict lappend ::free [regsub {x.*} [[$inst getMaster] getName] ""] $inst
+    }
+}
+
+# The free spare of a kind nearest a place, taken out of the free list
+proc take {kind x y} {
+    set best NULL
+    set distance 1e30
+    foreach inst [dict get $::free $kind] {
+        lassign [centre $inst] sx sy
+        set d [expr {hypot($sx - $x, $sy - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best $inst
+        }
+    }
+    if {$best eq "NULL"} {
+        error "enable eco: no free spare $kind"
+    }
+    dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
+    return $best
+}
+
+# Nets whose pins change are routed again
+proc touch {net} {
+    if {[lsearch -exact $::changed $net] < 0} {
+        lappend ::changed $net
+    }
+}
+
+set ::shrunk {}
+proc detach {iterm} {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        touch $net
+        dict set ::shrunk [$net getName] 1
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $net setDoNotTouch $held
+    }
+}
+
+proc attach {iterm net} {
+    detach $iterm
+    touch $net
+    $iterm connect $net
+}
+
+# A spare gate of a kind near a place, its input pins on the given nets
+# (pin net ...), its output on a new net of the given name
+proc gate {kind x y name connections} {
+    set inst [take $kind $x $y]
+    $inst setDoNotTouch 0
+    set inputs [inputs_of $inst]
+    if {[llength $inputs] != [llength $connections] / 2} {
+        error "enable eco: [$inst getName] has [llength $inputs] inputs, not [expr {[llength $connections] / 2}]"
+    }
+    foreach {pin net} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+            error "enable eco: [$inst getName] has no input $pin"
+        }
+        attach $iterm $net
+    }
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    attach [output_of $inst] $net
+    $inst setDoNotTouch 1
+    lappend ::used [list $inst $name]
+    return $net
+}
+
+# A net for a new gate's input: where the net has less setup slack than
+# ENABLE_ECO_SLACK_FLOOR, a spare buffer next to its driver takes the load
+# and the wire, so that the critical net gains one short branch only
+set ::tapped {}
+proc tap {net} {
+    set name [$net getName]
+    if {[dict exists $::tapped $name]} {
+        return [dict get $::tapped $name]
+    }
+    if {[high_wire $net]} {
+        error "enable eco: net $name has wire above the change's layers"
+    }
+    set slack [net_slack $net]
+    if {$slack >= $::env(ENABLE_ECO_SLACK_FLOOR)} {
+        return $net
+    }
+    lassign [centre [[$net getFirstOutput] getInst]] x y
+    set tapped [gate BUF $x $y eco_${name}_tap [list A $net]]
+    puts [format "enable eco: %s, slack %.1f ps, through a spare buffer" $name $slack]
+    dict set ::tapped $name $tapped
+    return $tapped
+}
+
+# A register's output with the given polarity (1 as its QN), from the
+# member of its family with the most slack
+proc register_out {inst polarity} {
+    set net [pick [family [pin_net $inst QN]] $polarity]
+    if {$net eq "NULL"} {
+        error "enable eco: no net of [$inst getName]'s output with polarity $polarity"
+    }
+    tap $net
+}
+
+# ============================================================================
+# Thread enable registers
+# ============================================================================
+
+# Two spare flops beside the configuration registers hold the enables;
+# their outputs are the inverted enables. A third holds the decode of
+# operation 3, taken from the link as the packet is taken (the RTL's
+# thread_packet), since the intake registers behind the training-cycle
+# decode start paths with little slack. Each enable loads 1 in reset, the
+# packet's bit 112+t on an operation 3 and its own value otherwise:
+#   thread_packet <= take & data[116] & data[115] & data[114]
+#   x     = thread_packet ? bit : enable             (AOI22 of inverted inputs)
+#   next  = reset | x = ~(~reset & ~x)
+set decode_flop [inst_named {^spare_config_flop2$}]
+lassign [centre $decode_flop] cx cy
+set take_net [pick [family [pin_net $intake_valid D]] 1]
+set taken    [gate NAND2 $cx $cy eco_taken_packet [list A [tap $take_net] B [tap [pin_net $is_packet D]]]]
+set op3      [gate NAND2 $cx $cy eco_op3_n [list A [tap [pin_net $op_high D]] B [tap [pin_net $op_low D]]]]
+set decode   [gate NOR2 $cx $cy eco_thread_packet_next [list A $taken B $op3]]
+attach [$decode_flop findITerm D] $decode
+lappend ::used [list $decode_flop "thread_packet"]
+set hold  [[$decode_flop findITerm QN] getNet]
+set write [gate INV $cx $cy eco_thread_packet [list A $hold]]
+set reset_n [register_out $reset 1]
+
+set enable_n {}
+foreach thread {0 1} {
+    set flop [inst_named "^spare_config_flop$thread\$"]
+    set flop_out [[$flop findITerm QN] getNet]
+    lappend enable_n $flop_out
+    lassign [centre $flop] fx fy
+    set next [gate AOI22 $fx $fy eco_enable${thread}_kept [list A1 $write A2 [register_out $enable_bit($thread) 1] B1 $hold B2 $flop_out]]
+    set next_n [gate INV $fx $fy eco_enable${thread}_kept_n [list A $next]]
+    set data [gate NAND2 $fx $fy eco_enable${thread}_next [list A $reset_n B $next_n]]
+    attach [$flop findITerm D] $data
+    lappend ::used [list $flop "thread_enable\[$thread\]"]
+}
+lassign $enable_n enable0_n enable1_n
+
+# ============================================================================
+# Read flags of the lookup stages
+# ============================================================================
+
+# flag <= read_enable & enable[thread]; the enable of the pass's thread is
+# an AOI22 of the inverted enables: ~(t & ~en1 | ~t & ~en0)
+proc thread_pair {members x y {filter {}}} {
+    set positive [pick $members 1 $filter]
+    set negative [pick $members 0 $filter]
+    if {$positive eq "NULL" && $negative eq "NULL"} {
+        error "enable eco: no usable net of the thread signal"
+    }
+
+    # A polarity that no net carries comes from the other through a spare
+    # inverter
+    foreach net [list $positive $negative] {
+        if {$net ne "NULL"} {
+            puts [format "enable eco: thread net %s, slack %.1f ps" [$net getName] [net_slack $net]]
+        }
+    }
+    if {$positive eq "NULL"} {
+        set positive [gate INV $x $y eco_[$negative getName]_n [list A [tap $negative]]]
+    }
+    if {$negative eq "NULL"} {
+        set negative [gate INV $x $y eco_[$positive getName]_n [list A [tap $positive]]]
+    }
+    list [tap $positive] [tap $negative]
+}
+
+# a stage: the thread selected in this cycle
+lassign [centre $a_read] ax ay
+set select [family [pin_net $a_thread D]]
+lassign [thread_pair $select $ax $ay off_address_path] thread thread_n
+puts "enable eco: thread of a new pass from [$thread getName] and [$thread_n getName]"
+set a_enable [gate AOI22 $ax $ay eco_a_enable [list A1 $thread A2 $enable1_n B1 $thread_n B2 $enable0_n]]
+set a_flag   [gate AND2 $ax $ay eco_a_read [list A [tap [pin_net $a_read D]] B $a_enable]]
+attach [$a_read findITerm D] $a_flag
+
+# b stage: the a stage's thread
+lassign [centre $b_read] bx by
+lassign [thread_pair [family [pin_net $a_thread QN]] $bx $by] thread_n thread
+set b_enable [gate AOI22 $bx $by eco_b_enable [list A1 $thread A2 $enable1_n B1 $thread_n B2 $enable0_n]]
+set b_flag   [gate AND2 $bx $by eco_b_read [list A [tap [pin_net $b_read D]] B $b_enable]]
+attach [$b_read findITerm D] $b_flag
+
+# ============================================================================
+# Record discard
+# ============================================================================
+
+# A record of a disabled thread writes no counter and queues no table
+# write; resolve_ready keeps the condition it had, on the write that the
+# record would have queued. The enable of the record's thread (bit 115)
+# gates the record strobe into the counter write, and the table write into
+# the queue, after the branch that forms resolve_ready.
+set port_driver [[[$block findBTerm resolve_ready] getNet] getFirstOutput]
+set ready_gate [$port_driver getInst]
+while {[is_kind $ready_gate BUF]} {
+    set ready_gate [[[[$ready_gate findITerm A] getNet] getFirstOutput] getInst]
+}
+
+# Cells of a net's fan-in cone, back to registers and macros
+proc cone {net} {
+    set cells {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        set driver [$current getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} continue
+        dict set cells [$cell getName] 1
+        foreach pin [inputs_of $cell] {
+            if {[$pin getNet] ne "NULL"} {
+                lappend queue [$pin getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+# The table write: the input of resolve_ready's gate whose cone holds a
+# load of the record strobe
+set record_loads {}
+foreach pin [$record getITerms] {
+    if {[$pin isInputSignal]} {
+        lappend record_loads $pin
+    }
+}
+set table_write NULL
+foreach pin [inputs_of $ready_gate] {
+    set cells [cone [$pin getNet]]
+    foreach load $record_loads {
+        if {[dict exists $cells [[$load getInst] getName]]} {
+            set table_write [$pin getNet]
+            set write_path [[$load getInst] getName]
+        }
+    }
+}
+if {$table_write eq "NULL"} {
+    error "enable eco: no input of [$ready_gate getName] depends on the record strobe"
+}
+puts "enable eco: table write [$table_write getName] into resolve_ready's [$ready_gate getName]"
+
+lassign [centre $record_gate] rx ry
+lassign [thread_pair [family [pin_net $op_high QN]] $rx $ry] thread_n thread
+set r_enable [gate AOI22 $rx $ry eco_record_enable [list A1 $thread A2 $enable1_n B1 $thread_n B2 $enable0_n]]
+
+# Counter writes: every load of the strobe off the table write's path
+set kept [gate AND2 $rx $ry eco_record [list A $record B $r_enable]]
+foreach load $record_loads {
+    if {[[$load getInst] getName] ne $write_path} {
+        attach $load $kept
+    }
+}
+
+# The table write's polarity against the record strobe, from the cells on
+# every path between them: the synthesized net may be the inverted write.
+proc inverting {cell} {
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(INV|NAND|NOR|AOI|OAI)} $master]} {
+        return 1
+    }
+    if {[regexp {^(BUF|AND|OR|AO|OA|HB)} $master]} {
+        return 0
+    }
+    error "enable eco: $master on the table write's path is not unate"
+}
+
+proc parities {net target cells parity} {
+    if {$net eq $target} {
+        return [list $parity]
+    }
+    set found {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set cell [$pin getInst]
+        if {![dict exists $cells [$cell getName]]} continue
+        set next [[output_of $cell] getNet]
+        lappend found {*}[parities $next $target $cells [expr {$parity ^ [inverting $cell]}]]
+    }
+    lsort -unique $found
+}
+
+set write_parity [parities $record $table_write [cone $table_write] 0]
+if {[llength $write_parity] != 1} {
+    error "enable eco: the table write [$table_write getName] is not unate in the record strobe"
+}
+puts "enable eco: table write [$table_write getName] is the [expr {$write_parity ? {inverted} : {true}}] write"
+
+# Queue: every load of the table write but resolve_ready's gate, which takes
+# the write of a kept record: write & enable, or ~write | ~enable where the
+# net is the inverted write
+set write_loads {}
+foreach pin [$table_write getITerms] {
+    if {[$pin isInputSignal] && [$pin getInst] ne $ready_gate} {
+        lappend write_loads $pin
+    }
+}
+lassign [centre [[$table_write getFirstOutput] getInst]] wx wy
+if {$write_parity} {
+    set r_disable [gate INV $wx $wy eco_record_disable [list A $r_enable]]
+    set queued [gate OR2 $wx $wy eco_table_write_n [list A $table_write B $r_disable]]
+} else {
+    set queued [gate AND2 $wx $wy eco_table_write [list A $table_write B $r_enable]]
+}
+foreach load $write_loads {
+    attach $load $queued
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+# A net that lost a pin is routed again in full, since its old wire would
+# still reach that pin. A net that only gained pins keeps its wire, and the
+# router adds the branches to its new pins.
+set rerouted 0
+foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [dict exists $::shrunk [$net getName]]} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+
+set file [open $out/eco_nets.txt w]
+foreach net [lsort [lmap net $changed {$net getName}]] {
+    puts $file $net
+}
+close $file
+
+set file [open $out/eco_cells.txt w]
+foreach item $used {
+    lassign $item inst function
+    lassign [$inst getLocation] x y
+    puts $file [format "%-28s %-22s %-28s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] \
+        $function [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $file
+
+puts "enable eco: [llength $used] spare cells used, [llength $changed] nets to route,\
+    $rerouted of them routed again in full"
+write_db $out/enable_eco_edit.odb
+write_def $out/enable_eco_edit.def
