@@ -356,9 +356,6 @@ proc tap {net} {
     if {[dict exists $::tapped $name]} {
         return [dict get $::tapped $name]
     }
-    if {[high_wire $net]} {
-        error "enable eco: net $name has wire above the change's layers"
-    }
     set slack [net_slack $net]
     if {$slack >= $::env(ENABLE_ECO_SLACK_FLOOR)} {
         return $net
@@ -596,8 +593,18 @@ foreach load $write_loads {
 # ============================================================================
 
 # A net that lost a pin is routed again in full, since its old wire would
-# still reach that pin. A net that only gained pins keeps its wire, and the
-# router adds the branches to its new pins.
+# still reach that pin, and loses any wire above the change's layers. A net
+# that only gained pins keeps its wire, and the router adds the branches to
+# its new pins; it must have no wire above those layers, which the router
+# would take up.
+foreach net $changed {
+    if {![dict exists $::shrunk [$net getName]] && [high_wire $net]} {
+        error "enable eco: net [$net getName] gained pins and has wire above the change's layers"
+    }
+    if {[dict exists $::shrunk [$net getName]] && [high_wire $net]} {
+        puts "enable eco: net [$net getName] is routed again and loses its wire above the change's layers"
+    }
+}
 set rerouted 0
 foreach net $changed {
     set wire [$net getWire]

@@ -58,12 +58,14 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 # Frozen base: the change is made in metal and vias alone
 # ---------------------------------------------------------------------------
 
-# The router takes the changed nets on M2 to M5, so every layer from V5 up
-# stays as in the base; M1 to M5 and V1 to V4 may change.
+# The router takes the changed nets on M2 to M5. The read flags' enable
+# net, which the change must route again, has wire up to M7 in this
+# grade's base, so M6, M7, V5 and V6 lose that wire; the layers above stay
+# as in the base.
 [frozen]
 start  = "$base/6_final.def"
 keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "the thread enable is made of spare cells of the base, joined in metal"
 
 [[goal]]
