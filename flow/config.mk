@@ -69,9 +69,14 @@ export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 # region sized to the stack at STACK_REGION_DENSITY; the checkpoint store
 # follows it. Left free, the placer split the threads on seeds 2 and 3, and
 # global routing overflowed where the stores' wires crossed the middle of
-# the band (run 19).
+# the band (run 19). The 850 MHz grade's regions are wider: at 0.6 its
+# standard-cell power on the workload was 6.60 mW against its 6.5 mW, at
+# 0.45 it is 6.24 mW (run 22).
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan_post.tcl
+export STACK_REGION_DENSITY  = 0.45
+ifeq ($(GRADE),900)
 export STACK_REGION_DENSITY  = 0.6
+endif
 
 # Macro row, pin channels and their keep-outs
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place.tcl
@@ -198,7 +203,7 @@ endif
 # 900 MHz grade drew 7.03 mW on the workload against its 6.90 mW, most of
 # the rise in the buffers of the placement repair (run 18), and the 850 MHz
 # base with spare cells and the return stacks at the ends drew 6.62 mW
-# against its 6.5 mW (run 22).
+# against its 6.5 mW before its return-stack regions were widened (run 22).
 export SPEND_SLACK           = 1
 
 

@@ -6,7 +6,7 @@
 taken from ROUTED, every other line as it is. Each named net must be found
 once in both files, with the same pins, and routed in ROUTED. The other
 nets of ROUTED, which the routing session held as special nets, are not
-read."""
+read. The supply pins move to the end of the PINS section."""
 
 import argparse
 import re
@@ -58,6 +58,19 @@ def main():
     for name in sorted(wanted, key=lambda name: spans[name][0], reverse=True):
         first, last = spans[name]
         text = text[:first] + routed[name] + text[last:]
+
+    # The DEF writer puts the supply pins first, and the reader makes the
+    # pins in the order of the file; the base's database has them last, and
+    # so does its abstract. Moved to the end, they keep that order.
+    start = text.index("\nPINS ")
+    body = text.index("\n", start + 1) + 1
+    end = text.index("\nEND PINS", start)
+    entries = re.findall(r"^\s*- \S+.*?;[ \t]*\n", text[body:end + 1], re.S | re.M)
+    if "".join(entries) != text[body:end + 1]:
+        sys.exit(f"def_nets: the PINS section of {args.target} was not read in full")
+    supply = [entry for entry in entries if re.search(r"\+ USE (POWER|GROUND)", entry)]
+    signal = [entry for entry in entries if entry not in supply]
+    text = text[:body] + "".join(signal + supply) + text[end + 1:]
 
     with open(args.output, "w") as out:
         out.write(text)
