@@ -378,6 +378,13 @@ ENABLE_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(ENABLE_VARIANT)
 ENABLE_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/$(ENABLE_VARIANT)
 ENABLE_FLOW    := $(FLOW) FLOW_VARIANT=$(ENABLE_VARIANT)
 
+# The read flags' enable net is routed again in full, and in the 850 MHz
+# base it has wire up to M7, so M6 and M7 change there in any case; the
+# 850 MHz change may then route on M6 and M7 too, where the record strobe,
+# which had its wire there, keeps its delay. The 900 MHz change keeps to
+# ENABLE_ECO_LAYERS of flow/config.mk (M2 to M5).
+ENABLE_LAYERS := $(if $(filter 850,$(GRADE)),ENABLE_ECO_LAYERS=M2-M7)
+
 ENABLE_ODB := $(ENABLE_RESULTS)/6_final.odb
 ENABLE_DEF := $(ENABLE_RESULTS)/6_final.def
 ENABLE_V   := $(ENABLE_RESULTS)/6_final.v
@@ -396,11 +403,11 @@ $(ENABLE_GDS): $(FINAL_GDS) $(LAYOUT_STAMPS)/enable.sum
 	mkdir -p $(ENABLE_RESULTS) $(ENABLE_REPORTS) $(ENABLE_LOGS)
 	cp $(ECO_RESULTS)/6_final.sdc $(ENABLE_RESULTS)/5_route.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(ENABLE_RESULTS)/6_1_fill.sdc
-	$(ENABLE_FLOW) ENABLE_ECO_BASE_DB=$(FINAL_ODB) ENABLE_ECO_BASE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	$(ENABLE_FLOW) $(ENABLE_LAYERS) ENABLE_ECO_BASE_DB=$(FINAL_ODB) ENABLE_ECO_BASE_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    RUN_SCRIPT=$(CURDIR)/flow/enable_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_edit run > /dev/null || { tail -20 $(ENABLE_LOGS)/6_0_edit.log; exit 1; }
 	grep -h '^enable eco:' $(ENABLE_LOGS)/6_0_edit.log
-	$(ENABLE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/enable_eco_route.tcl \
+	$(ENABLE_FLOW) $(ENABLE_LAYERS) RUN_SCRIPT=$(CURDIR)/flow/enable_eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_route run > /dev/null || { tail -20 $(ENABLE_LOGS)/6_0_route.log; exit 1; }
 	grep -h '^enable eco route:' $(ENABLE_LOGS)/6_0_route.log
 	python3 scripts/def_nets.py $(ENABLE_RESULTS)/enable_eco_edit.def $(ENABLE_RESULTS)/enable_eco_routed.def \
@@ -677,6 +684,9 @@ ci:
 	$(MAKE) grade-files-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) bench-four-state
+	$(MAKE) patched
+	signoff run signoff/$(GRADE_NAME)_eco.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff-ci-eco
+	$(MAKE) bench-four-state-patched
 	$(MAKE) bench-selftest
 	$(MAKE) ci-flow
 
@@ -729,16 +739,23 @@ $(CELL_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py $(KIT)/verilog/stdcell $@
 
 # Layout picture of the README, drawn from the final DEF, one for each grade
-# and one of the change, with the spare cells and those it uses marked
+# and one of the change, with the spare cells and those it uses marked; the
+# latter is drawn by KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_FILE := doc/layout$(if $(filter 900,$(GRADE)),_900)$(CHANGE_TAG).png
 
 .PHONY: picture
 picture: $(PICTURE_FILE)
 
+ifeq ($(CHANGE),)
 $(PICTURE_FILE): $(SIGNED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SIGNED_DEF) PICTURE=$@ PICTURE_WIDTH=1200 \
-	    PICTURE_SPARES=$(if $(CHANGE),$(ENABLE_RESULTS)/eco_cells.txt) \
 	    LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER) flow/picture.tcl > $(SIGNED_LOGS)/6_picture.log
+else
+$(PICTURE_FILE): $(SIGNED_DEF) scripts/picture_spares.py
+	$(KLAYOUT_PYTHON) scripts/picture_spares.py $(SIGNED_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --used $(ENABLE_RESULTS)/eco_cells.txt --out $@ --width 1200
+endif
 
 # $(call macro_skew,EXTRA): clock spread at the 20 macro clock pins at SS
 macro_skew = EXTRA="$(1)" LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \

@@ -821,3 +821,57 @@ at the boundary: each thread's return stack sits in a region at its own end
 of the strip, 12.3 um wide, and the via stacks from the M2 rails to the M5
 straps sit on the M3 and M4 tracks. The straps, pins and obstructions of
 the abstract are those of the 850 MHz grade.
+
+11. Release 1.3
+===============
+
+Release 1.3 has two layouts in each grade. The base carries spare cells in
+its base layers and keeps the function of release 1.2. The change adds the
+per-thread prediction enable (configuration operation 3) to the base in
+metal and vias alone, from those spare cells. A parent integrates the
+change; the base is the start from which any later metal-only change is
+made.
+
+11.1 Operation 3
+----------------
+
+Code 3 of the configuration packets is no longer reserved. A packet with
+op 3, "thread enable", sets the enable of thread 0 to bit 112 and that of
+thread 1 to bit 113; bits 111 to 81 are not used. Both enables are 1 after
+reset, and with both at 1 the block behaves exactly as in release 1.2. A
+sender built to release 1.2's interface that sends code 3 must set bits 112
+and 113, or it disables threads. The Interface Definition, sections 3.5 and
+8.4, gives the cycles; in short:
+
+- A block of a disabled thread is a no-read block: it is predicted as a
+  miss in way 0 with counters 0, and its thread runs on as before.
+- A record of a disabled thread is discarded in its training cycle.
+  ``resolve_ready`` is not affected: it still counts the table write that
+  the record would have queued.
+- Table writes of the thread that are queued when it is disabled (three at
+  most) still reach both copies.
+
+11.2 Rule for the core
+----------------------
+
+A record of a block that was predicted while its thread was disabled, and
+that trains after the thread is enabled again, trains as a miss to way 0
+with counters 0, as a record of a block predicted during a sweep does. It
+can evict a descriptor of the other thread and move shared counters. The
+core must therefore enable a thread again only once no block of that
+thread that was predicted while it was disabled is unresolved: each has
+been resolved, or flushed by a redirect, so that its record is never sent.
+
+11.3 Spare cells
+----------------
+
+Each grade's base holds 45 or 46 groups of 16 spare gates (NAND2, NOR2,
+AND2, OR2, INV, BUF, AOI21, OAI21, AOI22 and XOR2, LVT, drive 1 or 2) with
+their inputs tied low through two tie cells a group, on a 26 um grid over
+the logic band and beside the thread selector, the configuration registers
+and each copy's address and enable muxes, so that every logic cell lies
+within 20 um of a group. Eight spare scan flip-flops (SDFHx1) stand on the
+ungated clock beside the configuration registers and the thread selector,
+each in a scan chain, with its data input tied low. The spare cells are
+named ``spare_*`` and draw about 13 uW on the workload. The change uses
+the cells that ``eco_cells.txt`` in its results lists.

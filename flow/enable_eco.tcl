@@ -522,16 +522,54 @@ if {$table_write eq "NULL"} {
 }
 puts "enable eco: table write [$table_write getName] into resolve_ready's [$ready_gate getName]"
 
-lassign [centre $record_gate] rx ry
+# The new gates stand beside the loads that they take over, so that the
+# strobe's wire keeps its length
+set counter_loads {}
+set sx 0.0
+set sy 0.0
+foreach load $record_loads {
+    if {[[$load getInst] getName] ne $write_path} {
+        lappend counter_loads $load
+        lassign [centre [$load getInst]] lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+    }
+}
+if {![llength $counter_loads]} {
+    error "enable eco: the record strobe feeds no counter write"
+}
+set rx [expr {int($sx / [llength $counter_loads])}]
+set ry [expr {int($sy / [llength $counter_loads])}]
 lassign [thread_pair [family [pin_net $op_high QN]] $rx $ry] thread_n thread
 set r_enable [gate AOI22 $rx $ry eco_record_enable [list A1 $thread A2 $enable1_n B1 $thread_n B2 $enable0_n]]
 
-# Counter writes: every load of the strobe off the table write's path
-set kept [gate AND2 $rx $ry eco_record [list A $record B $r_enable]]
-foreach load $record_loads {
-    if {[[$load getInst] getName] ne $write_path} {
+# Counter writes: every load of the strobe off the table write's path. An
+# AND gate there takes the enable on another of its inputs, the one with
+# the most slack, so that the strobe, which also forms resolve_ready,
+# keeps its wire; any other load takes the strobe and the enable.
+set index 0
+foreach load $counter_loads {
+    set cell [$load getInst]
+    set other NULL
+    if {[regexp {^AND[2-5]x} [[$cell getMaster] getName]]} {
+        set best -1e30
+        foreach pin [inputs_of $cell] {
+            if {$pin eq $load || [$pin getNet] eq "NULL" || [high_wire [$pin getNet]]} continue
+            if {[net_slack [$pin getNet]] > $best} {
+                set best [net_slack [$pin getNet]]
+                set other $pin
+            }
+        }
+    }
+    lassign [centre $cell] cx cy
+    if {$other ne "NULL"} {
+        set kept [gate AND2 $cx $cy eco_record_input$index [list A [$other getNet] B $r_enable]]
+        attach $other $kept
+    } else {
+        set kept [gate AND2 $cx $cy eco_record$index [list A $record B $r_enable]]
         attach $load $kept
     }
+    incr index
 }
 
 # The table write's polarity against the record strobe, from the cells on

@@ -7,19 +7,6 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Spare cells, where PICTURE_SPARES names the list of those that a change
-# uses (eco_cells.txt): every spare in one colour, the used ones in another
-if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) ne ""} {
-    select -type Inst -name spare_* -highlight 2
-    set file [open $::env(PICTURE_SPARES)]
-    foreach line [split [read $file] \n] {
-        if {[llength $line]} {
-            select -type Inst -name [lindex $line 0] -highlight 0
-        }
-    }
-    close $file
-}
-
 # The straps above M4 would hide the cells, so only the rails and the
 # placement are drawn.
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
