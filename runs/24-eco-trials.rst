@@ -82,6 +82,22 @@ Trial  Grade  Slack, base     Finding and fix
                               M8, V8 and M9 as they were, and M6, M7, V5
                               and V6 lose that net's upper wire; ``rtl``
                               passed.
+8      850    +24.2, -16.3    On the frozen 850 MHz base the record strobe,
+                              which also forms ``resolve_ready`` and had
+                              its wire on M6 and M7, was routed again on M2
+                              to M5 with the new AND gate of the counter
+                              write on it: 8.3 fF against 4.5 fF in the
+                              base. Placing that gate beside the counter
+                              write made it worse (-25.1 ps); routing the
+                              850 MHz change up to M7, which it changes in
+                              any case, gave -10.7 ps. Fix: the enable
+                              enters the counter write's AND gate on
+                              another input, the one with the most slack,
+                              so that the strobe keeps its pins and wire.
+9      both   +24.2, +22.5    The release script: the 850 MHz change keeps
+              (850);          +22.5 ps and the 900 MHz change +24.1 ps in
+              +25.0, +24.1    the final report, 22 spare cells and 47 nets
+              (900)           each.
 =====  =====  ==============  ===========================================
 
 The base of trial 3 is an earlier 900 MHz base of run 22 (hold repair at 14
@@ -97,8 +113,9 @@ The change takes 22 spare cells: three spare flops (the two thread enables
 and the decode of operation 3) and 19 gates, among them one spare buffer in
 front of the read flags' enable net (29 ps of slack). It changes 47 nets,
 12 of them routed again in full because they lost a pin. The worst setup
-slack of the flow's final report went from +25.0 to +24.2 ps. The base
-leaves the change room, so it was frozen as built.
+slack of the flow's final report went from +25.0 to +24.1 ps. The base
+leaves the change room, so it was frozen as built; so was the 850 MHz base
+after trial 8, whose cause was in the script, not in the base.
 
 4. Not checked
 ==============
