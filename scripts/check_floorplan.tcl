@@ -437,6 +437,7 @@ foreach inst [$block getInsts] {
 
 set visited [dict create]
 set lengths {}
+set own_lengths {}
 set chain_faults {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -446,6 +447,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set net [$port getNet]
     set length 0
+    set own 0
     while 1 {
         set links [next_links $net]
         if {[llength $links] != 1} {
@@ -465,6 +467,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         dict set visited [$target getId] $chain
         incr length
+        if {![string match spare_* [$target getName]]} {
+            incr own
+        }
         set net [[$target findITerm QN] getNet]
         if {$net eq "NULL"} {
             lappend chain_faults "chain $chain stops at [$target getName]"
@@ -472,15 +477,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     lappend lengths $length
+    lappend own_lengths $own
 }
 set stitched [dict size $visited]
 verdict "scan chains" [expr {![llength $chain_faults] && [llength $lengths] == $chain_count}] \
     "[llength $lengths] chains of $lengths flops [lrange $chain_faults 0 2]"
 verdict "every flop on a chain" [expr {$stitched == $scan_flops && $plain_flops == 0 && $scan_flops > 0}] \
     "$stitched of $scan_flops scan flops ($spare_flops of them spare), $plain_flops plain flops"
-if {[llength $lengths]} {
-    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-    verdict "chains balanced" [expr {$spread <= 1}] "lengths differ by $spread"
+# The spare flops join the chain of their nearest flop after the stitch, so
+# the balance counts the design's own flops; the restitch behind the clock
+# tree balances every flop, the spare ones with them.
+if {[llength $own_lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$own_lengths] - [tcl::mathfunc::min {*}$own_lengths]}]
+    set whole  [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    verdict "chains balanced" [expr {$spread <= 1}] \
+        "own flops' lengths differ by $spread ($whole with the $spare_flops spare flops)"
 }
 
 # Scan enable: a buffer tree from the port to every SE pin
