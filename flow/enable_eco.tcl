@@ -28,6 +28,17 @@ set out   $::env(RESULTS_DIR)
 set changed {}
 set used {}
 
+# A new gate's input is a branch from its source net's driver. Past 20 um,
+# the distance within which every logic cell has a spare group, that branch
+# slows the net's own edges: in the first sign-off of the change, branches of
+# 40 to 150 um on the reset tree, the thread nets and the enable flops'
+# outputs broke the 320 ps slew limit at SS. A source is therefore taken
+# from a member of its family driven within that reach, and where none is,
+# through a spare buffer beside the driver of the member with the most
+# slack. Taking the nearest member whatever its slack loaded a 40 ps net
+# of copy A's address path and lost 75 ps at SS.
+set ::reach [expr {20.0 * $dbu}]
+
 # ============================================================================
 # Base nets
 # ============================================================================
@@ -57,6 +68,12 @@ proc pin_net {inst pin} {
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Distance from a net's driver to a place
+proc driver_distance {net x y} {
+    lassign [centre [[$net getFirstOutput] getInst]] dx dy
+    expr {hypot($dx - $x, $dy - $y)}
 }
 
 proc inputs_of {inst} {
@@ -154,19 +171,27 @@ proc high_wire {net} {
 }
 
 # The member of a family with the wanted polarity that the filter lets
-# through, with no wire above the change's layers, the most setup slack and
-# then the fewest cells from the family's first net; NULL if there is none
-proc pick {members polarity {filter {}}} {
+# through and that has no wire above the change's layers: of those driven
+# within reach of the load's place with at least ENABLE_ECO_SLACK_FLOOR of
+# setup slack, which need no buffer, the one with the most slack; where
+# there is none, the one with the most slack of all, which tap then serves
+# through a buffer. Ties go to the fewest cells from the family's first
+# net. NULL if there is none.
+proc pick {members polarity x y {filter {}}} {
     set best NULL
-    set rank {-1e30 0}
+    set rank {0 -1e30 0}
     foreach member $members {
         lassign $member net sign depth
         if {$sign != $polarity} continue
         if {$filter ne "" && ![{*}$filter $net]} continue
         if {[$net getFirstOutput] eq "NULL" || [high_wire $net]} continue
-        set this [list [expr {min([net_slack $net], 1000.0)}] $depth]
+        set slack [expr {min([net_slack $net], 1000.0)}]
+        set direct [expr {$slack >= $::env(ENABLE_ECO_SLACK_FLOOR) && [driver_distance $net $x $y] <= $::reach}]
+        set this [list $direct $slack $depth]
         if {[lindex $this 0] > [lindex $rank 0]
-            || ([lindex $this 0] == [lindex $rank 0] && [lindex $this 1] < [lindex $rank 1])} {
+            || ([lindex $this 0] == [lindex $rank 0] && [lindex $this 1] > [lindex $rank 1])
+            || ([lindex $this 0] == [lindex $rank 0] && [lindex $this 1] == [lindex $rank 1]
+                && [lindex $this 2] < [lindex $rank 2])} {
             set rank $this
             set best $net
         }
@@ -347,34 +372,38 @@ proc gate {kind x y name connections} {
     return $net
 }
 
-# A net for a new gate's input: where the net has less setup slack than
-# ENABLE_ECO_SLACK_FLOOR, a spare buffer next to its driver takes the load
-# and the wire, so that the critical net gains one short branch only
+# A net for a new gate's input at a place: where the net has less setup
+# slack than ENABLE_ECO_SLACK_FLOOR, or its driver stands farther than the
+# reach from the place, a spare buffer next to its driver takes the load and
+# the wire, so that the net gains one short branch only. One buffer serves
+# every such load of a net.
 set ::tapped {}
-proc tap {net} {
+proc tap {net x y} {
     set name [$net getName]
     if {[dict exists $::tapped $name]} {
         return [dict get $::tapped $name]
     }
     set slack [net_slack $net]
-    if {$slack >= $::env(ENABLE_ECO_SLACK_FLOOR)} {
+    set distance [driver_distance $net $x $y]
+    if {$slack >= $::env(ENABLE_ECO_SLACK_FLOOR) && $distance <= $::reach} {
         return $net
     }
-    lassign [centre [[$net getFirstOutput] getInst]] x y
-    set tapped [gate BUF $x $y eco_${name}_tap [list A $net]]
-    puts [format "enable eco: %s, slack %.1f ps, through a spare buffer" $name $slack]
+    lassign [centre [[$net getFirstOutput] getInst]] dx dy
+    set tapped [gate BUF $dx $dy eco_${name}_tap [list A $net]]
+    puts [format "enable eco: %s, slack %.1f ps, driver %.1f um from the load, through a spare buffer" \
+        $name $slack [expr {$distance / $::dbu}]]
     dict set ::tapped $name $tapped
     return $tapped
 }
 
-# A register's output with the given polarity (1 as its QN), from the
-# member of its family with the most slack
-proc register_out {inst polarity} {
-    set net [pick [family [pin_net $inst QN]] $polarity]
+# A register's output with the given polarity (1 as its QN) for a load at a
+# place, from the member of its family that pick chooses
+proc register_out {inst polarity x y} {
+    set net [pick [family [pin_net $inst QN]] $polarity $x $y]
     if {$net eq "NULL"} {
         error "enable eco: no net of [$inst getName]'s output with polarity $polarity"
     }
-    tap $net
+    tap $net $x $y
 }
 
 # ============================================================================
@@ -392,15 +421,15 @@ proc register_out {inst polarity} {
 #   next  = reset | x = ~(~reset & ~x)
 set decode_flop [inst_named {^spare_config_flop2$}]
 lassign [centre $decode_flop] cx cy
-set take_net [pick [family [pin_net $intake_valid D]] 1]
-set taken    [gate NAND2 $cx $cy eco_taken_packet [list A [tap $take_net] B [tap [pin_net $is_packet D]]]]
-set op3      [gate NAND2 $cx $cy eco_op3_n [list A [tap [pin_net $op_high D]] B [tap [pin_net $op_low D]]]]
+set take_net [pick [family [pin_net $intake_valid D]] 1 $cx $cy]
+set taken    [gate NAND2 $cx $cy eco_taken_packet [list A [tap $take_net $cx $cy] B [tap [pin_net $is_packet D] $cx $cy]]]
+set op3      [gate NAND2 $cx $cy eco_op3_n [list A [tap [pin_net $op_high D] $cx $cy] B [tap [pin_net $op_low D] $cx $cy]]]
 set decode   [gate NOR2 $cx $cy eco_thread_packet_next [list A $taken B $op3]]
 attach [$decode_flop findITerm D] $decode
 lappend ::used [list $decode_flop "thread_packet"]
 set hold  [[$decode_flop findITerm QN] getNet]
 set write [gate INV $cx $cy eco_thread_packet [list A $hold]]
-set reset_n [register_out $reset 1]
+set reset_n [register_out $reset 1 $cx $cy]
 
 set enable_n {}
 foreach thread {0 1} {
@@ -408,7 +437,7 @@ foreach thread {0 1} {
     set flop_out [[$flop findITerm QN] getNet]
     lappend enable_n $flop_out
     lassign [centre $flop] fx fy
-    set next [gate AOI22 $fx $fy eco_enable${thread}_kept [list A1 $write A2 [register_out $enable_bit($thread) 1] B1 $hold B2 $flop_out]]
+    set next [gate AOI22 $fx $fy eco_enable${thread}_kept [list A1 $write A2 [register_out $enable_bit($thread) 1 $fx $fy] B1 $hold B2 $flop_out]]
     set next_n [gate INV $fx $fy eco_enable${thread}_kept_n [list A $next]]
     set data [gate NAND2 $fx $fy eco_enable${thread}_next [list A $reset_n B $next_n]]
     attach [$flop findITerm D] $data
@@ -423,8 +452,8 @@ lassign $enable_n enable0_n enable1_n
 # flag <= read_enable & enable[thread]; the enable of the pass's thread is
 # an AOI22 of the inverted enables: ~(t & ~en1 | ~t & ~en0)
 proc thread_pair {members x y {filter {}}} {
-    set positive [pick $members 1 $filter]
-    set negative [pick $members 0 $filter]
+    set positive [pick $members 1 $x $y $filter]
+    set negative [pick $members 0 $x $y $filter]
     if {$positive eq "NULL" && $negative eq "NULL"} {
         error "enable eco: no usable net of the thread signal"
     }
@@ -437,12 +466,12 @@ proc thread_pair {members x y {filter {}}} {
         }
     }
     if {$positive eq "NULL"} {
-        set positive [gate INV $x $y eco_[$negative getName]_n [list A [tap $negative]]]
+        set positive [gate INV $x $y eco_[$negative getName]_n [list A [tap $negative $x $y]]]
     }
     if {$negative eq "NULL"} {
-        set negative [gate INV $x $y eco_[$positive getName]_n [list A [tap $positive]]]
+        set negative [gate INV $x $y eco_[$positive getName]_n [list A [tap $positive $x $y]]]
     }
-    list [tap $positive] [tap $negative]
+    list [tap $positive $x $y] [tap $negative $x $y]
 }
 
 # a stage: the thread selected in this cycle
@@ -450,15 +479,15 @@ lassign [centre $a_read] ax ay
 set select [family [pin_net $a_thread D]]
 lassign [thread_pair $select $ax $ay off_address_path] thread thread_n
 puts "enable eco: thread of a new pass from [$thread getName] and [$thread_n getName]"
-set a_enable [gate AOI22 $ax $ay eco_a_enable [list A1 $thread A2 $enable1_n B1 $thread_n B2 $enable0_n]]
-set a_flag   [gate AND2 $ax $ay eco_a_read [list A [tap [pin_net $a_read D]] B $a_enable]]
+set a_enable [gate AOI22 $ax $ay eco_a_enable [list A1 $thread A2 [tap $enable1_n $ax $ay] B1 $thread_n B2 [tap $enable0_n $ax $ay]]]
+set a_flag   [gate AND2 $ax $ay eco_a_read [list A [tap [pin_net $a_read D] $ax $ay] B $a_enable]]
 attach [$a_read findITerm D] $a_flag
 
 # b stage: the a stage's thread
 lassign [centre $b_read] bx by
 lassign [thread_pair [family [pin_net $a_thread QN]] $bx $by] thread_n thread
-set b_enable [gate AOI22 $bx $by eco_b_enable [list A1 $thread A2 $enable1_n B1 $thread_n B2 $enable0_n]]
-set b_flag   [gate AND2 $bx $by eco_b_read [list A [tap [pin_net $b_read D]] B $b_enable]]
+set b_enable [gate AOI22 $bx $by eco_b_enable [list A1 $thread A2 [tap $enable1_n $bx $by] B1 $thread_n B2 [tap $enable0_n $bx $by]]]
+set b_flag   [gate AND2 $bx $by eco_b_read [list A [tap [pin_net $b_read D] $bx $by] B $b_enable]]
 attach [$b_read findITerm D] $b_flag
 
 # ============================================================================
@@ -541,7 +570,7 @@ if {![llength $counter_loads]} {
 set rx [expr {int($sx / [llength $counter_loads])}]
 set ry [expr {int($sy / [llength $counter_loads])}]
 lassign [thread_pair [family [pin_net $op_high QN]] $rx $ry] thread_n thread
-set r_enable [gate AOI22 $rx $ry eco_record_enable [list A1 $thread A2 $enable1_n B1 $thread_n B2 $enable0_n]]
+set r_enable [gate AOI22 $rx $ry eco_record_enable [list A1 $thread A2 [tap $enable1_n $rx $ry] B1 $thread_n B2 [tap $enable0_n $rx $ry]]]
 
 # Counter writes: every load of the strobe off the table write's path. An
 # AND gate there takes the enable on another of its inputs, the one with

@@ -87,7 +87,7 @@ max    = 0
 # The nets that flow/enable_eco.tcl lists as changed (eco_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max    = 47
+max    = 65
 
 # ---------------------------------------------------------------------------
 # Hand-off views: the abstract equals the base's, the timing views are the
