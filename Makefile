@@ -393,8 +393,12 @@ ENABLE_GDS := $(ENABLE_RESULTS)/6_final.gds
 $(eval $(call stamp,$(LAYOUT_STAMPS)/enable.sum,flow/enable_eco.tcl flow/enable_eco_route.tcl \
     flow/enable_eco_merge.tcl scripts/def_nets.py flow/config.mk))
 
-.PHONY: enable-eco
+.PHONY: enable-eco changed-layers
 enable-eco: $(ENABLE_GDS)
+
+# The layers, and so the masks, whose signal wiring the change alters
+changed-layers: $(ENABLE_GDS) scripts/changed_layers.py
+	python3 scripts/changed_layers.py $(FINAL_DEF) $(ENABLE_DEF) --lef $(TECH_LEF)
 
 $(ENABLE_ODB) $(ENABLE_DEF) $(ENABLE_V): $(ENABLE_GDS)
 
@@ -617,7 +621,8 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 # group, kind and threshold flavour, leakage at each corner, clock gating and
 # the stage at which each SLVT cell came in, against the release 1.1 targets.
 # The sessions run side by side on one thread each, at most THREADS at once.
-POWER      := $(FLOW_WORK)/checks/power
+# The change's report has a folder of its own beside the base's.
+POWER      := $(FLOW_WORK)/checks$(CHANGE_TAG)/power
 POWER_TEST := $(POWER)/selftest
 
 POWER_STAGES := synthesis=$(RESULTS)/1_2_yosys.v; floorplan repair=$(RESULTS)/2_floorplan.v; \
