@@ -1,29 +1,57 @@
 name,figure,value
 fetch_predictor,bench_blocks_per_cycle,1.863
 fetch_predictor,bench_cycles,3643
-fetch_predictor,cell_area_um2,8046.09
+fetch_predictor,cell_area_um2,8052.8
 fetch_predictor,core_area_um2,25194.2
 fetch_predictor,die_area_um2,26948.5
 fetch_predictor,excepted_endpoints,0
 fetch_predictor,exceptions,3
-fetch_predictor,hold_slack_ns,0.016631
+fetch_predictor,hold_slack_ns,0.015435
 fetch_predictor,period_ns,1.176
-fetch_predictor,power_mw,54.0776
-fetch_predictor,setup_slack_ns,0.025652
+fetch_predictor,power_mw,53.951
+fetch_predictor,setup_slack_ns,0.027026
 fetch_predictor,synth_cells,29456
-fetch_predictor,timed_endpoints,62485
-fetch_predictor,wire_length_um,512707
+fetch_predictor,timed_endpoints,62501
+fetch_predictor,wire_length_um,516017
 fetch_predictor_900,bench_blocks_per_cycle,1.863
 fetch_predictor_900,bench_cycles,3643
-fetch_predictor_900,cell_area_um2,7959.35
+fetch_predictor_900,cell_area_um2,8157.48
 fetch_predictor_900,core_area_um2,25194.2
 fetch_predictor_900,die_area_um2,26948.5
 fetch_predictor_900,excepted_endpoints,0
 fetch_predictor_900,exceptions,3
-fetch_predictor_900,hold_slack_ns,0.010531
+fetch_predictor_900,hold_slack_ns,0.015951
 fetch_predictor_900,period_ns,1.111
-fetch_predictor_900,power_mw,57.0167
-fetch_predictor_900,setup_slack_ns,0.026644
+fetch_predictor_900,power_mw,57.0276
+fetch_predictor_900,setup_slack_ns,0.028799
 fetch_predictor_900,synth_cells,29240
-fetch_predictor_900,timed_endpoints,62485
-fetch_predictor_900,wire_length_um,525709
+fetch_predictor_900,timed_endpoints,62501
+fetch_predictor_900,wire_length_um,518159
+fetch_predictor_900_eco,bench_blocks_per_cycle,1.863
+fetch_predictor_900_eco,bench_cycles,3643
+fetch_predictor_900_eco,cell_area_um2,8157.48
+fetch_predictor_900_eco,core_area_um2,25194.2
+fetch_predictor_900_eco,die_area_um2,26948.5
+fetch_predictor_900_eco,excepted_endpoints,0
+fetch_predictor_900_eco,exceptions,3
+fetch_predictor_900_eco,hold_slack_ns,0.015951
+fetch_predictor_900_eco,period_ns,1.111
+fetch_predictor_900_eco,power_mw,57.0398
+fetch_predictor_900_eco,setup_slack_ns,0.028705
+fetch_predictor_900_eco,synth_cells,29510
+fetch_predictor_900_eco,timed_endpoints,62507
+fetch_predictor_900_eco,wire_length_um,519052
+fetch_predictor_eco,bench_blocks_per_cycle,1.863
+fetch_predictor_eco,bench_cycles,3643
+fetch_predictor_eco,cell_area_um2,8052.8
+fetch_predictor_eco,core_area_um2,25194.2
+fetch_predictor_eco,die_area_um2,26948.5
+fetch_predictor_eco,excepted_endpoints,0
+fetch_predictor_eco,exceptions,3
+fetch_predictor_eco,hold_slack_ns,0.015435
+fetch_predictor_eco,period_ns,1.176
+fetch_predictor_eco,power_mw,53.967
+fetch_predictor_eco,setup_slack_ns,0.026858
+fetch_predictor_eco,synth_cells,29533
+fetch_predictor_eco,timed_endpoints,62507
+fetch_predictor_eco,wire_length_um,516992
