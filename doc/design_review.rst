@@ -435,7 +435,9 @@ written.
      - high
      - Each base keeps hold at FF of at least +13 ps in both modes. The
        change routes only its own nets, with every other net held as
-       special wiring (``flow/enable_eco_route.tcl``), on M2 to M4 only.
+       special wiring (``flow/enable_eco_route.tcl``), on M2 to M5 in the
+       900 MHz grade and on M2 to M7 in the 850 MHz grade, where the read
+       flags' enable net, which is routed again in full, has wire up to M7.
        The change's ``[frozen]`` table names the layers that must stay,
        and a goal holds ``nets_rerouted`` to the script's list. A trial of
        the change ran on the 900 MHz base before it was frozen.

@@ -865,8 +865,9 @@ been resolved, or flushed by a redirect, so that its record is never sent.
 11.3 Spare cells
 ----------------
 
-Each grade's base holds 45 or 46 groups of 16 spare gates (NAND2, NOR2,
-AND2, OR2, INV, BUF, AOI21, OAI21, AOI22 and XOR2, LVT, drive 1 or 2) with
+Each grade's base holds groups of 16 spare gates, 47 groups at 850 MHz and
+45 at 900 MHz. A group has NAND2, NOR2, AND2, OR2, INV, BUF, AOI21, OAI21,
+AOI22 and XOR2 gates, LVT, at drive 1 or 2, with
 their inputs tied low through two tie cells a group, on a 26 um grid over
 the logic band and beside the thread selector, the configuration registers
 and each copy's address and enable muxes, so that every logic cell lies
@@ -875,3 +876,35 @@ ungated clock beside the configuration registers and the thread selector,
 each in a scan chain, with its data input tied low. The spare cells are
 named ``spare_*`` and draw about 13 uW on the workload. The change uses
 the cells that ``eco_cells.txt`` in its results lists.
+
+11.4 What differs from release 1.2 in each grade
+------------------------------------------------
+
+In both grades:
+
+- The abstract (``views/fetch_predictor.lef``, ``views/fetch_predictor_900.lef``)
+  is that of release 1.2, for the base and the change alike: die, pins and
+  obstructions are equal, and ``make pins-check`` still finds every pin of
+  release 1.0's abstract in place.
+- The change has its own timing views, ``views/fetch_predictor_eco_CORNER.lib``
+  and ``views/fetch_predictor_900_eco_CORNER.lib`` (CORNER is SS, TT or
+  FF); the base's views keep their names. Integrate the change's views
+  with its GDS and netlist. Each corner's view was written in a session of
+  its own, from the constraints without the driving cells.
+- The block has 14,679 flip-flops on its 8 scan chains: the 14,671 of
+  release 1.2 and 8 spare flops, three of which the change uses. The
+  chains are 1,834 or 1,835 flops long.
+- Operation 3 and the rule of section 11.2 are new; the ports, their
+  directions and their cycle rules are otherwise unchanged.
+- The change's figures at the ports and its power are given in the
+  README's targets tables for release 1.3.
+
+The 850 MHz grade's layout changed more than the 900 MHz grade's: its base
+now holds each thread's return stack at its own end of the strip and has
+the rail-to-strap via stacks on the M3 and M4 tracks, as the 900 MHz grade
+has had since release 1.2, so its cells and wiring differ from release
+1.2's throughout. Its change alters M1 to M7 and V1 to V6 (13 masks),
+since the read flags' enable net, which the change routes again in full,
+had wire on M6 and M7 in the base. The 900 MHz change alters M1 to M5 and
+V1 to V4 (9 masks). In both, M8 and M9 and the vias between them, which
+carry the supply, are the base's.
