@@ -228,6 +228,10 @@ The following table gives what the change adds to the RTL.
 ==========  ==================  ============================================
 Instance    Signal              Change
 ==========  ==================  ============================================
+u_train     ``thread_packet``   new register, set as an operation-3 packet
+                                is taken from the link, so that the enables
+                                load in its training cycle without loading
+                                the intake register's decode
 u_train     ``thread_enable``   new 2-bit register, set to 1 by the
                                 registered reset and loaded from bits
                                 113..112 by an operation-3 packet at the end

@@ -12,12 +12,197 @@ set of pins: 850 MHz (1176 ps) and 900 MHz (1111 ps).
 
 ![Routed layout, 900 MHz grade](doc/layout_900.png)
 
-The picture shows the routed block of the 900 MHz grade (run 20, commit
-16e3685, the layout that run 21 rebuilt from 7a9c8a4), drawn by `make
-picture GRADE=900`: the macro row on the north edge, copy A to the west and
-copy B to the east, the logic band below it, and each thread's return stack
-in its region at its own end of the strip. The 850 MHz
-grade's layout is that of release 1.1 (`doc/layout.png`, run 14).
+The picture shows the routed base of the 900 MHz grade of release 1.3 (run
+25, the frozen base of commit 0fba960), drawn by `make picture GRADE=900`:
+the macro row on the north edge, copy A to the west and copy B to the east,
+the logic band below it, and each thread's return stack in its region at
+its own end of the strip. The 850 MHz grade's base of release 1.3 has the
+same arrangement (`doc/layout.png`, `make picture`, run 25).
+
+![Metal-only change, 900 MHz grade, spare cells marked](doc/layout_900_eco.png)
+
+The second picture shows the 900 MHz change of release 1.3 (run 25, commit
+0bf8582), drawn by `make picture GRADE=900 CHANGE=thread_enable`: the
+standard cells in green, the 45 spare gate groups and the spare flops in
+blue, and the 31 spare cells that the change uses in red.
+
+## Release 1.3
+
+Release 1.3 puts spare cells into the base layers of both grades and adds
+one function, a per-thread prediction enable (configuration operation 3),
+as a metal-only change on each grade's frozen base. Each grade has two
+layouts:
+
+- The **base** is built from the RTL, bench and scripts of release 1.2 with
+  spare cells added by the flow: 47 groups of 16 gates at 850 MHz and 45 at
+  900 MHz, and eight spare scan flops. At 850 MHz it also takes the return-
+  stack regions and via stacks that the 900 MHz grade has had since release
+  1.2. Its function is release 1.2's. Its placed cells and wiring are frozen
+  in `signoff/base_850.digest` and `signoff/base_900.digest` (written by
+  `make base-digest`), and `make signoff` compares the rebuilt base with
+  them (`make base-digest-check`, among the project's sign-off scripts; it
+  fails on a cell moved by one site, a moved wire and a missing digest,
+  `make base-digest-selftest`).
+- The **change** is the base with the thread enables made of 32 spare
+  cells at 850 MHz and 31 at 900 MHz, joined in metal and vias alone
+  (`flow/enable_eco.tcl`, `flow/enable_eco_route.tcl`,
+  `flow/enable_eco_merge.tcl`). No cell is added, moved, resized or
+  removed, and only the changed nets (65 and 63) are routed, with every
+  other net held as it is in the base. Its RTL, model and bench changes are
+  the patches in `eco/`, which `make patched` applies to a copy in
+  `build/GRADE/patched/`. A parent integrates the change.
+
+Each grade builds its base and then its change, and signs off both:
+
+```
+make signoff THREADS=8 SIGNOFF_FLAGS=--release             # 850 MHz, build/850
+make signoff GRADE=900 THREADS=8 SIGNOFF_FLAGS=--release   # 900 MHz, build/900
+```
+
+`make signoff` empties the grade's build folder, builds the base (`make
+eco`), its views and their read-back, runs `signoff/NAME.toml`, the
+project's own sign-off scripts and the path report, and then `make
+change-signoff`: the change (`make enable-eco`), the patched copy and its
+synthesis (`make patched synth-patched`), the change's views and their
+read-back (`make views CHANGE=thread_enable`), `signoff/NAME_eco.toml`, and
+the change's own scripts and path report (`CHANGE=thread_enable`). NAME is
+`fetch_predictor` or `fetch_predictor_900`. The change's configurations
+include the grade's limits file unchanged, name the patched RTL, bench and
+synthesis, and have a `[frozen]` table whose start is the base's final DEF
+(base layers, ports, pins, outline, clock tree, and the layers the change
+must leave: V7 to M9 at 850 MHz, V5 to M9 at 900 MHz), with goals of 0 on
+cells added, removed, moved and resized and of the script's list on nets
+rerouted. `make changed-layers CHANGE=thread_enable` gives the layers, and
+so the masks, whose signal wiring the change alters.
+
+In run 25 each of the four configurations (`signoff/fetch_predictor.toml`,
+`signoff/fetch_predictor_eco.toml`, `signoff/fetch_predictor_900.toml`,
+`signoff/fetch_predictor_900_eco.toml`) ended in `SIGNOFF PASS` with 30
+checks passed, `--record` writing its row of `runs/signoff.csv`; the 900
+MHz base's sign-off ran on the same base before the freeze and its row is
+kept. The project's own sign-off scripts passed for each base and each
+change (`scan-shift`, `four-state`, `slvt-share`, `withdrawn-final`,
+`macro-skew`, `macro-pin-hold`, `pins-check`, `power-report`,
+`spare-report` and `base-digest-check`), and so did the path report's
+margins. `.ci/run` passed on a fresh clone of commit 0bf8582 with an empty
+home folder. The release runs of both grades from a fresh checkout are run
+26; until its record is in `runs/`, they are listed under the open items.
+
+What release 1.3 changed:
+
+- Spare cells: a flow script after global placement puts gate groups on a
+  26 um grid over the logic band, beside the thread selector, the
+  configuration registers and each copy's address and enable muxes, and at
+  any logic cell still out of reach; every logic cell lies within 17.85 um
+  (850 MHz) or 17.91 um (900 MHz) of a group. The eight spare scan flops
+  stand on the ungated clock beside the configuration registers and the
+  thread selector, each on a scan chain, which `make scan-shift` shifts.
+  The spare cells draw 13.3 and 13.4 uW on the workload in the bases,
+  against the 50 uW they may cost (run 22); `runs/spares-850.txt` and
+  `runs/spares-900.txt` list each by type and place.
+- Hold reserve: each base keeps hold at FF of at least +13 ps in both modes
+  (the ECO's repair and power recovery hold it to 14 ps), since a metal-only
+  change can add no hold buffer (run 22).
+- The 850 MHz grade takes the 900 MHz grade's cure for the seed-dependent
+  overflow, with its return-stack regions at a density of 0.45 for power
+  (run 22). Both grades end seeds 1, 2 and 3 of global routing without
+  overflow after the repairs (run 23).
+- Operation 3 sets each thread's enable. A block of a disabled thread is a
+  no-read block, and a disabled thread's records are discarded in their
+  training cycle, with `resolve_ready` unchanged (Interface Definition,
+  sections 3.5 and 8.4; Integration Notes, section 11). With both enables
+  at 1 the block behaves as release 1.2.
+- The change's script takes each of its sources from the member of the
+  signal's buffer and inverter family driven within 20 um of the new gate
+  with at least 60 ps of slack, and otherwise from the one with the most
+  slack through a spare buffer beside its driver. It takes the thread of a
+  new pass from a net off the start lookup's address path (runs 24 and 25).
+- The change alters M1 to M5 and V1 to V4 at 900 MHz (9 masks), and M1 to
+  M7 and V1 to V6 at 850 MHz (13 masks), where the read flags' enable net,
+  which the change routes again in full, had wire on M6 and M7 (run 25).
+- The floorplan check's chain balance counts the design's own flops, since
+  the spare flops join their nearest chain after the stitch; the restitch
+  behind the clock tree balances all (chains of 1,834 and 1,835 flops).
+
+### Targets of the 900 MHz grade, release 1.3
+
+Figures of the base and the change come from run 25 (the change at commit
+0bf8582 on the frozen base of commit 0fba960, which equals the base of every
+later commit) unless the row says otherwise. The sign-off command's figures
+of the 900 MHz base (setup at TT and FF, hold at SS and TT, scan shift, IR
+drop, total power) are those of its recorded sign-off run on the same base,
+whose row `runs/signoff.csv` keeps. A dash is a target that does not apply.
+
+| Target | Limit | Base | Change |
+|---|---|---|---|
+| Core clock, setup at SS (func) | 1111 ps, slack >= +20 ps | +28.8 ps (command); +25.1 ps (path report's worst, a return-stack clock gate's enable) | +28.7 ps (command); +24.5 ps (path report's worst, on the redirect checkpoint inputs) |
+| Setup at TT and FF (func) | slack >= 0 | +179.1 ps, +255.0 ps | +179.3 ps, +254.7 ps |
+| Hold at FF (func and shift) | base >= +13 ps, change >= +10 ps | +16.0 ps in both modes (SS +41.3, TT +27.8) | +16.0 ps in both modes (SS +41.3, TT +27.8) |
+| Hold buffers on the 164 address and enable pins of the loops | 0 | 0 (`make macro-pin-hold`) | 0 |
+| Scan shift (shift, SS) | 10 ns, slack >= 0 | +6.39 ns | +6.39 ns |
+| Table-copy loops at SS (`make path-report`) | >= +20 ps | +51.1 ps (A to B), +35.5 ps (B to A) | +51.0 ps, +35.5 ps |
+| Port budgets (`make path-report`, setup at SS) | 590, 530, 470 ps | met: redirect +25.8, reset +33.0, credits +25.8, records in +65.4, ready out +83.0, predictions out +319.8 ps | met: +24.5, +32.4, +25.4, +64.9, +87.7, +320.2 ps |
+| Macro clock spread (loop budget) | <= 40 ps | 21.9 ps | 21.9 ps |
+| Standard-cell power on the workload at SS (`make power-report`) | <= 6.90 mW | 6.678 mW; 6.664 mW without the spare cells | 6.690 mW; 6.672 mW without the spare cells |
+| Spare cells' power on the workload at SS | <= 50 uW | 13.4 uW | 18.6 uW, the used ones among them |
+| Standard-cell leakage at SS, workload states | <= 0.30 mW | 0.176 mW | 0.176 mW |
+| SLVT share of placed standard cells, spare cells apart | <= 35% | 1.20% (454 of 37,905) | 1.20% |
+| Power on the workload at SS, macros included (sign-off) | - | 57.03 mW, macros 50.47 mW | 57.04 mW, macros 50.47 mW |
+| Static IR drop per rail at SS | <= 3% | 0.81% (5.13 mV) | 0.81% (5.13 mV) |
+| Global routing overflow, seeds 1, 2 and 3, after the repairs | 0 | 0, 0, 0 (first route 0, 1, 0; run 23) | - |
+| Die and pins | release 1.0's abstract (`make pins-check`) | 328.320 x 82.080 um; 433 of 433 pins equal | the same; abstract equal to the base's |
+| Macros | 8 x 256x64, 6 x 64x64; no withdrawn 256x128 | 14 as specified, 0 withdrawn | the same |
+| Routing layers | signals M2 to M7 | 0 signal wires above M7 | 0 signal wires above M7 |
+| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.863 | 1.863 |
+| Scan chains | 8, every flip-flop | 8 chains of 1,834 and 1,835; 14,679 flip-flops shifted, 8 spare among them | the same |
+| Cells | <= 100,000 synthesized | 29,240 synthesized; 37,905 placed, and 820 spare cells apart | 29,510 synthesized from the patched RTL; the base's cells |
+| Spare cells | every logic cell within 20 um of a group | 45 groups and 8 flops; farthest 17.91 um (`make spare-report`) | 31 used: 3 flops, 18 gates, 10 buffers |
+| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) |
+| Coverage | >= 90% lines and branches | 100%, 99.2% | 100%, 99.2% (patched RTL; 131 of 132 branches, the same branch uncovered) |
+| Hand-off views against the flat block | within 5 ps | largest 0.1 ps | largest 0.1 ps |
+| Cells added, removed, moved, resized by the change | 0 | - | 0, 0, 0, 0 |
+| Nets rerouted by the change | the script's list | - | 63, the 63 nets of `eco_nets.txt` (19 of them routed again in full) |
+| Layers the change leaves alone (`frozen`) | V5 to M9 | - | 8 of 8 unchanged; the change alters M1 to M5 and V1 to V4, 9 masks (`make changed-layers`) |
+| Equivalence and RTL | the change against the patched RTL | - | `equiv` and `rtl` pass |
+
+### Targets of the 850 MHz grade, release 1.3
+
+Figures come from run 25, as for the 900 MHz grade, unless the row says
+otherwise; those of the base's sign-off command are of its run with
+`--record` in run 25.
+
+| Target | Limit | Base | Change |
+|---|---|---|---|
+| Core clock, setup at SS (func) | 1176 ps, slack >= +20 ps | +27.0 ps (command); +25.2 ps (path report's worst, packet bit 112 to a counter write mask) | +26.9 ps (command); +22.4 ps (path report's worst, the same path) |
+| Setup at TT and FF (func) | slack >= 0 | +195.9 ps, +274.9 ps | +192.9 ps, +273.6 ps |
+| Hold at FF (func and shift) | base >= +13 ps, change >= +10 ps | +15.4 ps in both modes (SS +35.2, TT +28.2) | +15.4 ps in both modes (SS +34.7, TT +28.2) |
+| Hold buffers on the 164 address and enable pins of the loops | 0 | 0 (`make macro-pin-hold`) | 0 |
+| Scan shift (shift, SS) | 10 ns, slack >= 0 | +6.32 ns | +6.32 ns |
+| Table-copy loops at SS (`make path-report`) | >= +100 ps | +119.7 ps (A to B), +126.0 ps (B to A) | +119.6 ps, +124.8 ps |
+| Port budgets (`make path-report`, setup at SS) | 590, 530, 470 ps | met: redirect +31.0, reset +36.6, credits +25.6, records in +82.1, ready out +88.1, predictions out +354.6 ps | met: +32.5, +33.5, +27.2, +87.1, +72.4, +351.0 ps |
+| Macro clock spread (loop budget) | <= 40 ps | 14.6 ps | 14.2 ps |
+| Standard-cell power on the workload at SS (`make power-report`) | <= 6.5 mW | 6.241 mW; 6.227 mW without the spare cells | 6.257 mW; 6.236 mW without the spare cells |
+| Spare cells' power on the workload at SS | <= 50 uW | 13.3 uW | 21.6 uW, the used ones among them |
+| Standard-cell leakage at SS, workload states | <= 0.30 mW | 0.165 mW | 0.165 mW |
+| SLVT share of placed standard cells, spare cells apart | <= 35% (specification), <= 3.0% (release 1.1) | 1.30% | 1.30% |
+| Power on the workload at SS, macros included (sign-off) | - | 53.95 mW, macros 47.81 mW | 53.97 mW, macros 47.81 mW |
+| Static IR drop per rail at SS | <= 3% | 0.77% (4.86 mV) | 0.77% (4.86 mV) |
+| Global routing overflow, seeds 1, 2 and 3, after the repairs | 0 | 0, 0, 0 (first route 0, 0, 0; run 23) | - |
+| Die and pins | release 1.0's abstract (`make pins-check`) | 328.320 x 82.080 um; 433 of 433 pins equal | the same; abstract equal to the base's |
+| Macros | 8 x 256x64, 6 x 64x64; no withdrawn 256x128 | 14 as specified, 0 withdrawn | the same |
+| Routing layers | signals M2 to M7 | 0 signal wires above M7 | 0 signal wires above M7 |
+| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.863 | 1.863 |
+| Redirect to first two blocks, lookup spacing | <= 6 cycles; 2 cycles a thread | asserted in every bench run | asserted in every run of the patched bench |
+| Scan chains | 8, every flip-flop | 8 chains of 1,834 and 1,835; 14,679 flip-flops shifted, 8 spare among them | the same |
+| Cells | <= 100,000 synthesized | 29,456 synthesized; 36,901 placed, and 856 spare cells apart | 29,533 synthesized from the patched RTL; the base's cells |
+| Spare cells | every logic cell within 20 um of a group | 47 groups and 8 flops; farthest 17.85 um (`make spare-report`) | 32 used: 3 flops, 18 gates, 11 buffers |
+| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) |
+| Coverage | >= 90% lines and branches | 100%, 99.2% | 100%, 99.2% (patched RTL) |
+| Hand-off views against the flat block | within 5 ps | largest 0.2 ps | largest 0.2 ps |
+| Cells added, removed, moved, resized by the change | 0 | - | 0, 0, 0, 0 |
+| Nets rerouted by the change | the script's list | - | 65, the 65 nets of `eco_nets.txt` (20 of them routed again in full) |
+| Layers the change leaves alone (`frozen`) | V7 to M9 | - | 4 of 4 unchanged; the change alters M1 to M7 and V1 to V6, 13 masks (`make changed-layers`) |
+| Equivalence and RTL | the change against the patched RTL | - | `equiv` and `rtl` pass |
 
 ## Release 1.2
 
@@ -238,25 +423,52 @@ Each figure names the run in `runs/` and the commit that gave it.
 - The hand-off views carry leakage, clock limits, port limits and early
   arcs, and the read-back checks each at each corner (`make views`).
 
+## Closed in release 1.3
+
+- 850 MHz grade: seeds 2 and 3 of the placer ended global routing with 6
+  and 1 tracks over (run 13). With the 900 MHz grade's cure, return stacks
+  at their ends and via stacks on the tracks, every seed ends without
+  overflow in both grades (run 23).
+- 900 MHz grade: hold at FF was +10.5 ps; the bases keep at least +13 ps
+  for a metal-only change (+16.0 ps, run 25).
+
 ## Open items and weaknesses
 
-- 850 MHz grade: the routing result depends on the placer's seed. The
-  release layout (seed 1) ends global routing without overflow, but seeds 2
-  and 3 end with 6 and 1 tracks over the adjusted capacity, with free tracks
-  under each (run 13). The 900 MHz grade's cure (return stacks held at
-  their ends, via stacks on the tracks; run 19) is set by grade, so that the
-  850 MHz layout stays the one released in 1.1; it is not tried there.
-- 850 MHz grade: the placer chooses where each thread's units go, and on
-  seeds 2 and 3 it split the threads across the strip (run 19). The 900 MHz
-  grade holds each return stack at its own end with a region sized to the
-  stack; regions over whole units cost 200 to 400 ps (run 05) or packed the
-  middle of the strip (run 19), because the placer keeps every other cell
-  out of a region.
-- 900 MHz grade: hold at FF is +10.5 ps, half a picosecond over the target;
-  the ECO repairs hold only under 10 ps (run 18). The loops keep 10.6 and
-  7.2 ps above their +20 ps margin for the macros' slow-corner timing, which
-  the typical-only macro views do not give, and the macro clock spread is
-  35.7 ps of the loop budget's 40 ps.
+- The release runs of release 1.3 (run 26): a clean `make signoff
+  THREADS=8 SIGNOFF_FLAGS=--release` of each grade from a fresh checkout
+  of commit 95c8e33. Until its record is in `runs/`, the figures above are
+  those of run 25, on the same layouts.
+- The 850 MHz change alters 13 masks, M1 to M7 and V1 to V6, against 9 at
+  900 MHz: the read flags' enable net loses two pins, so the change routes
+  it again in full, and in the 850 MHz base it had wire on M6 and M7. Taking
+  up only the branches to the lost pins would leave M6 and M7 as they are;
+  the script does not do that (runs 24 and 25).
+- The first full sign-off of the change failed the slew limit at SS
+  (sources driven up to 151 um from the new gates); the change's trials had
+  judged only `frozen`, `equiv`, `rtl` and the flow's final report (runs 24
+  and 25). The script now keeps each source within 20 um or buffers it;
+  the sign-off command's `electrical` check is what judges slew.
+- The change costs the 850 MHz grade 4.1 ps of setup at SS by the path
+  report (+25.2 to +22.4 ps on the path from packet bit 112, which the
+  change also takes for thread 0's enable, to a counter write mask) and
+  0.2 ps by the command; the 900 MHz change costs 0.6 ps and 0.1 ps.
+- `make four-state` with `CHANGE=thread_enable` simulates the released RTL,
+  not the patched copy; the patched RTL is run four-state by `make
+  bench-four-state-patched` in `make ci`. The change's power report runs
+  the released bench's workload on the change's netlist, with both enables
+  at 1 after reset, so the enable logic does not toggle there.
+- Table writes of a thread that are queued when it is disabled still reach
+  both tables: three at most in this design, within the four that the
+  plan allows (Integration Notes, section 11.1).
+- The floorplan check's chain balance now counts the design's own flops;
+  `make check-selftest` has no bad input with unbalanced chains for it.
+- The 900 MHz base's sign-off figures at TT and FF, hold at SS and TT,
+  scan shift, IR drop and total power come from its recorded sign-off run
+  on the same base before the freeze (the run whose row `runs/signoff.csv`
+  keeps), whose report was not kept; run 26 gives them again.
+- 900 MHz grade: the loops keep 31.1 and 15.5 ps above their +20 ps
+  margin for the macros' slow-corner timing, which the typical-only macro
+  views do not give.
 - The sign-off command's power check reads the 900 MHz workload run at
   1.112 ns against the mode's 1.111 ns: the bench's time unit of 1 ps rounds
   the half period up.
@@ -297,7 +509,8 @@ Each figure names the run in `runs/` and the commit that gave it.
   of run 10, which releases 1.1 and 1.2 keep (pins by `make pins-check`);
   the 850 MHz clock, hold, port slack, power and view figures are those of
   run 14, whose layout run 21 rebuilt, and section 10 gives the 900 MHz
-  grade's from run 20.
+  grade's from run 20. Section 11 gives what release 1.3 changes; its
+  figures are in the tables above.
 
 ## Release 1.0
 
@@ -333,11 +546,11 @@ works in `build/GRADE`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the grade files against their source, sign-off checks of the bench, coverage and mutants, the bench in four states, the bench's self-test, the flow through placement, equivalence, the early sign-off and the floorplan check |
+| `make ci` | the test command: the grade files against their source, sign-off checks of the bench, coverage and mutants for the released and the patched RTL, both benches in four states, the bench's self-test (the thread-enable faults on the patched copy among them), the flow through placement, equivalence, the early sign-off and the floorplan check |
 | `make final` | RTL to GDS under `build/GRADE/` |
 | `make global-route` | the layout through global routing, for seed and congestion trials |
 | `make eco` | the ECO stage on the routed layout |
-| `make signoff` | clean rebuild to GDS, the hand-off views and their read-back, the sign-off command, the project's own sign-off scripts (scan shift, four-state control outputs, SLVT share, withdrawn shape, macro clock spread, hold buffers between the address mux and the macros, pins against release 1.0, power report) and the path report |
+| `make signoff` | clean rebuild of the base to GDS, the hand-off views and their read-back, the sign-off command, the project's own sign-off scripts (scan shift, four-state control outputs, SLVT share, withdrawn shape, macro clock spread, hold buffers between the address mux and the macros, pins against release 1.0, power report, spare report, base digest) and the path report; then the same for the metal-only change (`make change-signoff`) |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) and their read-back |
 | `make views-update` | copies the grade's built LEF and Liberty views into `views/` after a layout change, under the grade's own names |
 | `make views-selftest` | the read-back on a moved pin, a removed arc and a view without its limits and leakage, and the pin comparison on a moved and a removed pin, which they must fail |
@@ -347,6 +560,14 @@ works in `build/GRADE`.
 | `make path-report` | the run record's path lines (worst paths, both loops, port groups, clock), with setup, loops and hold judged against the grade's margins |
 | `make path-report-selftest` | the path report with margins of 2000 ps, which it must fail |
 | `make stage-timing` | setup at SS by path group after placement, clock tree and routing, and the 20 worst endpoints by unit |
+| `make base-digest`, `make base-digest-check` | write, or compare the rebuilt base with, the frozen base's digest of placed cells and wiring (`signoff/base_GRADE.digest`); `make base-digest-selftest` shows the check failing on a moved cell, a moved wire and a missing digest |
+| `make spare-report` | the spare cells of the final layout by type, group and place, and the farthest logic cell from a group |
+| `make enable-eco` | the metal-only change of release 1.3 on the built base (`build/GRADE/flow/results/asap7/fetch_predictor/thread_enable/`) |
+| `make patched`, `make synth-patched` | the copy of the RTL, model and bench with the patches of `eco/` applied, and its synthesis |
+| `make change-signoff` | on a built base: the change, its views, `signoff/NAME_eco.toml`, its own sign-off scripts and path report |
+| `make changed-layers CHANGE=thread_enable` | the routing and cut layers whose signal wiring the change alters, as the change's mask count |
+| `CHANGE=thread_enable` | given to `views`, `views-update`, `signoff-scripts`, `path-report`, `power-report` and `picture`, judges the change in place of the base, in folders of its own |
+| `make bench-four-state-patched` | every listed run of the patched bench in the simulator, four-state |
 | `make grade-files`, `make grade-files-check` | write, or compare, the 900 MHz constraints and design description made from the 850 MHz ones |
 | `make picture` | the layout picture of the README (`doc/layout.png`, or `doc/layout_900.png` for the 900 MHz grade) |
 | `make checks-selftest` | every own sign-off script on its bad input |
