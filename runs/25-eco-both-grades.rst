@@ -184,7 +184,9 @@ routes on M2 to M7, which kept the record strobe's delay in run 24.
 5. Sign-off
 ===========
 
-Each configuration ended in ``SIGNOFF PASS`` with 30 checks passed, and
+Each configuration ended in ``SIGNOFF PASS``, with 30 checks passed for
+a change and 29 for the 850 MHz base, whose ``frozen`` check has nothing
+to judge, and
 ``--record`` wrote its row of ``runs/signoff.csv``. The 850 MHz base was
 signed off again here with ``--record``; the 900 MHz base's row is that of
 its sign-off run on the same base before the freeze. The project's own

@@ -77,8 +77,9 @@ so the masks, whose signal wiring the change alters.
 
 In run 25 each of the four configurations (`signoff/fetch_predictor.toml`,
 `signoff/fetch_predictor_eco.toml`, `signoff/fetch_predictor_900.toml`,
-`signoff/fetch_predictor_900_eco.toml`) ended in `SIGNOFF PASS` with 30
-checks passed, `--record` writing its row of `runs/signoff.csv`; the 900
+`signoff/fetch_predictor_900_eco.toml`) ended in `SIGNOFF PASS`, with 29
+checks passed for a base, which freezes nothing, and 30 for a change,
+`--record` writing its row of `runs/signoff.csv`; the 900
 MHz base's sign-off ran on the same base before the freeze and its row is
 kept. The project's own sign-off scripts passed for each base and each
 change (`scan-shift`, `four-state`, `slvt-share`, `withdrawn-final`,
@@ -448,7 +449,7 @@ Each figure names the run in `runs/` and the commit that gave it.
   judged only `frozen`, `equiv`, `rtl` and the flow's final report (runs 24
   and 25). The script now keeps each source within 20 um or buffers it;
   the sign-off command's `electrical` check is what judges slew.
-- The change costs the 850 MHz grade 4.1 ps of setup at SS by the path
+- The change costs the 850 MHz grade 2.8 ps of setup at SS by the path
   report (+25.2 to +22.4 ps on the path from packet bit 112, which the
   change also takes for thread 0's enable, to a counter write mask) and
   0.2 ps by the command; the 900 MHz change costs 0.6 ps and 0.1 ps.
