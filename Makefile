@@ -606,6 +606,11 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 321408 84240 ) ;/' $(RESULTS)/3_place.def > $(SELFTEST)/die_382.def
 	$(call FLOORPLAN_CHECK,$(SELFTEST)/die_382.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/die_382.txt 2>&1 || true
 	grep -q "^FAIL die aspect .* 3.815:1" $(SELFTEST)/die_382.txt
+	LAYOUT_DEF=$(RESULTS)/3_place.def BAD_DEF=$(SELFTEST)/chain_unbalanced.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    $(VIEWER) tests/cases/chain_unbalanced.tcl > $(SELFTEST)/chain_unbalanced_def.txt 2>&1
+	$(call FLOORPLAN_CHECK,$(SELFTEST)/chain_unbalanced.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/chain_unbalanced.txt 2>&1 || true
+	grep -q "^FAIL chains balanced .* differ by [2-9]" $(SELFTEST)/chain_unbalanced.txt
+	grep -q "^ok   every flop on a chain" $(SELFTEST)/chain_unbalanced.txt
 	$(call CHECK_SESSION,tests/cases/floorplan_bad.def,flow/layout_checks.tcl) > $(SELFTEST)/layout.txt 2>&1 || true
 	grep -q "macros .* overlap" $(SELFTEST)/layout.txt
 	FLOW_SDC_FILE=tests/cases/unmatched_port.sdc $(call CHECK_SESSION,$(RESULTS)/3_place.odb,flow/place_checks.tcl) \

@@ -124,6 +124,9 @@ What release 1.3 changed:
 - The floorplan check's chain balance counts the design's own flops, since
   the spare flops join their nearest chain after the stitch; the restitch
   behind the clock tree balances all (chains of 1,834 and 1,835 flops).
+  `make check-selftest` shows it failing on a placed layout in which three
+  of chain 0's own flops carry the spare flops' name prefix
+  (`tests/cases/chain_unbalanced.tcl`: own lengths differ by 4).
 
 ### Targets of the 900 MHz grade, release 1.3
 
@@ -461,8 +464,6 @@ Each figure names the run in `runs/` and the commit that gave it.
 - Table writes of a thread that are queued when it is disabled still reach
   both tables: three at most in this design, within the four that the
   plan allows (Integration Notes, section 11.1).
-- The floorplan check's chain balance now counts the design's own flops;
-  `make check-selftest` has no bad input with unbalanced chains for it.
 - The 900 MHz base's sign-off figures at TT and FF, hold at SS and TT,
   scan shift, IR drop and total power come from its recorded sign-off run
   on the same base before the freeze (the run whose row `runs/signoff.csv`
