@@ -111,6 +111,8 @@ LOGS      := $(FLOW_WORK)/logs/asap7/$(TOP)/base
 # redone only when one of its own inputs changed. Synthesis keeps its stamp
 # in the grade's build folder, and each layout work folder keeps its own.
 STAMPS        := $(BUILD)/stamps
+# The copy of the RTL, model and bench with the change's patches (eco/)
+PATCHED       := $(BUILD)/patched
 LAYOUT_STAMPS := $(FLOW_WORK)/stamps
 
 # $(call stamp,STAMP,FILES)
@@ -855,10 +857,13 @@ scan-shift: $(CELL_MODELS) $(SIGNED_V)
 	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(SIGNED_V) $(CHECKS)/scan_shift $(CELL_MODELS)
 
 # Control outputs known in every cycle after reset, from an unknown start
-four-state: $(CELL_MODELS)
+# With CHANGE set, the patched copy of the RTL is the one simulated.
+FOUR_STATE_RTL := $(if $(CHANGE),$(addprefix $(PATCHED)/,$(RTL_FILES)),$(RTL_FILES))
+
+four-state: $(CELL_MODELS) $(if $(CHANGE),$(PATCHED)/applied)
 	mkdir -p $(CHECKS)/four_state
 	printf '%s\n' $(CELL_MODELS) models/fakeram_256x64.v models/fakeregfile_64x64.v \
-	    $(RTL_FILES) checks/four_state/control_known_tb.sv > $(CHECKS)/four_state/files.f
+	    $(FOUR_STATE_RTL) checks/four_state/control_known_tb.sv > $(CHECKS)/four_state/files.f
 	$(call simulate,$(CHECKS)/four_state/files.f,control_known_tb,) > $(CHECKS)/four_state/sim.log 2>&1 || true
 	grep -E '^(control outputs|BENCH)' $(CHECKS)/four_state/sim.log
 	grep -qx 'BENCH PASS' $(CHECKS)/four_state/sim.log
@@ -965,7 +970,6 @@ clean:
 # change stands as patches in eco/. The copy in $(BUILD)/patched/ carries
 # them, and design_eco.json names it. The copy is made again only when a
 # source or a patch changes.
-PATCHED        := $(BUILD)/patched
 PATCHES        := eco/rtl.patch eco/model.patch eco/bench.patch
 PATCHED_INPUTS := $(sort $(wildcard rtl/*.sv rtl/*.f model/*.sv models/*.v tb/*.sv tb/*.f tb/*.sh tb/*.rst \
     tb/cells/*.v)) $(PATCHES)

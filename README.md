@@ -456,11 +456,9 @@ Each figure names the run in `runs/` and the commit that gave it.
   report (+25.2 to +22.4 ps on the path from packet bit 112, which the
   change also takes for thread 0's enable, to a counter write mask) and
   0.2 ps by the command; the 900 MHz change costs 0.6 ps and 0.1 ps.
-- `make four-state` with `CHANGE=thread_enable` simulates the released RTL,
-  not the patched copy; the patched RTL is run four-state by `make
-  bench-four-state-patched` in `make ci`. The change's power report runs
-  the released bench's workload on the change's netlist, with both enables
-  at 1 after reset, so the enable logic does not toggle there.
+- The change's power report runs the released bench's workload on the
+  change's netlist, with both enables at 1 after reset, so the enable logic
+  does not toggle there.
 - Table writes of a thread that are queued when it is disabled still reach
   both tables: three at most in this design, within the four that the
   plan allows (Integration Notes, section 11.1).
