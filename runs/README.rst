@@ -43,6 +43,7 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 23    c70accd   global route     -        -      -        0 to 1    -      -           23-seed-trials.rst
 24    fbf353b   GDS, trials      +22.5    0      -        -         -      -           24-eco-trials.rst
 25    0bf8582   GDS, sign-off    +26.9    0      +15.4    0         0      8,053       25-eco-both-grades.rst
+26    bc3910c   GDS, release     +26.9    0      +15.4    0         0      8,053       26-release-1.3.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
 Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
@@ -53,7 +54,7 @@ settings over three placer seeds. Runs 17 to 21 are of the 900 MHz grade
 (1111 ps), and their rows give its figures: run 17 the release 1.1 flow at
 1111 ps, by the ECO's own checks; run 18 its last step; run 19 the overflow
 of every trial over three seeds; runs 20 and 21 also signed off the 850 MHz
-grade, whose figures equal run 16's. Runs 22 to 25 are of release 1.3,
+grade, whose figures equal run 16's. Runs 22 to 26 are of release 1.3,
 and their rows give the 850 MHz grade's figures, the 900 MHz grade's being
 in each record: run 22 the bases with spare cells by the flow's report
 after the ECO; run 23 the overflow of both grades over three seeds, first
@@ -61,7 +62,9 @@ route and after the repairs; run 24 the metal-only change's last trial by
 the flow's report; run 25 the sign-off command's figures of the 850 MHz
 change (its base: +27.0 ps, +15.4 ps, 8,053 um2; the 900 MHz base and
 change: +28.8 and +28.7 ps, +16.0 ps, 8,157 um2), with the spare cells in
-the area. A dash is a figure that the run did not report.
+the area; run 26 the release runs of all four
+configurations, whose figures equal run 25's (the row gives the 850 MHz
+change's). A dash is a figure that the run did not report.
 Overflow is the global router's overflow in tracks before detailed routing
 (up to run 08 where its first route ends, from run 09 on after its last
 incremental route).

@@ -85,9 +85,18 @@ kept. The project's own sign-off scripts passed for each base and each
 change (`scan-shift`, `four-state`, `slvt-share`, `withdrawn-final`,
 `macro-skew`, `macro-pin-hold`, `pins-check`, `power-report`,
 `spare-report` and `base-digest-check`), and so did the path report's
-margins. `.ci/run` passed on a fresh clone of commit 0bf8582 with an empty
-home folder. The release runs of both grades from a fresh checkout are run
-26; until its record is in `runs/`, they are listed under the open items.
+margins.
+
+The release runs (run 26), a clean `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` of each grade from one fresh checkout of commit
+bc3910c with an empty home folder, side by side, rebuilt each base from
+synthesis and then its change, and ended in `SIGNOFF PASS` for all four
+configurations: 30 checks for each base and 31 for each change, the lock
+(22 locked files unchanged), the committed views and the records compared,
+and `base-digest-check` found each rebuilt base equal to its frozen digest.
+The project's own sign-off scripts and the path report passed for each base
+and each change, and every figure equalled run 25's. The commits after
+bc3910c change only documents: this README and the run records.
 
 What release 1.3 changed:
 
@@ -130,12 +139,11 @@ What release 1.3 changed:
 
 ### Targets of the 900 MHz grade, release 1.3
 
-Figures of the base and the change come from run 25 (the change at commit
-0bf8582 on the frozen base of commit 0fba960, which equals the base of every
-later commit) unless the row says otherwise. The sign-off command's figures
-of the 900 MHz base (setup at TT and FF, hold at SS and TT, scan shift, IR
-drop, total power) are those of its recorded sign-off run on the same base,
-whose row `runs/signoff.csv` keeps. A dash is a target that does not apply.
+Figures of the base and the change come from run 26, the release runs of
+commit bc3910c, unless the row says otherwise; each equals the figure of run
+25 (the change at commit 0bf8582 on the frozen base of commit 0fba960, which
+equals the base of every later commit). A dash is a target that does not
+apply.
 
 | Target | Limit | Base | Change |
 |---|---|---|---|
@@ -171,9 +179,8 @@ whose row `runs/signoff.csv` keeps. A dash is a target that does not apply.
 
 ### Targets of the 850 MHz grade, release 1.3
 
-Figures come from run 25, as for the 900 MHz grade, unless the row says
-otherwise; those of the base's sign-off command are of its run with
-`--record` in run 25.
+Figures come from run 26 (commit bc3910c), as for the 900 MHz grade,
+unless the row says otherwise, and equal those of run 25.
 
 | Target | Limit | Base | Change |
 |---|---|---|---|
@@ -438,10 +445,6 @@ Each figure names the run in `runs/` and the commit that gave it.
 
 ## Open items and weaknesses
 
-- The release runs of release 1.3 (run 26): a clean `make signoff
-  THREADS=8 SIGNOFF_FLAGS=--release` of each grade from a fresh checkout
-  of commit 95c8e33. Until its record is in `runs/`, the figures above are
-  those of run 25, on the same layouts.
 - The 850 MHz change alters 13 masks, M1 to M7 and V1 to V6, against 9 at
   900 MHz: the read flags' enable net loses two pins, so the change routes
   it again in full, and in the 850 MHz base it had wire on M6 and M7. Taking
@@ -462,10 +465,6 @@ Each figure names the run in `runs/` and the commit that gave it.
 - Table writes of a thread that are queued when it is disabled still reach
   both tables: three at most in this design, within the four that the
   plan allows (Integration Notes, section 11.1).
-- The 900 MHz base's sign-off figures at TT and FF, hold at SS and TT,
-  scan shift, IR drop and total power come from its recorded sign-off run
-  on the same base before the freeze (the run whose row `runs/signoff.csv`
-  keeps), whose report was not kept; run 26 gives them again.
 - 900 MHz grade: the loops keep 31.1 and 15.5 ps above their +20 ps
   margin for the macros' slow-corner timing, which the typical-only macro
   views do not give.
