@@ -87,5 +87,6 @@ After the runs, ``make changed-layers GRADE=850 CHANGE=thread_enable`` and
 Global routing of seeds 2 and 3 is not part of a release run; their
 figures are those of run 23. ``make ci`` (the bench in four states, the
 self-tests, the flow to placement) is not part of ``make signoff``;
-``.ci/run`` runs it. The layout pictures were not drawn again. The
+``.ci/run`` runs it, and passed on a fresh clone of bc3910c with an empty
+home folder (5 minutes). The layout pictures were not drawn again. The
 ``tb/pending`` and ``signoff/pending`` lists are empty.

@@ -95,7 +95,8 @@ configurations: 30 checks for each base and 31 for each change, the lock
 (22 locked files unchanged), the committed views and the records compared,
 and `base-digest-check` found each rebuilt base equal to its frozen digest.
 The project's own sign-off scripts and the path report passed for each base
-and each change, and every figure equalled run 25's. The commits after
+and each change, and every figure equalled run 25's. `.ci/run` passed on a
+fresh clone of commit bc3910c with an empty home folder. The commits after
 bc3910c change only documents: this README and the run records.
 
 What release 1.3 changed:
