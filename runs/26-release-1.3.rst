@@ -33,8 +33,10 @@ changed or new file under version control at the end.
 An earlier start of the same runs, from a clone of commit 95c8e33, ended
 both bases in ``SIGNOFF PASS`` but was cut off by a restart of the machine
 during the change phase; its results were lost, and this run replaces it.
-Commits 95c8e33 to bc3910c add a self-test case of the floorplan check and
-have ``make four-state CHANGE=thread_enable`` simulate the patched RTL.
+The commits after 95c8e33 up to bc3910c change documents, add a self-test
+case of the floorplan check's chain balance (``make check-selftest``) and
+have ``make four-state CHANGE=thread_enable`` simulate the patched RTL; no
+layout input changed.
 
 2. Result
 =========
