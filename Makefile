@@ -38,6 +38,31 @@ $(error GRADE is 850 or 900, not $(GRADE))
 endif
 BUILD          := build/$(GRADE)
 
+# Outline: OUTLINE=strip (the default) builds the 4:1 strip of either grade,
+# exactly as before; OUTLINE=2to1 builds the 2:1 derivative of the 900 MHz
+# grade (Specification, section 14), with the patched RTL of release 1.3,
+# its own flow settings (flow/config_2to1.mk over flow/config.mk) and a
+# build folder, sign-off configuration and file names of its own. It has no
+# metal-only change step, since its RTL has the change.
+OUTLINE     ?= strip
+FLOW_CONFIG := flow/config.mk
+ifeq ($(OUTLINE),strip)
+LAYOUT_NAME := $(GRADE)
+else ifeq ($(OUTLINE),2to1)
+ifneq ($(GRADE),900)
+$(error OUTLINE=2to1 is a derivative of the 900 MHz grade: give GRADE=900)
+endif
+ifneq ($(CHANGE),)
+$(error OUTLINE=2to1 has no change step: its RTL carries the thread enable)
+endif
+GRADE_NAME  := $(TOP)_900_2to1
+LAYOUT_NAME := 900_2to1
+BUILD       := build/900_2to1
+FLOW_CONFIG := flow/config_2to1.mk
+else
+$(error OUTLINE is strip or 2to1, not $(OUTLINE))
+endif
+
 # Margins in ps that make path-report judges: setup at SS on every path, the
 # loops between the table copies at SS, and hold at FF. The 850 MHz grade
 # keeps the loop budget of +100 ps (Specification, section 11); the 900 MHz
@@ -115,6 +140,11 @@ STAMPS        := $(BUILD)/stamps
 PATCHED       := $(BUILD)/patched
 LAYOUT_STAMPS := $(FLOW_WORK)/stamps
 
+# The derivative's own macro rows and pins
+OUTLINE_FLOORPLAN_FILES := $(if $(filter 2to1,$(OUTLINE)),flow/macro_place_2to1.tcl)
+OUTLINE_PLACE_FILES     := $(if $(filter 2to1,$(OUTLINE)),flow/pins_2to1.tcl)
+OUTLINE_ROUTE_FILES     := $(if $(filter 2to1,$(OUTLINE)),flow/grt_pre_2to1.tcl)
+
 # $(call stamp,STAMP,FILES)
 define stamp
 $(1): FORCE
@@ -125,14 +155,14 @@ $(1): FORCE
 endef
 
 $(eval $(call stamp,$(STAMPS)/rtl.sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/config.sum,flow/config.mk))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/config.sum,$(sort flow/config.mk $(FLOW_CONFIG))))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/floorplan.sum,flow/floorplan.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/stack_regions.tcl \
-    flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layout_checks.tcl))
+    flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layout_checks.tcl $(OUTLINE_FLOORPLAN_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/place.sum,flow/pins.tcl flow/scan_stitch.tcl flow/spare_cells.tcl tools/layout_settings.tcl \
-    flow/place_checks.tcl flow/place_reports.tcl))
+    flow/place_checks.tcl flow/place_reports.tcl $(OUTLINE_PLACE_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl \
     flow/loop_nets.tcl))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/route.sum,flow/grt_pre.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/route.sum,flow/grt_pre.tcl $(OUTLINE_ROUTE_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/final.sum,flow/final_report.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tcl))
 
@@ -157,6 +187,11 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth synth-depths
 synth: $(SYNTH_NETLIST)
 
+# The derivative synthesizes the patched copy of the RTL (make patched)
+ifeq ($(OUTLINE),2to1)
+$(SYNTH_NETLIST): RTL_FILES := $(addprefix $(PATCHED)/,$(RTL_FILES))
+$(SYNTH_NETLIST): $(PATCHED)/applied
+endif
 $(SYNTH_NETLIST): $(STAMPS)/rtl.sum $(MACRO_SET)
 	@echo "synthesis: $(SYNTH_DIR)"
 	@$(call synthesize,$(SYNTH_DIR),)
@@ -183,7 +218,7 @@ $(SYNTH_DIR)/cells_by_unit_%.txt: $(STAMPS)/rtl.sum $(MACRO_SET)
 # ============================================================================
 
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) $(LAYOUT_FLOW_SETTINGS)
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) $(LAYOUT_FLOW_SETTINGS)
 
 # $(call save_layout,STAGE): DEF and netlist beside the stage's database
 save_layout = LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def \
@@ -313,13 +348,13 @@ eco-selftest: $(RESULTS)/6_final.gds
 # build folder, from which the check names the cells that differ while they
 # are there; after a clean build it names the parts that differ. The check
 # fails until the grade's digest exists.
-BASE_DIGEST := signoff/base_$(GRADE).digest
+BASE_DIGEST := signoff/base_$(LAYOUT_NAME).digest
 BASE_CELLS  := $(FLOW_WORK)/checks/base_cells.gz
 BASE_TEST   := $(FLOW_WORK)/checks/base_digest
 
 .PHONY: base-digest base-digest-check base-digest-selftest
 base-digest: $(FINAL_DEF) scripts/base_digest.py
-	python3 scripts/base_digest.py write $(FINAL_DEF) --grade $(GRADE) --out $(BASE_DIGEST) --cells $(BASE_CELLS)
+	python3 scripts/base_digest.py write $(FINAL_DEF) --grade $(GRADE) --outline $(OUTLINE) --out $(BASE_DIGEST) --cells $(BASE_CELLS)
 
 base-digest-check: $(FINAL_DEF) scripts/base_digest.py
 	python3 scripts/base_digest.py check $(FINAL_DEF) --digest $(BASE_DIGEST) --cells $(BASE_CELLS)
@@ -505,8 +540,9 @@ $(VIEWS)/read_views.pass: $(VIEWS)/$(TOP).lef scripts/read_views.py scripts/read
 	touch $@
 
 # Integrators have placed the abstract of release 1.0, so the die and every
-# pin must stay where it put them.
-PINS_REFERENCE := views/release-1.0/$(TOP).lef
+# pin must stay where it put them. The derivative's pins are compared with
+# its own abstract, frozen when it was first released (release 1.4).
+PINS_REFERENCE := $(if $(filter 2to1,$(OUTLINE)),views/release-1.4/$(GRADE_NAME).lef,views/release-1.0/$(TOP).lef)
 
 pins-check: $(VIEWS)/$(TOP).lef scripts/compare_pins.py
 	python3 scripts/compare_pins.py --reference $(PINS_REFERENCE) $(VIEWS)/$(TOP).lef
@@ -584,7 +620,8 @@ early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(FLOW_WORK)/signoff-early
 
 FLOORPLAN_CHECK = LAYOUT_DEF=$(1) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-    OUTLINE=$(2) CONFIG=flow/config.mk $(VIEWER) scripts/check_floorplan.tcl
+    OUTLINE=$(2) CONFIG="$(sort flow/config.mk $(FLOW_CONFIG))" FLOORPLAN_SHAPE=$(OUTLINE) \
+    $(VIEWER) scripts/check_floorplan.tcl
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(call FLOORPLAN_CHECK,$(RESULTS)/3_place.def,$(FLOW_WORK)/outline.txt) | tee $(FLOW_WORK)/check_floorplan.txt
@@ -754,7 +791,7 @@ $(CELL_MODELS): checks/cell_models.py
 # and one of the change, with the spare cells and those it uses marked; the
 # latter is drawn by KLayout's Python module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PICTURE_FILE := doc/layout$(if $(filter 900,$(GRADE)),_900)$(CHANGE_TAG).png
+PICTURE_FILE := doc/layout$(if $(filter 900,$(GRADE)),_$(LAYOUT_NAME))$(CHANGE_TAG).png
 
 .PHONY: picture
 picture: $(PICTURE_FILE)
@@ -858,9 +895,11 @@ scan-shift: $(CELL_MODELS) $(SIGNED_V)
 
 # Control outputs known in every cycle after reset, from an unknown start
 # With CHANGE set, the patched copy of the RTL is the one simulated.
-FOUR_STATE_RTL := $(if $(CHANGE),$(addprefix $(PATCHED)/,$(RTL_FILES)),$(RTL_FILES))
+# The derivative's RTL is the patched copy.
+PATCHED_RTL    := $(if $(CHANGE)$(filter 2to1,$(OUTLINE)),1)
+FOUR_STATE_RTL := $(if $(PATCHED_RTL),$(addprefix $(PATCHED)/,$(RTL_FILES)),$(RTL_FILES))
 
-four-state: $(CELL_MODELS) $(if $(CHANGE),$(PATCHED)/applied)
+four-state: $(CELL_MODELS) $(if $(PATCHED_RTL),$(PATCHED)/applied)
 	mkdir -p $(CHECKS)/four_state
 	printf '%s\n' $(CELL_MODELS) models/fakeram_256x64.v models/fakeregfile_64x64.v \
 	    $(FOUR_STATE_RTL) checks/four_state/control_known_tb.sv > $(CHECKS)/four_state/files.f
@@ -937,7 +976,7 @@ signoff:
 	    signoff run signoff/$(GRADE_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) signoff-scripts || status=1; \
 	    $(MAKE) path-report || status=1; \
-	    $(MAKE) change-signoff || status=1; exit $$status
+	    $(if $(filter 2to1,$(OUTLINE)),,$(MAKE) change-signoff || status=1;) exit $$status
 
 # The metal-only change alone, on the base in the build folder
 .PHONY: change-signoff

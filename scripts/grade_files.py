@@ -6,7 +6,8 @@
 # constraints and its design descriptions are made from constraints/func.sdc,
 # design.json and design_eco.json, with the period, the constraints' name and
 # the patched copy's build folder changed, so that the two grades cannot
-# drift apart:
+# drift apart. The 900 MHz grade's 2:1 derivative gets the description of
+# the change, with its own build folder and flow settings:
 #
 #   python3 scripts/grade_files.py --grade 900 --out .          write them
 #   python3 scripts/grade_files.py --grade 900 --out DIR --check   compare
@@ -22,6 +23,8 @@ from pathlib import Path
 
 # Grade: period in ps
 GRADES = {"900": 1111}
+# Grade: outlines of its derivatives
+DERIVATIVES = {"900": ["2to1"]}
 
 BASE_PERIOD_PS = 1176
 PATCHED_850    = "build/850/patched/"
@@ -84,6 +87,23 @@ def design_eco(grade, period_ps):
     return description
 
 
+# The 2:1 derivative of a grade (Specification, section 14): the change's
+# description, with the patched sources in the derivative's own build folder
+# and its own flow settings
+def design_derivative(grade, period_ps, outline):
+    description = design_eco(grade, period_ps)
+    patched = f"build/{grade}/patched/"
+    derived = f"build/{grade}_{outline}/patched/"
+    bench = description["bench"]
+    description["files"] = [derived + path[len(patched):] for path in description["files"]]
+    bench["files"] = [derived + path[len(patched):] for path in bench["files"]]
+    description["model"] = derived + description["model"][len(patched):]
+    if description.get("flow", {}).get("config") != "flow/config.mk":
+        fail("design_eco.json's flow does not name flow/config.mk")
+    description["flow"]["config"] = f"flow/config_{outline}.mk"
+    return description
+
+
 def json_text(description):
     return json.dumps(description, indent=2) + "\n"
 
@@ -101,6 +121,8 @@ def main():
         Path(f"design_{args.grade}.json"): json_text(design(args.grade, period_ps)),
         Path(f"design_{args.grade}_eco.json"): json_text(design_eco(args.grade, period_ps)),
     }
+    for outline in DERIVATIVES.get(args.grade, []):
+        files[Path(f"design_{args.grade}_{outline}.json")] = json_text(design_derivative(args.grade, period_ps, outline))
     differ = 0
     for path, text in files.items():
         target = args.out / path

@@ -1,0 +1,70 @@
+# ============================================================================
+# pins_2to1.tcl  -  edges and layers of the 2:1 derivative's pins
+# ============================================================================
+
+# The derivative keeps the strip's edges and layers (Specification, section
+# 14.2): redirect and resolved-record pins on the north edge, prediction and
+# credit pins on the south edge, both on M5 and M7; clock, reset, scan enable
+# and scan inputs on the west edge and scan outputs on the east edge, on M4
+# and M6. The clock and the reset stand at the middle of the west edge. The
+# pin placer of the flow then puts every other pin along its edge next to
+# the logic that drives or first registers it, from the first global
+# placement.
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+set groups {
+    north {redirect_* resolve_*}
+    south {predict_*}
+    west  {scan_enable scan_in*}
+    east  {scan_out*}
+}
+set regions {north top:* south bottom:* west left:* east right:*}
+
+set fixed {clk rst_n}
+set members [dict create north {} south {} west {} east {}]
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+    incr ports
+    set name [$bterm getName]
+    if {$name in $fixed} continue
+    set found 0
+    dict for {edge patterns} $groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict lappend members $edge $name
+                set found 1
+                break
+            }
+        }
+        if {$found} break
+    }
+    if {!$found} {
+        error "pins: port $name has no edge"
+    }
+}
+
+dict for {edge names} $members {
+    if {![llength $names]} {
+        error "pins: no port on the $edge edge"
+    }
+    set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]
+}
+
+# Clock on M4 at the middle of the west edge, reset on M6 one M6 track
+# pair above it
+set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+place_pin -pin_name clk -layer M4 -location [list 0.042 $middle] -pin_size {0.084 0.024}
+place_pin -pin_name rst_n -layer M6 -location [list 0.035 [expr {$middle + 2.0}]] -pin_size {0.069 0.032}
+
+set placed 0
+dict for {edge names} $members {
+    incr placed [llength $names]
+    puts "pins: [llength $names] ports on the $edge edge"
+}
+if {$placed + [llength $fixed] != $ports} {
+    error "pins: [expr {$placed + [llength $fixed]}] ports given an edge, the design has $ports signal ports"
+}
+puts "pins: clk and rst_n at the middle of the west edge ([format %.3f $middle] um)"
