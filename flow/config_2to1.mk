@@ -5,7 +5,7 @@
 # The derivative takes every setting of the strip (flow/config.mk, which
 # stays as it is, since its content is part of the strip's frozen build) and
 # changes only its outline, macro placement and pins, in files of its own
-# (Specification, section 14).
+# (Specification, section 15).
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # ============================================================================
@@ -26,9 +26,13 @@ export FLOORPLAN_DIE_SIZE    = 231.984 116.640
 # copy B to the east as mirror images; the six counter banks in a second row
 # under their own copy's tables, facing the same pin channels. Between the
 # copies a corridor, open to cells from the north edge down to the band,
-# takes the repeaters of the inputs that cross the macro rows.
+# takes the repeaters of the inputs that cross the macro rows. At 10 um its
+# top, where the north inputs meet copy A's address logic, ended one track
+# over after the repairs on placer seed 3; at 12 um no seed overflows. The
+# 2.16 um between the rows is a routing channel: over the bank row the
+# macros leave M6 as the only horizontal layer (run 27).
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macro_place_2to1.tcl
-export MACRO_CORRIDOR_WIDTH  = 10.0
+export MACRO_CORRIDOR_WIDTH  = 12.0
 export MACRO_ROW_GAP         = 2.16
 
 # ============================================================================

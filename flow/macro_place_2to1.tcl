@@ -2,7 +2,7 @@
 # macro_place_2to1.tcl  -  two macro rows along the north core edge
 # ============================================================================
 
-# The 2:1 derivative (Specification, section 14.3). The eight table macros
+# The 2:1 derivative (Specification, section 15.3). The eight table macros
 # stand in one row along the north core edge, copy A's four to the west and
 # copy B's four to the east as mirror images; the two ways of an index half
 # face each other across a pin channel. The six counter banks stand in a
@@ -173,6 +173,38 @@ foreach left [lrange $tables_row 0 end-1] right [lrange $tables_row 1 end] {
 }
 if {$channels != 4} {
     error "macro rows: $channels pin channels, not 4"
+}
+
+# ----------------------------------------------------------------------------
+# Pockets between back-to-back banks
+# ----------------------------------------------------------------------------
+
+# Between two banks whose pins face away from each other lies a pocket that
+# the tables close from above. Its cells reach the channels only across a
+# bank, where the macros leave M6 as the one horizontal layer, and global
+# routing ran out of M6 tracks there (run 27), so the pocket is kept free of
+# cells.
+set banks_row {}
+foreach inst [dict values $macros] {
+    if {[string match *u_counters* [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend banks_row [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getOrient]]
+    }
+}
+set banks_row [lsort -integer -index 0 $banks_row]
+set pockets 0
+foreach left [lrange $banks_row 0 end-1] right [lrange $banks_row 1 end] {
+    lassign $left  left_min  left_max  left_bottom  left_top  left_orient
+    lassign $right right_min right_max right_bottom right_top right_orient
+    if {$left_orient ne "R0" || $right_orient ne "MY"} continue
+    if {$right_min - $left_max > 40 * $dbu} continue
+    odb::dbBlockage_create $block $left_max [expr {min($left_bottom, $right_bottom)}] $right_min [$core yMax]
+    incr pockets
+    puts [format "macro rows: pocket %d, %.3f to %.3f um, kept free of cells" $pockets \
+        [expr {double($left_max) / $dbu}] [expr {double($right_min) / $dbu}]]
+}
+if {$pockets != 2} {
+    error "macro rows: $pockets pockets between back-to-back banks, not 2"
 }
 
 set inner_a [lindex $tables_row 3 1]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The derivative keeps the strip's edges and layers (Specification, section
-# 14.2): redirect and resolved-record pins on the north edge, prediction and
+# 15.2): redirect and resolved-record pins on the north edge, prediction and
 # credit pins on the south edge, both on M5 and M7; clock, reset, scan enable
 # and scan inputs on the west edge and scan outputs on the east edge, on M4
 # and M6. The clock and the reset stand at the middle of the west edge. The
@@ -53,11 +53,26 @@ dict for {edge names} $members {
     set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]
 }
 
-# Clock on M4 at the middle of the west edge, reset on M6 one M6 track
-# pair above it
+# Clock on M4 at the middle of the west edge, reset on M6 2 um above it.
+# Each pin's centre lies on a track of its layer, since the router takes a
+# horizontal pin only on its track.
+proc nearest_track {layer y} {
+    set tech [ord::get_db_tech]
+    set dbu  [$tech getDbUnitsPerMicron]
+    set grid [[ord::get_db_block] findTrackGrid [$tech findLayer $layer]]
+    set target [expr {round($y * $dbu)}]
+    set best ""
+    foreach track [$grid getGridY] {
+        if {$best eq "" || abs($track - $target) < abs($best - $target)} {
+            set best $track
+        }
+    }
+    expr {double($best) / $dbu}
+}
+
 set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-place_pin -pin_name clk -layer M4 -location [list 0.042 $middle] -pin_size {0.084 0.024}
-place_pin -pin_name rst_n -layer M6 -location [list 0.035 [expr {$middle + 2.0}]] -pin_size {0.069 0.032}
+place_pin -pin_name clk -layer M4 -location [list 0.042 [nearest_track M4 $middle]] -pin_size {0.084 0.024}
+place_pin -pin_name rst_n -layer M6 -location [list 0.035 [nearest_track M6 [expr {$middle + 2.0}]]] -pin_size {0.069 0.032}
 
 set placed 0
 dict for {edge names} $members {
