@@ -40,7 +40,7 @@ BUILD          := build/$(GRADE)
 
 # Outline: OUTLINE=strip (the default) builds the 4:1 strip of either grade,
 # exactly as before; OUTLINE=2to1 builds the 2:1 derivative of the 900 MHz
-# grade (Specification, section 14), with the patched RTL of release 1.3,
+# grade (Specification, section 15), with the patched RTL of release 1.3,
 # its own flow settings (flow/config_2to1.mk over flow/config.mk) and a
 # build folder, sign-off configuration and file names of its own. It has no
 # metal-only change step, since its RTL has the change.
@@ -154,6 +154,13 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# The derivative's RTL is the patched copy (make patched) throughout:
+# synthesis, equivalence and the four-state checks
+ifeq ($(OUTLINE),2to1)
+RTL_FILES := $(addprefix $(PATCHED)/,$(RTL_FILES))
+$(STAMPS)/rtl.sum: $(PATCHED)/applied
+endif
+
 $(eval $(call stamp,$(STAMPS)/rtl.sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/config.sum,$(sort flow/config.mk $(FLOW_CONFIG))))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/floorplan.sum,flow/floorplan.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/stack_regions.tcl \
@@ -187,11 +194,6 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth synth-depths
 synth: $(SYNTH_NETLIST)
 
-# The derivative synthesizes the patched copy of the RTL (make patched)
-ifeq ($(OUTLINE),2to1)
-$(SYNTH_NETLIST): RTL_FILES := $(addprefix $(PATCHED)/,$(RTL_FILES))
-$(SYNTH_NETLIST): $(PATCHED)/applied
-endif
 $(SYNTH_NETLIST): $(STAMPS)/rtl.sum $(MACRO_SET)
 	@echo "synthesis: $(SYNTH_DIR)"
 	@$(call synthesize,$(SYNTH_DIR),)
@@ -638,6 +640,7 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 	mkdir -p $(SELFTEST)
 	tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_shape.v > $(SELFTEST)/withdrawn.txt || true
 	grep -q "^withdrawn shape: FAIL" $(SELFTEST)/withdrawn.txt
+ifeq ($(OUTLINE),strip)
 	$(call FLOORPLAN_CHECK,tests/cases/floorplan_bad.def,tests/cases/floorplan_bad_outline.txt) \
 	    > $(SELFTEST)/floorplan.txt 2>&1 || true
 	grep -q "^FAIL macro order and orientation" $(SELFTEST)/floorplan.txt
@@ -645,6 +648,31 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 321408 84240 ) ;/' $(RESULTS)/3_place.def > $(SELFTEST)/die_382.def
 	$(call FLOORPLAN_CHECK,$(SELFTEST)/die_382.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/die_382.txt 2>&1 || true
 	grep -q "^FAIL die aspect .* 3.815:1" $(SELFTEST)/die_382.txt
+else
+	LAYOUT_DEF=$(RESULTS)/3_place.def BAD_DEF=$(SELFTEST)/floorplan_bad_2to1.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    $(VIEWER) tests/cases/floorplan_bad_2to1.tcl > $(SELFTEST)/floorplan_bad_2to1_def.txt 2>&1
+	$(call FLOORPLAN_CHECK,$(SELFTEST)/floorplan_bad_2to1.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/floorplan.txt 2>&1 || true
+	for check in "tables on the north core edge" "table order and orientation" "bank order and orientation" \
+	    "banks under their tables" "banks facing the channels" "copies mirrored about the centre" \
+	    "four pin channels" "channel keep-outs" "channels free of cells" "corridor between the copies" "corridor open"; do \
+	    grep -q "^FAIL $$check " $(SELFTEST)/floorplan.txt || { echo "check-selftest: no FAIL $$check on bad macro rows"; exit 1; }; \
+	done
+	grep -q "^floorplan check: FAIL" $(SELFTEST)/floorplan.txt
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 248400 108000 ) ;/' $(RESULTS)/3_place.def > $(SELFTEST)/die_230.def
+	$(call FLOORPLAN_CHECK,$(SELFTEST)/die_230.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/die_230.txt 2>&1 || true
+	grep -q "^FAIL die aspect .* 2.300:1" $(SELFTEST)/die_230.txt
+	grep -q "^floorplan check: FAIL" $(SELFTEST)/die_230.txt
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 233280 116640 ) ;/' $(RESULTS)/3_place.def > $(SELFTEST)/die_27210.def
+	$(call FLOORPLAN_CHECK,$(SELFTEST)/die_27210.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/die_27210.txt 2>&1 || true
+	grep -q "^FAIL die area .* 27209.8 um2" $(SELFTEST)/die_27210.txt
+	grep -q "^floorplan check: FAIL" $(SELFTEST)/die_27210.txt
+	sed '/^ *- redirect_valid + NET/,/PLACED/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 42 )/' \
+	    $(RESULTS)/3_place.def > $(SELFTEST)/redirect_south.def
+	! cmp -s $(RESULTS)/3_place.def $(SELFTEST)/redirect_south.def
+	$(call FLOORPLAN_CHECK,$(SELFTEST)/redirect_south.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/redirect_south.txt 2>&1 || true
+	grep -q "^FAIL pin sides .*redirect_valid on bottom" $(SELFTEST)/redirect_south.txt
+	grep -q "^floorplan check: FAIL" $(SELFTEST)/redirect_south.txt
+endif
 	LAYOUT_DEF=$(RESULTS)/3_place.def BAD_DEF=$(SELFTEST)/chain_unbalanced.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	    $(VIEWER) tests/cases/chain_unbalanced.tcl > $(SELFTEST)/chain_unbalanced_def.txt 2>&1
 	$(call FLOORPLAN_CHECK,$(SELFTEST)/chain_unbalanced.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/chain_unbalanced.txt 2>&1 || true
@@ -738,6 +766,7 @@ ci:
 	$(MAKE) bench-four-state-patched
 	$(MAKE) bench-selftest
 	$(MAKE) ci-flow
+	$(MAKE) ci-flow GRADE=900 OUTLINE=2to1
 
 # The bench's own checks of the hazard and reset cases, each seen to catch
 # its fault (tests/cases and bench knobs) with the comparison against the
@@ -895,9 +924,8 @@ scan-shift: $(CELL_MODELS) $(SIGNED_V)
 
 # Control outputs known in every cycle after reset, from an unknown start
 # With CHANGE set, the patched copy of the RTL is the one simulated.
-# The derivative's RTL is the patched copy.
 PATCHED_RTL    := $(if $(CHANGE)$(filter 2to1,$(OUTLINE)),1)
-FOUR_STATE_RTL := $(if $(PATCHED_RTL),$(addprefix $(PATCHED)/,$(RTL_FILES)),$(RTL_FILES))
+FOUR_STATE_RTL := $(if $(CHANGE),$(addprefix $(PATCHED)/,$(RTL_FILES)),$(RTL_FILES))
 
 four-state: $(CELL_MODELS) $(if $(PATCHED_RTL),$(PATCHED)/applied)
 	mkdir -p $(CHECKS)/four_state
@@ -937,7 +965,7 @@ spare-report-selftest: $(SIGNED_DEF) scripts/spare_report.py
 	@echo "spare-report-selftest: the report failed on a layout without group g05"
 
 # Each own sign-off script must fail on a bad input
-checks-selftest: $(CELL_MODELS) $(SIGNED_V)
+checks-selftest: $(CELL_MODELS) $(SIGNED_V) $(if $(filter 2to1,$(OUTLINE)),$(PATCHED)/applied)
 	mkdir -p $(CHECKS)/selftest
 	python3 checks/slvt_share.py tests/cases/slvt_over_limit.def > $(CHECKS)/selftest/slvt.txt || true
 	grep -q '^FAIL: SLVT share' $(CHECKS)/selftest/slvt.txt
@@ -945,11 +973,19 @@ checks-selftest: $(CELL_MODELS) $(SIGNED_V)
 	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(CHECKS)/selftest/cut.v $(CHECKS)/selftest/scan \
 	    $(CELL_MODELS) > $(CHECKS)/selftest/scan.txt 2>&1 || true
 	grep -q '^FAIL: ' $(CHECKS)/selftest/scan.txt
+ifeq ($(OUTLINE),strip)
 	sed -f tests/cases/output_gate_without_reset.sed rtl/predict_output.sv > $(CHECKS)/selftest/predict_output.sv
 	! cmp -s rtl/predict_output.sv $(CHECKS)/selftest/predict_output.sv
 	printf '%s\n' $(CELL_MODELS) models/fakeram_256x64.v models/fakeregfile_64x64.v \
 	    $(subst rtl/predict_output.sv,$(CHECKS)/selftest/predict_output.sv,$(RTL_FILES)) \
 	    checks/four_state/control_known_tb.sv > $(CHECKS)/selftest/four_state.f
+else
+	sed -f tests/cases/output_gate_without_reset.sed $(PATCHED)/rtl/predict_output.sv > $(CHECKS)/selftest/predict_output.sv
+	! cmp -s $(PATCHED)/rtl/predict_output.sv $(CHECKS)/selftest/predict_output.sv
+	printf '%s\n' $(CELL_MODELS) models/fakeram_256x64.v models/fakeregfile_64x64.v \
+	    $(subst $(PATCHED)/rtl/predict_output.sv,$(CHECKS)/selftest/predict_output.sv,$(FOUR_STATE_RTL)) \
+	    checks/four_state/control_known_tb.sv > $(CHECKS)/selftest/four_state.f
+endif
 	$(call simulate,$(CHECKS)/selftest/four_state.f,control_known_tb,) > $(CHECKS)/selftest/four_state.log 2>&1 || true
 	grep -qx 'BENCH FAIL' $(CHECKS)/selftest/four_state.log
 	$(call macro_skew,tests/cases/macro_clock_late.tcl) > $(CHECKS)/selftest/macro_skew.log 2>&1 || true

@@ -31,27 +31,55 @@ proc verdict {name ok detail} {
 # ============================================================================
 
 set target_utilization 52.0
-set target_aspect      4.0
 set die_area_limit     27100.0
 set placed_limit       70.0
-set macro_row_width    240.0
 set channel_width      {7.5 8.6}
 set chain_count        8
 set signal_layers      {M2 M7}
 set supply_pin_layer   M9
 
+# FLOORPLAN_SHAPE is strip (the 4:1 strip with one row of 14 macros) or
+# 2to1 (the derivative with a table row and a bank row)
+set shape [expr {[info exists ::env(FLOORPLAN_SHAPE)] ? $::env(FLOORPLAN_SHAPE) : ""}]
+switch -- $shape {
+    strip {
+        set target_aspect   4.0
+        set macro_row_width 240.0
+        set channel_count   7
+        set channel_title   "seven pin channels"
+    }
+    2to1 {
+        set target_aspect   2.0
+        set channel_count   4
+        set channel_title   "four pin channels"
+        # The flow leaves 2.16 um between the rows, which the 48 nm macro
+        # grid may round up; under 0.1 um the macros' M4 obstructions clash.
+        set bank_row_gap    {0.1 2.5}
+        set corridor_width  {10.0 14.0}
+    }
+    default {
+        verdict "floorplan shape" 0 "\"$shape\" is neither strip nor 2to1"
+        puts "floorplan check: FAIL, $failed checks"
+        exit 1
+    }
+}
+
 # ============================================================================
 # Flow settings
 # ============================================================================
 
+# CONFIG lists the settings files in the order the flow reads them, so a
+# later file overrides an earlier one. An include is not followed.
 set settings {}
-set channel [open $::env(CONFIG)]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file $::env(CONFIG) {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $channel
 }
-close $channel
 
 proc setting {name} {
     expr {[dict exists $::settings $name] ? [dict get $::settings $name] : "(unset)"}
@@ -140,7 +168,7 @@ verdict "placed utilization" [expr {$placed <= $placed_limit}] \
     [format "%.1f%% (cells %.0f, macros %.0f um2)" $placed $cell_area $macro_area]
 
 # ============================================================================
-# Macro row
+# Macro rows
 # ============================================================================
 
 set counts {fakeram_256x64 0 fakeregfile_64x64 0}
@@ -156,54 +184,169 @@ foreach inst [$block getInsts] {
         lappend others "[$inst getName] ($name)"
     }
     set box [$inst getBBox]
-    lappend row [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getOrient] [$inst getName]]
+    lappend row [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getOrient] [$inst getName] $name]
 }
 set row [lsort -integer -index 0 $row]
 verdict "macro set" [expr {[dict get $counts fakeram_256x64] == 8
     && [dict get $counts fakeregfile_64x64] == 6 && ![llength $others]}] \
     "[dict get $counts fakeram_256x64] x 256x64, [dict get $counts fakeregfile_64x64] x 64x64, others: [llength $others]"
 
-set flush 1
-foreach macro $row {
-    if {[um [expr {[$core yMax] - [lindex $macro 3]}]] > 0.05} {
-        set flush 0
-    }
-}
-verdict "row on the north core edge" [expr {$flush && [llength $row]}] "tops within 50 nm of the core edge"
-
-# Reading west to east: east-facing (MY) and west-facing (R0) macros
-# alternate, ways of one half face each other, then the banks.
-set expected {
-    a way0_half0 MY  a way1_half0 R0  a way0_half1 MY  a way1_half1 R0
-    a bank0      MY  a bank1      R0  a bank2      MY  b bank2      R0
-    b bank1      MY  b bank0      R0  b way1_half1 MY  b way0_half1 R0
-    b way1_half0 MY  b way0_half0 R0
-}
-set order_ok [expr {[llength $row] == 14}]
-set listed {}
-foreach macro $row {copy role orient} $expected {
-    set name [lindex $macro 5]
-    lappend listed [lindex $macro 4]
-    if {![regexp "u_copy_${copy}\[./\].*${role}\[./\]u_macro\$" $name] || [lindex $macro 4] ne $orient} {
-        set order_ok 0
-    }
-}
-verdict "macro order and orientation" $order_ok [join $listed " "]
-
 set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
-set mirror_ok [expr {[llength $row] == 14}]
-for {set index 0} {$index < 7 && $mirror_ok} {incr index} {
-    set west [lindex $row $index]
-    set east [lindex $row end-$index]
-    if {abs([um [expr {($centre - [lindex $west 0]) - ([lindex $east 1] - $centre)}]]) > 0.5} {
-        set mirror_ok 0
-    }
-}
-verdict "copies mirrored about the centre" $mirror_ok "within 0.5 um"
 
-if {[llength $row]} {
-    set width [um [expr {[lindex $row end 1] - [lindex $row 0 0]}]]
-    verdict "row width" [expr {abs($width - $macro_row_width) < 5}] [format "%.2f um" $width]
+# Copy and role of a macro, as a.way0_half0 or b.bank2
+proc role_of {name} {
+    if {[regexp {u_copy_([ab])[./].*(way[01]_half[01]|bank[012])[./]u_macro$} $name -> copy role]} {
+        return $copy.$role
+    }
+    return ""
+}
+
+# Order and orientation of a row against {copy role orient ...}
+proc row_order {macros expected} {
+    set ok [expr {[llength $macros] * 3 == [llength $expected]}]
+    set listed {}
+    foreach macro $macros {copy role orient} $expected {
+        lappend listed [lindex $macro 4]
+        if {[role_of [lindex $macro 5]] ne "$copy.$role" || [lindex $macro 4] ne $orient} {
+            set ok 0
+        }
+    }
+    list $ok [join $listed " "]
+}
+
+if {$shape eq "strip"} {
+    set flush 1
+    foreach macro $row {
+        if {[um [expr {[$core yMax] - [lindex $macro 3]}]] > 0.05} {
+            set flush 0
+        }
+    }
+    verdict "row on the north core edge" [expr {$flush && [llength $row]}] "tops within 50 nm of the core edge"
+
+    # Reading west to east: east-facing (MY) and west-facing (R0) macros
+    # alternate, ways of one half face each other, then the banks.
+    set expected {
+        a way0_half0 MY  a way1_half0 R0  a way0_half1 MY  a way1_half1 R0
+        a bank0      MY  a bank1      R0  a bank2      MY  b bank2      R0
+        b bank1      MY  b bank0      R0  b way1_half1 MY  b way0_half1 R0
+        b way1_half0 MY  b way0_half0 R0
+    }
+    set order_ok [expr {[llength $row] == 14}]
+    set listed {}
+    foreach macro $row {copy role orient} $expected {
+        set name [lindex $macro 5]
+        lappend listed [lindex $macro 4]
+        if {![regexp "u_copy_${copy}\[./\].*${role}\[./\]u_macro\$" $name] || [lindex $macro 4] ne $orient} {
+            set order_ok 0
+        }
+    }
+    verdict "macro order and orientation" $order_ok [join $listed " "]
+
+    set mirror_ok [expr {[llength $row] == 14}]
+    for {set index 0} {$index < 7 && $mirror_ok} {incr index} {
+        set west [lindex $row $index]
+        set east [lindex $row end-$index]
+        if {abs([um [expr {($centre - [lindex $west 0]) - ([lindex $east 1] - $centre)}]]) > 0.5} {
+            set mirror_ok 0
+        }
+    }
+    verdict "copies mirrored about the centre" $mirror_ok "within 0.5 um"
+
+    if {[llength $row]} {
+        set width [um [expr {[lindex $row end 1] - [lindex $row 0 0]}]]
+        verdict "row width" [expr {abs($width - $macro_row_width) < 5}] [format "%.2f um" $width]
+    }
+} else {
+    set tables {}
+    set banks  {}
+    foreach macro $row {
+        if {[lindex $macro 6] eq "fakeram_256x64"} {
+            lappend tables $macro
+        } elseif {[lindex $macro 6] eq "fakeregfile_64x64"} {
+            lappend banks $macro
+        }
+    }
+
+    set flush [expr {[llength $tables] == 8}]
+    foreach macro $tables {
+        if {[um [expr {[$core yMax] - [lindex $macro 3]}]] > 0.05} {
+            set flush 0
+        }
+    }
+    verdict "tables on the north core edge" $flush "tops within 50 nm of the core edge"
+
+    # Reading west to east, as in the strip: the ways of one half face each
+    # other, copy B mirrors copy A, and each bank stands under the table
+    # whose channel it shares.
+    set table_order {
+        a way0_half0 MY  a way1_half0 R0  a way0_half1 MY  a way1_half1 R0
+        b way1_half1 MY  b way0_half1 R0  b way1_half0 MY  b way0_half0 R0
+    }
+    set bank_order {
+        a bank0 MY  a bank1 R0  a bank2 MY  b bank2 R0  b bank1 MY  b bank0 R0
+    }
+    set table_of {bank0 way0_half0 bank1 way1_half0 bank2 way0_half1}
+
+    lassign [row_order $tables $table_order] ok listed
+    verdict "table order and orientation" $ok $listed
+    lassign [row_order $banks $bank_order] ok listed
+    verdict "bank order and orientation" $ok $listed
+
+    set by_role {}
+    foreach macro $tables {
+        dict set by_role [role_of [lindex $macro 5]] $macro
+    }
+    set under_faults  {}
+    set facing_faults {}
+    set row_gaps      {}
+    set bank_tops     {}
+    foreach macro $banks {
+        lassign $macro x0 x1 y0 y1 orient name
+        lappend bank_tops $y1
+        if {![regexp {^([ab])\.(bank[012])$} [role_of $name] -> copy role]} {
+            lappend under_faults "$name has no bank role"
+            continue
+        }
+        set above $copy.[dict get $table_of $role]
+        if {![dict exists $by_role $above]} {
+            lappend under_faults "no table $above over $copy.$role"
+            continue
+        }
+        lassign [dict get $by_role $above] table_x0 table_x1 table_y0 table_y1 table_orient
+        set gap [um [expr {$table_y0 - $y1}]]
+        lappend row_gaps [format "%.2f" $gap]
+        if {$gap < [lindex $bank_row_gap 0] || $gap > [lindex $bank_row_gap 1]
+            || [um [expr {$table_x0 - $x0}]] > 0.05 || [um [expr {$x1 - $table_x1}]] > 0.05} {
+            lappend under_faults "$copy.$role not under $above"
+        }
+
+        # The pins are on the east side of an MY macro and the west side of
+        # an R0 one.
+        set offset [expr {$orient eq "MY" ? $x1 - $table_x1 : $x0 - $table_x0}]
+        if {$orient ne $table_orient || abs([um $offset]) > 0.05} {
+            lappend facing_faults [format "%s %s %.2f um off %s %s" $copy.$role $orient [um $offset] $above $table_orient]
+        }
+    }
+    if {[llength $bank_tops] && [um [expr {[tcl::mathfunc::max {*}$bank_tops] - [tcl::mathfunc::min {*}$bank_tops]}]] > 0.05} {
+        lappend under_faults "bank tops out of line"
+    }
+    verdict "banks under their tables" [expr {[llength $banks] == 6 && ![llength $under_faults]}] \
+        "row gaps [lsort -unique $row_gaps] um [lrange $under_faults 0 2]"
+    verdict "banks facing the channels" [expr {[llength $banks] == 6 && ![llength $facing_faults]}] \
+        "[expr {[llength $banks] - [llength $facing_faults]}] of [llength $banks] flush with their table's channel side [lrange $facing_faults 0 2]"
+
+    set mirror_ok [expr {[llength $tables] == 8 && [llength $banks] == 6}]
+    foreach macros [list $tables $banks] {
+        for {set index 0} {$index < [llength $macros] / 2 && $mirror_ok} {incr index} {
+            set west [lindex $macros $index]
+            set east [lindex $macros end-$index]
+            if {abs([um [expr {($centre - [lindex $west 0]) - ([lindex $east 1] - $centre)}]]) > 0.5
+                || abs([um [expr {[lindex $west 2] - [lindex $east 2]}]]) > 0.5} {
+                set mirror_ok 0
+            }
+        }
+    }
+    verdict "copies mirrored about the centre" $mirror_ok "within 0.5 um"
 }
 
 # ============================================================================
@@ -218,11 +361,25 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# A channel of the derivative runs between two tables from the foot of the
+# bank row to the core top.
 set gaps {}
-foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-    if {[lindex $left 4] eq "MY" && [lindex $right 4] eq "R0"} {
-        lappend gaps [list [lindex $left 1] [lindex $right 0] \
-            [expr {max([lindex $left 2], [lindex $right 2])}] [lindex $left 3]]
+if {$shape eq "strip"} {
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+        if {[lindex $left 4] eq "MY" && [lindex $right 4] eq "R0"} {
+            lappend gaps [list [lindex $left 1] [lindex $right 0] \
+                [expr {max([lindex $left 2], [lindex $right 2])}] [lindex $left 3]]
+        }
+    }
+} else {
+    set foot [$core yMax]
+    foreach macro $row {
+        set foot [expr {min($foot, [lindex $macro 2])}]
+    }
+    foreach left [lrange $tables 0 end-1] right [lrange $tables 1 end] {
+        if {[lindex $left 4] eq "MY" && [lindex $right 4] eq "R0"} {
+            lappend gaps [list [lindex $left 1] [lindex $right 0] $foot [$core yMax]]
+        }
     }
 }
 set widths {}
@@ -237,13 +394,13 @@ foreach gap $gaps {
         }
     }
 }
-set widths_ok [expr {[llength $gaps] == 7}]
+set widths_ok [expr {[llength $gaps] == $channel_count}]
 foreach width $widths {
     if {$width < [lindex $channel_width 0] || $width > [lindex $channel_width 1]} {
         set widths_ok 0
     }
 }
-verdict "seven pin channels" $widths_ok "widths $widths um"
+verdict $channel_title $widths_ok "widths $widths um"
 verdict "channel keep-outs" [expr {$kept == [llength $gaps] && [llength $gaps]}] "$kept of [llength $gaps] channels blocked"
 
 set intruders 0
@@ -258,6 +415,45 @@ foreach inst [$block getInsts] {
     }
 }
 verdict "channels free of cells" [expr {$intruders == 0}] "$intruders cells inside"
+
+# ============================================================================
+# Corridor between the copies
+# ============================================================================
+
+# The derivative's repeaters of the inputs that cross the macro rows stand
+# in the corridor, so no hard blockage may close it anywhere from the north
+# core edge down to the foot of the bank row.
+if {$shape eq "2to1"} {
+    set inner_a {}
+    set inner_b {}
+    foreach macro $row {
+        if {[string match a.* [role_of [lindex $macro 5]]]} {
+            lappend inner_a [lindex $macro 1]
+        } elseif {[string match b.* [role_of [lindex $macro 5]]]} {
+            lappend inner_b [lindex $macro 0]
+        }
+    }
+    if {[llength $inner_a] && [llength $inner_b]} {
+        set x0 [tcl::mathfunc::max {*}$inner_a]
+        set x1 [tcl::mathfunc::min {*}$inner_b]
+        set width [um [expr {$x1 - $x0}]]
+        verdict "corridor between the copies" \
+            [expr {$width >= [lindex $corridor_width 0] && $width <= [lindex $corridor_width 1]}] \
+            [format "%.2f um, %.3f to %.3f um" $width [um $x0] [um $x1]]
+
+        set closing 0
+        foreach box $blockages {
+            if {[lindex $box 0] < $x1 && [lindex $box 2] > $x0 && [lindex $box 1] < [$core yMax] && [lindex $box 3] > $foot} {
+                incr closing
+            }
+        }
+        verdict "corridor open" [expr {$x1 > $x0 && $closing == 0}] \
+            [format "%d hard blockages from the north core edge down to %.3f um" $closing [um $foot]]
+    } else {
+        verdict "corridor between the copies" 0 "no macros of copy A or copy B"
+        verdict "corridor open" 0 "no corridor"
+    }
+}
 
 # ============================================================================
 # Pins
