@@ -53,9 +53,10 @@ dict for {edge names} $members {
     set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]
 }
 
-# Clock on M4 at the middle of the west edge, reset on M6 2 um above it.
-# Each pin's centre lies on a track of its layer, since the router takes a
-# horizontal pin only on its track.
+# Clock on M4 at the middle of the west edge, reset on M6 2 um above it,
+# each on a track of its layer and as deep as the placer's pins on that
+# layer. The shapes are made in the database, since place_pin takes a
+# centre and rounds an odd depth up by a database unit.
 proc nearest_track {layer y} {
     set tech [ord::get_db_tech]
     set dbu  [$tech getDbUnitsPerMicron]
@@ -67,12 +68,28 @@ proc nearest_track {layer y} {
             set best $track
         }
     }
-    expr {double($best) / $dbu}
+    return $best
+}
+
+proc place_west_pin {name layer y depth width} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$tech getDbUnitsPerMicron]
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set track [nearest_track $layer $y]
+    set half  [expr {round($width * $dbu / 2.0)}]
+    set bpin  [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [[$block getDieArea] xMin] [expr {$track - $half}] \
+        [expr {[[$block getDieArea] xMin] + round($depth * $dbu)}] [expr {$track + $half}]
+    $bpin setPlacementStatus FIRM
 }
 
 set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-place_pin -pin_name clk -layer M4 -location [list 0.042 [nearest_track M4 $middle]] -pin_size {0.084 0.024}
-place_pin -pin_name rst_n -layer M6 -location [list 0.035 [nearest_track M6 [expr {$middle + 2.0}]]] -pin_size {0.069 0.032}
+place_west_pin clk   M4 $middle                    0.084 0.024
+place_west_pin rst_n M6 [expr {$middle + 2.0}]     0.069 0.032
 
 set placed 0
 dict for {edge names} $members {
