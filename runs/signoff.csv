@@ -27,6 +27,20 @@ fetch_predictor_900,setup_slack_ns,0.028799
 fetch_predictor_900,synth_cells,29240
 fetch_predictor_900,timed_endpoints,62501
 fetch_predictor_900,wire_length_um,518159
+fetch_predictor_900_2to1,bench_blocks_per_cycle,1.863
+fetch_predictor_900_2to1,bench_cycles,3643
+fetch_predictor_900_2to1,cell_area_um2,8081.9
+fetch_predictor_900_2to1,core_area_um2,25571.2
+fetch_predictor_900_2to1,die_area_um2,27058.6
+fetch_predictor_900_2to1,excepted_endpoints,0
+fetch_predictor_900_2to1,exceptions,3
+fetch_predictor_900_2to1,hold_slack_ns,0.014392
+fetch_predictor_900_2to1,period_ns,1.111
+fetch_predictor_900_2to1,power_mw,56.897
+fetch_predictor_900_2to1,setup_slack_ns,0.028615
+fetch_predictor_900_2to1,synth_cells,29510
+fetch_predictor_900_2to1,timed_endpoints,62513
+fetch_predictor_900_2to1,wire_length_um,494329
 fetch_predictor_900_eco,bench_blocks_per_cycle,1.863
 fetch_predictor_900_eco,bench_cycles,3643
 fetch_predictor_900_eco,cell_area_um2,8157.48
