@@ -549,6 +549,15 @@ PINS_REFERENCE := $(if $(filter 2to1,$(OUTLINE)),views/release-1.4/$(GRADE_NAME)
 pins-check: $(VIEWS)/$(TOP).lef scripts/compare_pins.py
 	python3 scripts/compare_pins.py --reference $(PINS_REFERENCE) $(VIEWS)/$(TOP).lef
 
+# The derivative's pin tables in the integration notes, written from its
+# committed abstract after each views update
+PIN_TABLE_LEF := views/$(TOP)_900_2to1.lef
+PIN_TABLE     := doc/pins_900_2to1.rst
+
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(PIN_TABLE_LEF) --out $(PIN_TABLE)
+
 # The read-back must fail on a pin moved to the wrong edge, on a view with
 # the arcs of one output taken out and on a view without its limits and
 # leakage. These reuse the flat block at SS where the read-back of make

@@ -11,7 +11,7 @@ from collections import Counter
 GRID_PER_UM = 10000
 
 # Statements of a pin or its ports that carry nothing compared here
-PIN_STATEMENTS = {"USE", "SHAPE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
+PIN_STATEMENTS = {"SHAPE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
                   "TAPERRULE", "PROPERTY", "ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA",
                   "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA", "ANTENNAMODEL", "ANTENNAGATEAREA",
                   "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
@@ -84,7 +84,7 @@ def read_port(tokens, pin, shapes):
 
 
 def read_pin(tokens, name):
-    pin = {"direction": None, "shapes": []}
+    pin = {"direction": None, "use": "SIGNAL", "shapes": []}
     while True:
         word = tokens.next(f"pin {name}")
         if word == "END":
@@ -96,6 +96,8 @@ def read_pin(tokens, name):
             read_port(tokens, name, pin["shapes"])
         elif word == "DIRECTION":
             pin["direction"] = " ".join(tokens.statement(f"pin {name}"))
+        elif word == "USE":
+            pin["use"] = " ".join(tokens.statement(f"pin {name}"))
         elif word in PIN_STATEMENTS:
             tokens.statement(f"pin {name}")
         else:
