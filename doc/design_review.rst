@@ -490,3 +490,86 @@ written.
        longer reserved.
      - The patched bench's runs; the random runs print each thread's
        share of the trained records
+
+7. Review of the plan of release 1.4
+====================================
+
+A reading of the plan for the derivative on a 2:1 outline, looking for
+faults in ordinary operation, at limits and mode changes, and against the
+budgets, gave five faults, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 7 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DV-01
+     - The first outline was off the floorplan grid. Its core of 227.880 x
+       111.780 um is 527.5 width steps of 0.432 um and 51.75 height steps
+       of 2.16 um, and the floorplan script stops on it.
+     - high
+     - A die of 231.984 x 116.640 um (27,058.6 um2, 1.989:1), whose core of
+       227.664 x 112.320 um is 527 by 52 steps. One more width step would
+       pass the cap of 27,100 um2 (Specification, section 15.1).
+     - The derivative's floorplan check on its final layout (``make
+       check-floorplan GRADE=900 OUTLINE=2to1``) and the sign-off goal on
+       ``die_area_um2``, in the release run (run 29)
+   * - DV-02
+     - An end column of about 26 x 112 um cannot hold a thread's checkpoint
+       store and return stack. The column holds about 2,900 um2 and the two
+       units come to about 2,800 um2 of cells, and confining the stores
+       overflowed in every trial of the strip.
+     - high
+     - Only the return stacks stand in regions, each at its own end at a
+       density of 0.6 as in the 900 MHz strip, and each checkpoint store
+       spreads from its end into the band.
+     - Density and global-route overflow of the placement trials on seeds
+       1 to 3 (run 27)
+   * - DV-03
+     - The derivative's sign-off would read and overwrite the strip's files.
+       It would compare the 2:1 layout with ``signoff/base_900.digest`` and
+       with release 1.0's abstract of 328.32 x 82.08 um, and run the
+       thread-enable change on a base whose RTL already has it. ``make
+       base-digest`` would overwrite the strip's digest, and the picture and
+       the spare-cell list would take the 900 MHz grade's names.
+     - high
+     - Every file that the derivative writes or compares carries
+       ``fetch_predictor_900_2to1`` or ``900_2to1`` in its name. The
+       derivative has no change step, and its pins are compared with its own
+       abstract once that is frozen.
+     - The release runs of both strip grades and of the derivative from one
+       checkout (run 29)
+   * - DV-04
+     - The derivative would edit scripts that freeze the strip. The strip's
+       macro script stops unless it finds seven channels in one row, its
+       settings and floorplan check fix the aspect at 4:1, and its pin
+       script places north pins up to x 239.888 um, beyond a 232 um die.
+       These files feed the strip's build stamps, and a cell moved by one
+       site fails a strip digest.
+     - medium
+     - The derivative's settings, macro rows, pins and routing settings are
+       in files of its own, read over the strip's settings, and the strip's
+       scripts and settings are left as they were.
+     - The base rebuild of both strip grades and ``make base-digest-check``,
+       after the build changes (run 27) and in the release run (run 29)
+   * - DV-05
+     - Two macro rows lengthen the input paths and the loops. The redirect
+       pins over the middle of the north edge cross about 70 um of macro,
+       where no repeater can stand, against 28 to 42 um in the strip, and
+       the extra wire costs about 10 to 20 ps at SS against the redirect
+       group's +24.5 ps in the 900 MHz strip. The counter row adds about
+       29 um to each leg of a loop, so the loops gain only about 13 ps.
+     - medium
+     - A corridor between the copies, open to cells from the north edge to
+       the band, takes repeaters on the inputs (about 10 um in the plan,
+       12 um as built, since its top overflowed global routing by a track on
+       one placer seed at 10 um). The placement trials judged both loops and
+       the input groups against +20 ps before the floorplan was kept, with
+       the counter banks at the inner ends of the table row as the
+       arrangement to try next. It was not needed.
+     - The port and loop lines of the placement trials (run 27) and of the
+       release run's ``make path-report`` (run 29)

@@ -908,3 +908,233 @@ since the read flags' enable net, which the change routes again in full,
 had wire on M6 and M7 in the base. The 900 MHz change alters M1 to M5 and
 V1 to V4 (9 masks). In both, M8 and M9 and the vias between them, which
 carry the supply, are the base's.
+
+12. Release 1.4: the 2:1 derivative
+===================================
+
+Release 1.4 adds a derivative of the 900 MHz grade on a 2:1 outline, for a
+core whose front end is laid out in two columns. It sits between the same
+neighbours as the strip, with decode and branch resolution to the north and
+instruction fetch to the south. Its RTL is that of release 1.3 with the
+thread-enable change applied, so operation 3 (section 11.1) and the rule of
+section 11.2 are in its base layers, and it has no metal-only change step.
+
+The derivative keeps the function, the ports and their cycle rules, the
+clock ``clk`` at 1111 ps with the uncertainties of section 10.2, the modes
+``func`` and ``shift``, the port budgets of section 4, the reset of section
+5, the requirements of section 6 and the scan protocol of section 8.2. It
+differs in its outline, its pin positions, its supply straps and scan chains,
+and in the figures of its own layout. Its figures are those of the layout
+of run 28 (commit 8dcd237), from the sign-off command and from ``make
+path-report``, ``make macro-skew`` and ``make power-report`` with
+``GRADE=900 OUTLINE=2to1``. The strip is unchanged in both grades. Its
+abstracts and pins are those of release 1.3, and ``make pins-check`` still
+compares them with release 1.0's abstract.
+
+12.1 Outline
+------------
+
+The die is 231.984 x 116.640 um (27,058.6 um2), with the origin at its
+south-west corner. The core is the die less a margin of 2.16 um on every
+side. The following table gives the outline.
+
+=====  ===================  ==========  =======
+Item   Size (um)            Area (um2)  Aspect
+=====  ===================  ==========  =======
+Die    231.984 x 116.640    27,058.6    1.989:1
+Core   227.664 x 112.320    25,571.2    2.027:1
+=====  ===================  ==========  =======
+
+The 14 macros stand in two rows along the north edge of the core. As in the
+strip, the abstract blocks M1 to M7 over the whole die and M8 only under its
+straps.
+
+12.2 Pins
+---------
+
+The 431 signal pins keep the strip's edges and layers, so the neighbours'
+wiring reaches them on the same sides. The following table gives the edge of
+each group of ports.
+
+=========================================================  ====  =====  ======
+Ports                                                      Pins  Edge   Layers
+=========================================================  ====  =====  ======
+``redirect_*``                                             54    north  M5, M7
+``resolve_valid``, ``resolve_data``, ``resolve_ready``     119   north  M5, M7
+``predict_*``, the credit inputs included                  239   south  M5, M7
+``clk``, ``rst_n``, ``scan_enable``, ``scan_in[7:0]``      11    west   M4, M6
+``scan_out[7:0]``                                          8     east   M4, M6
+=========================================================  ====  =====  ======
+
+Each pin is a rectangle that touches the die edge, with the sizes of section
+2.1, ``rst_n`` included. The flow places every pin other than ``clk`` and
+``rst_n`` next to the logic that drives or first registers it, so the
+positions differ from the strip's and the bits of a port are not in index
+order, apart from the scan ports. The north pins lie between x = 16.044 and 132.396 um, and the south pins
+between x = 99.216 and 139.692 um.
+
+The following table gives each port of the derivative's abstract, with the
+centres of its first and last pin along its edge. Positions are pin centres,
+with x measured from the west edge and y from the south edge of the die. For a
+port whose bits follow their index along the edge, the bit order gives the
+end at which the lowest bit stands. For any other port it gives the bit at
+the west end of a north or south port, or at the south end of a west or
+east port. The table is generated from the abstract, which gives the
+position of every pin.
+
+.. include:: pins_900_2to1.rst
+   :end-before: .. supply pins
+
+The integrator places the derivative from its own abstract,
+``views/fetch_predictor_900_2to1.lef``, and not from the strip's. Its pins
+are frozen from release 1.4 on. ``make pins-check GRADE=900 OUTLINE=2to1``
+compares the built abstract's die and pins with the copy of release 1.4,
+``views/release-1.4/fetch_predictor_900_2to1.lef``.
+
+12.3 Clock and reset
+--------------------
+
+``clk`` enters on M4 at the middle of the west edge, and ``rst_n`` on M6
+about 2 um above it. The following table gives both pins from the abstract.
+
+=========  =====  =================  ====================
+Pin        Layer  y of the pin (um)  y of the centre (um)
+=========  =====  =================  ====================
+``clk``    M4     58.320 to 58.344   58.332
+``rst_n``  M6     60.288 to 60.320   60.304
+=========  =====  =================  ====================
+
+The middle of the west edge is at y = 58.320 um, the south side of the
+``clk`` pin, and the centre of ``rst_n`` is 1.972 um above that of ``clk``.
+One tree serves the registers and the 20 macro clock pins, and the macro
+clock pins have a branch of their own, as in the strip. The following table
+gives the register insertion delay, taken as in section 3.1.
+
+====================================  =====  =====
+Figure (ps)                           SS     FF
+====================================  =====  =====
+Register insertion delay, minimum     347.1  187.8
+Register insertion delay, mean        369.7  203.2
+Register insertion delay, maximum     408.5  222.4
+Register skew (maximum less minimum)  61.4   34.6
+====================================  =====  =====
+
+The mean insertion delay at SS is 13.9 ps below that of the 900 MHz strip
+(section 10.2), so a parent that balances its tree to the block takes the
+derivative's own figure. The 20 macro clock pins spread over 13.9 ps at SS,
+and the latest of them sees the clock 398.1 ps after ``clk``.
+
+The following table gives the hold slack at the ports against the minimum
+of 0 ps at FF in mode ``func``, with the meaning of section 3.2. As there,
+the parent should not plan on it.
+
+===================================  ===  ===========
+Ports                                Dir  Hold FF ps
+===================================  ===  ===========
+``redirect_*``                       in   27.9
+``rst_n``                            in   52.5
+``resolve_valid``, ``resolve_data``  in   28.6
+``resolve_ready``                    out  102.0
+``predict_credit_thread*``           in   37.1
+``predict_*`` outputs                out  52.9
+===================================  ===  ===========
+
+12.4 Supply pins
+----------------
+
+The block has one supply domain, and its supply pins are the M9 straps of
+``VDD`` and ``VSS``, 21 of each. They run north to south across the core,
+1.6 um wide at a pitch of 10.8 um, and the parent's grid connects to them.
+The 21 M8 straps run east to west under them and appear in the abstract as
+obstructions, as in the strip. The following table gives the supply pins
+from the abstract.
+
+.. include:: pins_900_2to1.rst
+   :start-after: .. supply pins
+
+12.5 Scan chains
+----------------
+
+Full scan uses eight chains, each from ``scan_in[i]`` to ``scan_out[i]``,
+with the flip-flops, the inversion at every stage and the shift protocol of
+section 8. The following table gives the chains of the final netlist,
+counted in that netlist and confirmed by the scan shift check, which shifts
+random bits through every chain in a simulation of it.
+
+=======================  =================================  ==========  ========================
+Chains                   Ports                              Flip-flops  ``scan_out`` polarity
+=======================  =================================  ==========  ========================
+0, 1, 2, 4, 5 and 6      ``scan_in[i]`` to ``scan_out[i]``  1,835 each  inverted
+3 and 7                  ``scan_in[i]`` to ``scan_out[i]``  1,836 each  true
+all                                                         14,682
+=======================  =================================  ==========  ========================
+
+Eight of the flip-flops are spare flops. The chains differ by one flop at
+most, and 1,836 rising edges load or unload every chain.
+
+12.6 Views
+----------
+
+The derivative has views of its own, written and read back as section 9
+gives, with the limits of section 9.2. The following table lists them.
+
+============================  ================================================
+View                          2:1 derivative
+============================  ================================================
+Abstract                      ``views/fetch_predictor_900_2to1.lef``
+Timing, SS 0.63 V 100 C       ``views/fetch_predictor_900_2to1_SS.lib``
+Timing, TT                    ``views/fetch_predictor_900_2to1_TT.lib``
+Timing, FF                    ``views/fetch_predictor_900_2to1_FF.lib``
+Constraints                   ``constraints/func_900.sdc`` and
+                              ``constraints/shift.sdc``
+Netlist, GDS, SPEF            ``make views GRADE=900 OUTLINE=2to1`` into
+                              ``build/900_2to1/flow/views/``
+============================  ================================================
+
+``make views-update GRADE=900 OUTLINE=2to1`` copies the built abstract and
+Liberty views into ``views/`` under the derivative's names, and ``make
+pin-table`` then writes the tables of sections 12.2 and 12.4 again. The
+macro in the abstract and the cell and library names inside the Liberty
+views are those of the strip, so a parent reads the views of one layout
+only.
+
+12.7 Figures
+------------
+
+The following table gives the derivative's main figures on the layout of
+run 28. Port slacks are setup slacks at SS against the budget in brackets,
+and power is that of the workload run.
+
+==============================================  ====================================
+Figure                                          Value
+==============================================  ====================================
+Setup at SS (sign-off command)                  +28.6 ps
+Setup at TT (sign-off command)                  +174.6 ps
+Setup at FF (sign-off command)                  +254.1 ps
+Setup at SS, mode ``shift`` (sign-off command)  +6.39 ns
+Hold at FF, both modes (sign-off command)       +14.4 ps
+Worst setup at SS (path report)                 +25.6 ps
+Worst hold at FF (path report)                  +15.8 ps
+Redirect inputs (590 ps)                        +28.6 ps
+Reset (590 ps)                                  +32.7 ps
+Resolved-record inputs (530 ps)                 +30.8 ps
+``resolve_ready`` output (530 ps)               +69.8 ps
+Credit inputs (470 ps)                          +28.9 ps
+Prediction outputs (470 ps)                     +283.0 ps
+Loop from copy A to copy B at SS                +31.6 ps
+Loop from copy B to copy A at SS                +47.8 ps
+Macro clock spread at SS                        13.9 ps
+Macro clock latency at SS, latest pin           398.1 ps
+Standard-cell power, workload at SS             6.513 mW, 6.499 mW without the 892
+                                                spare cells
+Power of the spare cells, workload at SS        0.014 mW
+Standard-cell leakage at SS                     0.150 mW
+SLVT share of the standard cells                0.88%
+Power of the block, workload at SS              56.90 mW by the sign-off command,
+                                                50.49 mW of it in the macros
+Static drop, worst rail                         1.17% (7.37 mV)
+Throughput, both threads, training              1.863 blocks per cycle
+Cells after synthesis                           29,510
+Standard cells placed                           38,437, the spare cells included
+Cell area (sign-off command)                    8,081.9 um2
+==============================================  ====================================

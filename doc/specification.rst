@@ -491,3 +491,220 @@ other path, and what they keep above it is the margin left for the macros'
 slow-corner timing, which the typical-only macro views with their 10% derate
 only estimate. The 900 MHz power bar is the 850 MHz grade's switching power
 (6.23 mW) scaled to 900 MHz, 6.60 mW, plus the 0.30 mW leakage bar.
+
+15. Derivative on a 2:1 outline
+===============================
+
+Release 1.4 adds a derivative of the 900 MHz grade for a core whose front end
+is laid out in two columns. There the predictor's slot is a 2:1 rectangle of
+about the strip's area, between the same neighbours as the strip. Decode and
+branch resolution lie to the north, instruction fetch to the south, and only
+clock, reset and scan reach the short edges. The derivative's RTL, reference
+model and testbench are those of release 1.3 with the change's patches
+applied (``make patched``). The thread enables of section 7.1 are therefore
+in its base layers, and it has no metal-only change step. The top module,
+the clock, the modes and the ports are those of the 900 MHz grade.
+
+The 4:1 strip stays the product that the requirements define, and both of
+its grades are still built exactly as released. Each strip base must rebuild
+equal to its frozen digest (``signoff/base_850.digest`` and
+``signoff/base_900.digest``), so the derivative's outline, macro rows, pins
+and routing settings are kept in flow files of its own, read over the
+strip's settings, which are not changed. The derivative is built with
+``GRADE=900 OUTLINE=2to1`` in ``build/900_2to1`` (``OUTLINE=strip`` is the
+default), and every file that it writes or compares carries its own name.
+It is held to every target of the 900 MHz base of release 1.3, and its die
+area to at most 27,100 um2 by a goal of its sign-off configuration. None of
+its figures stands for the strip's.
+
+The following table gives what differs from the 900 MHz strip.
+
+========================  ================================  ==========================================
+Item                      900 MHz strip                     2:1 derivative
+========================  ================================  ==========================================
+Die                       328.320 x 82.080 um, 4.000:1      231.984 x 116.640 um, 1.989:1
+Macros                    one row of 14 with seven pin      table row and counter-bank row, four pin
+                          channels (section 9.3)            channels, a corridor between the copies
+Pin positions             those of the release 1.0          placed next to their logic by the flow,
+                          abstract                          on the strip's edges and layers
+M6 tracks kept for vias   15%                               10%
+RTL                       release 1.2 function, thread      release 1.3 with the patches applied,
+                          enables as a metal-only change    no change step
+Build options             ``GRADE=900``                     ``GRADE=900 OUTLINE=2to1``
+Build folder              ``build/900``                     ``build/900_2to1``
+Sign-off configuration    ``fetch_predictor_900``, and      ``fetch_predictor_900_2to1``
+                          ``fetch_predictor_900_eco``
+                          for the change
+Design description        ``design_900.json``               ``design_900_2to1.json``
+Abstract                  ``fetch_predictor_900.lef``       ``fetch_predictor_900_2to1.lef``
+Timing views              ``fetch_predictor_900_*.lib``     ``fetch_predictor_900_2to1_*.lib``
+Pin reference             release 1.0 abstract              its own abstract of release 1.4 (15.2)
+Frozen base digest        ``signoff/base_900.digest``       ``signoff/base_900_2to1.digest``
+Layout picture            ``doc/layout_900.png``            ``doc/layout_900_2to1.png``
+========================  ================================  ==========================================
+
+15.1 Outline
+------------
+
+The die must stay within the strip's cap of 27,100 um2 and keep the grid of
+section 9.2. The core is the die less 2.16 um on every side, its height is a
+whole number of 8-row steps (2.16 um) and its width a multiple of 0.432 um.
+A core of 52 height steps (112.320 um) is the tallest whose 2:1 die stays
+under the cap, because 53 steps would need about 28,200 um2. At that height
+the widest core within the cap has 527 width steps (227.664 um), which gives
+a die of 231.984 x 116.640 um at 1.989:1. The next width step would give a
+die 232.416 um wide and 27,109 um2, over the cap. The following table gives
+the outline, with the strip's core for comparison.
+
+=======================  ===================  ===========  ===========
+Item                     Size (um)            Area (um2)   Aspect
+=======================  ===================  ===========  ===========
+Die                      231.984 x 116.640    27,058.6     1.989:1
+Core                     227.664 x 112.320    25,571.2     2.027:1
+Strip core (9.2)         324.000 x 77.760     25,194.2     4.167:1
+=======================  ===================  ===========  ===========
+
+The core is 1.5% larger than the strip's, and the starting utilization is
+51.5%. The floorplan check (``make check-floorplan GRADE=900 OUTLINE=2to1``)
+holds the die's aspect within 1% of 2:1, the margin and the grid, and the
+sign-off goal on ``die_area_um2`` holds the die to 27,100 um2.
+
+15.2 Pins
+---------
+
+The 431 signal pins keep the strip's edges and layers, which the neighbours
+expect. The following table gives them.
+
+=======================================================  =====  =====  ======
+Ports                                                    Pins   Edge   Layers
+=======================================================  =====  =====  ======
+``redirect_*``                                           54     north  M5, M7
+``resolve_*``                                            119    north  M5, M7
+``predict_*``, the credits included                      239    south  M5, M7
+``clk``, ``rst_n``, ``scan_enable``, ``scan_in[7:0]``    11     west   M4, M6
+``scan_out[7:0]``                                        8      east   M4, M6
+=======================================================  =====  =====  ======
+
+``clk`` stands on M4 at the middle of the west edge (y 58.32 um), and
+``rst_n`` on M6 2 um above it. The strip's pins keep their places in the
+release 1.0 abstract, whose north pins reach x 239.888 um and do not fit a
+232 um edge. In the derivative the flow's pin placer sets every other pin
+along its edge next to the logic that drives or first registers it, from the
+first global placement. The positions of the first release are frozen in the
+derivative's own abstract (``views/release-1.4/fetch_predictor_900_2to1.lef``),
+with which ``make pins-check GRADE=900 OUTLINE=2to1`` compares every later
+build. The supply pins are on M9, as in the strip.
+
+15.3 Floorplan
+--------------
+
+The eight table macros stand in one row flush with the north core edge,
+copy A's four to the west and copy B's four to the east as mirror images.
+In each copy the two ways of an index half face each other across a pin
+channel of 8.0 um, so a copy's row is two pairs, 83.0 um wide. The six
+counter banks stand in a second row under the tables, each under a table
+macro that faces the same channel. Every channel therefore runs down through
+both rows to the logic band, and a hard blockage keeps cells out of it from
+the foot of the bank row to the core top. The following table gives copy A's
+macros and channels from the west. Copy B is their mirror image about the
+core's centre line (x 115.992 um), within the 0.048 um macro grid, and spans
+x 121.968 to 204.976 um.
+
+============================  ======  ===================  ===================
+Item                          Faces   x (um)               y (um)
+============================  ======  ===================  ===================
+``way0_half0``                east    26.976 to 43.696     72.480 to 114.480
+Pin channel                   \-      43.696 to 51.696     42.288 to 114.480
+``way1_half0``                west    51.696 to 68.416     72.480 to 114.480
+``way0_half1``                east    68.544 to 85.264     72.480 to 114.480
+Pin channel                   \-      85.264 to 93.264     42.288 to 114.480
+``way1_half1``                west    93.264 to 109.984    72.480 to 114.480
+``bank0``, under way0_half0   east    35.328 to 43.688     42.288 to 70.288
+``bank1``, under way1_half0   west    51.696 to 60.056     42.288 to 70.288
+Pocket, kept free of cells    \-      60.056 to 76.896     42.288 to 72.480
+``bank2``, under way0_half1   east    76.896 to 85.256     42.288 to 70.288
+Corridor between the copies   \-      109.984 to 121.968   42.288 to 114.480
+============================  ======  ===================  ===================
+
+The macros take 178.000 um of the core width and the top 72.192 um of its
+height. This leaves an end column of about 24.8 um at each side and a band
+of about 40 um under the bank row. The corridor of 11.98 um between the
+copies is open to cells from the north edge down to the band and takes the
+repeaters of the inputs that cross the macro rows (section 15.4). At about
+10 um, its top, where the north inputs meet copy A's address logic, ended
+one track over in global routing on one of three placer seeds.
+
+Between bank1 and bank2 of each copy, whose pins face away from each other,
+lies a pocket that the tables close from above. Cells placed there reach the
+channels only across a bank, and global routing ran short of M6 tracks at
+the banks' edges, so a hard blockage keeps the pocket free of cells.
+
+The bank row stands 2.16 um under the table row, 2.192 um once rounded to the
+macro grid, and the gap is a routing channel. Over the bank row the macros
+block M2 to M4, so M6 is the only horizontal signal layer there. The
+training pipeline's write data, masks and enables reach the banks of both
+copies, whose pins are up to about 140 um apart, through buffers between the
+copies. With the rows 0.288 um apart, global routing ended 12 tracks over on
+M6 at the banks' edges. With M6 keeping 10% of its tracks for vias rather
+than the strip's 15%, it ended one track over, and with the 2.16 um gap as
+well, none on the first placer seed (run 27). M6 carries no cell pins, and
+M4 already keeps 10%. With the pockets kept free of cells and the 12 um
+corridor, no seed of 1, 2 and 3 ends with overflow after the repairs.
+
+The band holds both lookup stages, copy A's under copy A, with the thread
+state, the thread selector, the training pipeline and the output register
+between them. The output register lies along the south edge under the
+prediction pins. Each thread's return stack stands in a region at its own end
+of the core, thread 0 to the west, sized to its cells at a density of 0.6
+over the core height, as in the 900 MHz strip. The checkpoint stores are not
+confined and spread from their ends into the band. An end column holds about
+2,900 um2, and a thread's checkpoint store and return stack come to about
+2,800 um2 of cells, too many for a region.
+
+The power grid keeps the layers, widths and pitches of section 9.5. The M5
+straps at 1.08 um over the macros cross the M4 supply pins of both macro
+rows. The clock tree keeps the 20 macro clock pins on a branch of their own,
+as in section 10.
+
+15.4 Budgets
+------------
+
+The port budgets of section 12 hold unchanged (590 ps for the redirect
+inputs, 530 ps for the resolved records and 470 ps for the predictions and
+credits), because the neighbours and the wire between the blocks are those
+of the strip. The loops between the copies are held to the setup margin of
++20 ps, as in the 900 MHz strip, with 741 ps for logic and wire (section 14).
+
+Two macro rows change the loops' wire. The table macros' address, enable and
+clock pins are at the top of each macro and the read data at the bottom, and
+the counter row lies under the tables, so each leg of a loop is about 29 um
+longer than in the strip. Across the row the loop is about 74 um shorter.
+The net saving of about 16 um gains the loops about 13 ps over the strip at
+the 0.8 ps/um of section 11, much less than the shorter row suggests.
+
+A north pin over the macros reaches the band across about 70 um of macro,
+where no repeater can stand, against 28 to 42 um in the strip. The extra 29
+to 43 um of M5 would cost about 10 to 20 ps at SS, against the +24.5 ps that
+the redirect group kept in the 900 MHz strip. The inputs that cross the
+macro rows are therefore repeated in the corridor between the copies.
+
+The placement trials of run 27 judged both loops and the input groups
+against +20 ps before the floorplan was kept. The following table gives the
+slacks at SS after the clock tree, with placement parasitics and the built
+tree, of the trial with both macro rows 2.16 um apart and a 10 um corridor,
+the last trial whose timing was read before the pockets and the wider
+corridor came in.
+
+========================================  ==========
+Paths                                     Slack (ps)
+========================================  ==========
+Worst setup path                          +32.3
+Loop from copy A to copy B                +76.8
+Loop from copy B to copy A                +50.2
+Redirect inputs                           +46.8
+Credit inputs                             +32.3
+Resolved-record inputs                    +110.5
+========================================  ==========
+
+The other arrangement, with each copy's counter banks at the inner ends of
+the table row and narrower channels, was therefore not needed.

@@ -44,6 +44,8 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 24    fbf353b   GDS, trials      +22.5    0      -        -         -      -           24-eco-trials.rst
 25    0bf8582   GDS, sign-off    +26.9    0      +15.4    0         0      8,053       25-eco-both-grades.rst
 26    bc3910c   GDS, release     +26.9    0      +15.4    0         0      8,053       26-release-1.3.rst
+27    0dcd750   global route     -        -      -        0 to 12   -      -           27-derivative-floorplan.rst
+28    8dcd237   GDS, sign-off    +28.6    0      +14.4    0         0      8,082       28-derivative-closure.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
 Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
@@ -64,7 +66,11 @@ change (its base: +27.0 ps, +15.4 ps, 8,053 um2; the 900 MHz base and
 change: +28.8 and +28.7 ps, +16.0 ps, 8,157 um2), with the spare cells in
 the area; run 26 the release runs of all four
 configurations, whose figures equal run 25's (the row gives the 850 MHz
-change's). A dash is a figure that the run did not report.
+change's). Runs 27 to 29 are of release 1.4, the 2:1 derivative of the
+900 MHz grade, and their rows give its figures: run 27 the overflow of its
+floorplan trials, from the first plan's 12 tracks to none with the kept
+floorplan on seeds 1 to 3; run 28 its closure, with the spare cells in the
+area. A dash is a figure that the run did not report.
 Overflow is the global router's overflow in tracks before detailed routing
 (up to run 08 where its first route ends, from run 09 on after its last
 incremental route).

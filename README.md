@@ -555,6 +555,7 @@ works in `build/GRADE`.
 | `make views-update` | copies the grade's built LEF and Liberty views into `views/` after a layout change, under the grade's own names |
 | `make views-selftest` | the read-back on a moved pin, a removed arc and a view without its limits and leakage, and the pin comparison on a moved and a removed pin, which they must fail |
 | `make pins-check` | the built abstract's die and pins against release 1.0's (`views/release-1.0/`) |
+| `make pin-table` | the 2:1 derivative's pin tables in the integration notes (`doc/pins_900_2to1.rst`), from its committed abstract |
 | `make power-report` | power of the final layout on the workload at SS by group, kind and flavour, leakage at SS, TT and FF, clock gating and the SLVT cells' stages, at the grade's clock and against the grade's targets |
 | `make power-report-selftest` | the power report's summary on session outputs without the clock-gating data, which it must fail |
 | `make path-report` | the run record's path lines (worst paths, both loops, port groups, clock), with setup, loops and hold judged against the grade's margins |
