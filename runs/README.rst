@@ -46,6 +46,7 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 26    bc3910c   GDS, release     +26.9    0      +15.4    0         0      8,053       26-release-1.3.rst
 27    0dcd750   global route     -        -      -        0 to 12   -      -           27-derivative-floorplan.rst
 28    8dcd237   GDS, sign-off    +28.6    0      +14.4    0         0      8,082       28-derivative-closure.rst
+29    66983a2   GDS, release     +28.6    0      +14.4    0         0      8,082       29-release-1.4.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
 Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
@@ -70,7 +71,9 @@ change's). Runs 27 to 29 are of release 1.4, the 2:1 derivative of the
 900 MHz grade, and their rows give its figures: run 27 the overflow of its
 floorplan trials, from the first plan's 12 tracks to none with the kept
 floorplan on seeds 1 to 3; run 28 its closure, with the spare cells in the
-area. A dash is a figure that the run did not report.
+area; run 29 the release runs of the derivative and of both strip grades,
+base and change, whose figures equal runs 28 and 26 (the row gives the
+derivative's). A dash is a figure that the run did not report.
 Overflow is the global router's overflow in tracks before detailed routing
 (up to run 08 where its first route ends, from run 09 on after its last
 incremental route).

@@ -8,7 +8,9 @@ checkpoints, and sends them to the fetch target queue under credits. It is
 built flat in ASAP7 as a 4:1 strip of 328.320 x 82.080 um, with 14 SRAM
 macros: eight 256x64 single-port table macros and six 64x64 register files
 for the counters. It comes in two speed grades from one RTL, outline and
-set of pins: 850 MHz (1176 ps) and 900 MHz (1111 ps).
+set of pins: 850 MHz (1176 ps) and 900 MHz (1111 ps). Release 1.4 adds a
+derivative of the 900 MHz grade on a 2:1 outline of 231.984 x 116.640 um
+for a core whose front end is laid out in two columns (Release 1.4 below).
 
 ![Routed layout, 900 MHz grade](doc/layout_900.png)
 
@@ -25,6 +27,119 @@ The second picture shows the 900 MHz change of release 1.3 (run 25, commit
 0bf8582), drawn by `make picture GRADE=900 CHANGE=thread_enable`: the
 standard cells in green, the 45 spare gate groups and the spare flops in
 blue, and the 31 spare cells that the change uses in red.
+
+## Release 1.4
+
+Release 1.4 adds a derivative: the 900 MHz grade laid out on a 2:1 outline,
+for a derivative core whose front end is in two columns, between the same
+neighbours as the strip (Specification, section 15; Integration Notes,
+section 12). Its RTL, model and bench are release 1.3's with the patches of
+`eco/` applied, so it carries the per-thread prediction enable in its base
+layers and has no metal-only change step. The 4:1 strip stays the product
+that the requirements define: both strip grades, base and change, build
+exactly as in release 1.3 and are signed off again in this release.
+
+![Routed layout, 2:1 derivative](doc/layout_900_2to1.png)
+
+The picture shows the derivative's routed layout (run 28, commit 8dcd237),
+drawn by `make picture GRADE=900 OUTLINE=2to1`: the die of 231.984 x 116.640
+um (27,058.6 um2, 1.989:1), the eight table macros along the north edge,
+copy A to the west and copy B to the east as mirror images, the six counter
+banks in a second row under their own copy's tables, facing the same four
+pin channels, the 12 um corridor between the copies, the logic band below,
+and each thread's return stack in its region at its own end.
+
+The derivative and both strips build from one checkout:
+
+```
+make signoff GRADE=900 OUTLINE=2to1 THREADS=8 SIGNOFF_FLAGS=--release   # derivative, build/900_2to1
+make signoff THREADS=8 SIGNOFF_FLAGS=--release                          # 850 MHz strip, build/850
+make signoff GRADE=900 THREADS=8 SIGNOFF_FLAGS=--release                # 900 MHz strip, build/900
+```
+
+`OUTLINE=strip` is the default. With `OUTLINE=2to1`, `make signoff`
+empties `build/900_2to1`, synthesizes the patched RTL (`make patched`),
+builds the layout with the derivative's own settings over the strip's
+(`flow/config_2to1.mk`: outline, `flow/macro_place_2to1.tcl`,
+`flow/pins_2to1.tcl`, `flow/grt_pre_2to1.tcl`), its views and their
+read-back, runs `signoff/fetch_predictor_900_2to1.toml` (the locked
+`signoff/fetch_predictor_900_2to1.limits.toml` with `design_900_2to1.json`),
+the project's own sign-off scripts and the path report. Every file that the
+derivative writes or compares carries its own name: views
+`views/fetch_predictor_900_2to1*`, frozen digest
+`signoff/base_900_2to1.digest`, pin reference
+`views/release-1.4/fetch_predictor_900_2to1.lef`, spare-cell list
+`runs/spares-900_2to1.txt`, picture `doc/layout_900_2to1.png` and the rows
+`fetch_predictor_900_2to1` of `runs/signoff.csv`. The strip's flow scripts
+and settings are unchanged, and both strip bases, rebuilt after the build
+changes, equal their frozen digests (run 27).
+
+The floorplan was decided by placement and global-route trials (run 27).
+The first plan met every timing bar at placement and after the clock tree,
+and ended global routing 12 tracks over on M6 above the counter banks, where
+the macros leave M6 as the only horizontal layer. The kept floorplan puts
+2.16 um of routing channel between the macro rows, keeps 10% of M6 for
+vias rather than 15%, keeps the pockets between back-to-back banks free of
+cells, and widens the corridor from 10 to 12 um. Global routing then ends
+without overflow after the repairs on placer seeds 1, 2 and 3.
+
+The release runs (run 29), from one fresh checkout of commit 66983a2 with
+an empty home folder, built the derivative and both strip grades from
+synthesis: `make signoff GRADE=900 OUTLINE=2to1 THREADS=8
+SIGNOFF_FLAGS=--release` and `make signoff` of each strip grade with
+`--release`, with no more than two sign-off commands at once. Every
+configuration ended in `SIGNOFF PASS`: the derivative (30 checks) and each
+strip's base (30) and change (31), with the lock, the committed views, the
+goals and the records compared. `base-digest-check` found the derivative
+equal to `signoff/base_900_2to1.digest` and each strip base equal to its
+frozen digest of release 1.3, `pins-check` found the derivative's pins
+equal to its own release 1.4 abstract and each strip's equal to release
+1.0's, and every other own sign-off script and the path report's margins
+passed for the derivative and for each strip's base and change. Every
+figure of the derivative equals run 28's, and every figure of the strips
+equals run 26's, so the release 1.3 tables below stand. `.ci/run` passed on
+a fresh clone of commit 66983a2 with an empty home folder (14 minutes);
+`make ci` now also takes the derivative through placement, its floorplan
+check and self-tests, equivalence and the early sign-off. The commits after
+66983a2 change only documents.
+
+### Targets of the 2:1 derivative, release 1.4
+
+Figures of the derivative come from run 29 (commit 66983a2) and equal those
+of run 28 (commit 8dcd237), whose build was frozen. The last column gives the 900 MHz
+strip's base of release 1.3 (run 26) for comparison. A dash is a figure
+that does not apply.
+
+| Target | Limit | 2:1 derivative | 900 MHz strip base, release 1.3 |
+|---|---|---|---|
+| Core clock, setup at SS (func) | 1111 ps, slack >= +20 ps | +28.6 ps (command); +25.6 ps (path report's worst, a table macro's read data to copy A's block start) | +28.8 ps; +25.1 ps |
+| Setup at TT and FF (func) | slack >= 0 | +174.6 ps, +254.1 ps | +179.1 ps, +255.0 ps |
+| Hold at FF (func and shift) | >= +13 ps | +14.4 ps in both modes (SS +35.5, TT +26.9) | +16.0 ps |
+| Hold buffers on the 164 address and enable pins of the loops | 0 | 0 (`make macro-pin-hold`) | 0 |
+| Scan shift (shift, SS) | 10 ns, slack >= 0 | +6.39 ns | +6.39 ns |
+| Table-copy loops at SS (`make path-report`) | >= +20 ps | +31.6 ps (A to B), +47.8 ps (B to A) | +51.1 ps, +35.5 ps |
+| Port budgets (`make path-report`, setup at SS) | 590, 530, 470 ps | met: redirect +28.6, reset +32.7, credits +28.9, records in +30.8, ready out +69.8, predictions out +283.0 ps | met: +25.8, +33.0, +25.8, +65.4, +83.0, +319.8 ps |
+| Macro clock spread (loop budget) | <= 40 ps | 13.9 ps | 21.9 ps |
+| Standard-cell power on the workload at SS (`make power-report`) | <= 6.90 mW | 6.513 mW; 6.499 mW without the spare cells | 6.678 mW; 6.664 mW |
+| Spare cells' power on the workload at SS | <= 50 uW | 14.0 uW | 13.4 uW |
+| Standard-cell leakage at SS, workload states | <= 0.30 mW | 0.150 mW | 0.176 mW |
+| SLVT share of placed standard cells, spare cells apart | <= 35% | 0.88% | 1.20% |
+| Power on the workload at SS, macros included (sign-off) | - | 56.90 mW, macros 50.49 mW | 57.03 mW |
+| Static IR drop per rail at SS | <= 3% | 1.17% (7.37 mV) | 0.81% |
+| Global routing overflow, seeds 1, 2 and 3, after the repairs | 0 | 0, 0, 0 (first route 0, 0, 0; runs 27 and 28) | 0, 0, 0 |
+| Die | 2:1 within 1%, <= 27,100 um2 | 231.984 x 116.640 um, 1.989:1, 27,058.6 um2 (`make check-floorplan`, sign-off goal) | 328.320 x 82.080 um, 4:1 |
+| Pins | edges and layers of the strip; frozen abstract (`make pins-check`) | 431 signal pins on their edges and layers; 433 of 433 pins equal the release 1.4 abstract | 433 of 433 equal release 1.0's |
+| Macros | 8 x 256x64, 6 x 64x64; no withdrawn 256x128 | 14 as specified, 0 withdrawn | the same |
+| Routing layers | signals M2 to M7 | 0 signal wires above M7 | the same |
+| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.863 | 1.863 |
+| Scan chains | 8, balanced, every flip-flop | 8 chains; 14,682 flip-flops shifted, 8 spare among them | 8 chains; 14,679 |
+| Cells | <= 100,000 synthesized | 29,510 synthesized from the patched RTL; 38,437 placed | 29,240; 37,905 |
+| Spare cells | every logic cell within 20 um of a group | 49 groups and 8 flops; farthest 16.83 um (`make spare-report`) | 45 groups; 17.91 um |
+| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 (patched RTL) | 30 of 30, 20 of 20 |
+| Coverage | >= 90% lines and branches | 100%, 99.2% (patched RTL) | 100%, 99.2% |
+| Equivalence and RTL | the layout against the patched RTL | `equiv` and `rtl` pass | against the released RTL |
+| Hand-off views against the flat block | within 5 ps | largest 0.1 ps | largest 0.1 ps |
+| Frozen base | rebuilt equal to its digest | `base-digest-check` PASS against `signoff/base_900_2to1.digest` | PASS against `signoff/base_900.digest` |
 
 ## Release 1.3
 
@@ -446,6 +561,30 @@ Each figure names the run in `runs/` and the commit that gave it.
 
 ## Open items and weaknesses
 
+- 2:1 derivative: hold at FF is +14.4 ps, 1.4 ps above the +13 ps reserve
+  for a later metal-only change, against +16.0 ps in the 900 MHz strip
+  (run 28). The flow's hold repair aims at 14 ps there.
+- 2:1 derivative: the north inputs that cross the macro rows are repeated
+  in the 12 um corridor between the copies, and the pin placer put the
+  redirect pins over the corridor and copy B's inner table (x 112 to
+  132 um). The redirect group keeps +28.6 ps of its 590 ps budget (run 28);
+  no trial placed them elsewhere.
+- 2:1 derivative: the loops keep 11.6 and 27.8 ps above their +20 ps margin
+  for the macros' slow-corner timing, which the typical-only macro views do
+  not give (run 28).
+- 2:1 derivative: the pockets between back-to-back counter banks (two of
+  16.84 x 30.2 um) are kept free of cells, and the macro rows take 72.2 um
+  of the core's 112.3 um height; cells and macros fill 59.4% of the core
+  (run 28).
+- 2:1 derivative: the pin placer sets the bits of a port in no index order
+  (Integration Notes, section 12.2), and the derivative's views carry the
+  strip's cell and library names, so a parent reads only one layout's views.
+- 2:1 derivative: the placement trials read timing after placement and the
+  clock tree only for the first plan and for the trial with the rows 2.16 um
+  apart; the kept floorplan's timing is that of its routed layout (runs 27
+  and 28). The first-route overflow of the trial with M6 at 10% alone was
+  not kept.
+
 - The 850 MHz change alters 13 masks, M1 to M7 and V1 to V6, against 9 at
   900 MHz: the read flags' enable net loses two pins, so the change routes
   it again in full, and in the 850 MHz base it had wire on M6 and M7. Taking
@@ -542,11 +681,14 @@ abstract), and its RTL is that of commit 331f00f.
 ## Building
 
 Every command below takes `GRADE=850` (the default) or `GRADE=900`, and
-works in `build/GRADE`.
+works in `build/GRADE`. With `GRADE=900 OUTLINE=2to1` it works on the 2:1
+derivative in `build/900_2to1`, which has no change step, so
+`CHANGE=thread_enable`, `make enable-eco` and `make change-signoff` do not
+apply to it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the grade files against their source, sign-off checks of the bench, coverage and mutants for the released and the patched RTL, both benches in four states, the bench's self-test (the thread-enable faults on the patched copy among them), the flow through placement, equivalence, the early sign-off and the floorplan check |
+| `make ci` | the test command: the grade files against their source, sign-off checks of the bench, coverage and mutants for the released and the patched RTL, both benches in four states, the bench's self-test (the thread-enable faults on the patched copy among them), the flow through placement, equivalence, the early sign-off and the floorplan check, for the 850 MHz strip and the 2:1 derivative |
 | `make final` | RTL to GDS under `build/GRADE/` |
 | `make global-route` | the layout through global routing, for seed and congestion trials |
 | `make eco` | the ECO stage on the routed layout |
@@ -554,14 +696,14 @@ works in `build/GRADE`.
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) and their read-back |
 | `make views-update` | copies the grade's built LEF and Liberty views into `views/` after a layout change, under the grade's own names |
 | `make views-selftest` | the read-back on a moved pin, a removed arc and a view without its limits and leakage, and the pin comparison on a moved and a removed pin, which they must fail |
-| `make pins-check` | the built abstract's die and pins against release 1.0's (`views/release-1.0/`) |
+| `make pins-check` | the built abstract's die and pins against release 1.0's (`views/release-1.0/`), or the derivative's against its release 1.4 abstract (`views/release-1.4/`) |
 | `make pin-table` | the 2:1 derivative's pin tables in the integration notes (`doc/pins_900_2to1.rst`), from its committed abstract |
 | `make power-report` | power of the final layout on the workload at SS by group, kind and flavour, leakage at SS, TT and FF, clock gating and the SLVT cells' stages, at the grade's clock and against the grade's targets |
 | `make power-report-selftest` | the power report's summary on session outputs without the clock-gating data, which it must fail |
 | `make path-report` | the run record's path lines (worst paths, both loops, port groups, clock), with setup, loops and hold judged against the grade's margins |
 | `make path-report-selftest` | the path report with margins of 2000 ps, which it must fail |
 | `make stage-timing` | setup at SS by path group after placement, clock tree and routing, and the 20 worst endpoints by unit |
-| `make base-digest`, `make base-digest-check` | write, or compare the rebuilt base with, the frozen base's digest of placed cells and wiring (`signoff/base_GRADE.digest`); `make base-digest-selftest` shows the check failing on a moved cell, a moved wire and a missing digest |
+| `make base-digest`, `make base-digest-check` | write, or compare the rebuilt base with, the frozen base's digest of placed cells and wiring (`signoff/base_GRADE.digest`, `signoff/base_900_2to1.digest` for the derivative); `make base-digest-selftest` shows the check failing on a moved cell, a moved wire and a missing digest |
 | `make spare-report` | the spare cells of the final layout by type, group and place, and the farthest logic cell from a group |
 | `make enable-eco` | the metal-only change of release 1.3 on the built base (`build/GRADE/flow/results/asap7/fetch_predictor/thread_enable/`) |
 | `make patched`, `make synth-patched` | the copy of the RTL, model and bench with the patches of `eco/` applied, and its synthesis |
@@ -570,8 +712,9 @@ works in `build/GRADE`.
 | `CHANGE=thread_enable` | given to `views`, `views-update`, `signoff-scripts`, `path-report`, `power-report` and `picture`, judges the change in place of the base, in folders of its own |
 | `make bench-four-state-patched` | every listed run of the patched bench in the simulator, four-state |
 | `make grade-files`, `make grade-files-check` | write, or compare, the 900 MHz constraints and design description made from the 850 MHz ones |
-| `make picture` | the layout picture of the README (`doc/layout.png`, or `doc/layout_900.png` for the 900 MHz grade) |
+| `make picture` | the layout picture of the README (`doc/layout.png`, `doc/layout_900.png` for the 900 MHz grade, `doc/layout_900_2to1.png` for the derivative) |
 | `make checks-selftest` | every own sign-off script on its bad input |
+| `make check-floorplan`, `make check-selftest` | the placed layout against the floorplan and scan targets of its outline (4:1 strip or 2:1 derivative), and each own check on its bad inputs (for the derivative, bad macro rows, a 2.3:1 and a 27,210 um2 outline and a north pin moved south) |
 | `make bench-selftest` | the hazard and reset runs with the model comparison off, once for each fault |
 | `make bench-four-state` | every listed bench run in the project's simulator, four-state |
 
