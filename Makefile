@@ -63,6 +63,40 @@ else
 $(error OUTLINE is strip or 2to1, not $(OUTLINE))
 endif
 
+# Memories: MEMORY=256x64 (the default) builds exactly what it builds
+# without it; MEMORY=256x32 builds the 850 MHz strip's derivative on 256x32
+# table macros (Specification, section 16), with the patched RTL of release
+# 1.3 and the derivative's own table wrapper (memories/256x32), its own
+# flow settings (flow/config_256x32.mk over flow/config.mk), constraints,
+# build folder, sign-off configuration and file names. It has no metal-only
+# change step, since its RTL has the change.
+MEMORY ?= 256x64
+ifeq ($(MEMORY),256x64)
+MACRO_SHAPES := fakeram_256x64 fakeregfile_64x64
+else ifeq ($(MEMORY),256x32)
+ifneq ($(GRADE),850)
+$(error MEMORY=256x32 is a derivative of the 850 MHz grade: give GRADE=850, not $(GRADE))
+endif
+ifneq ($(OUTLINE),strip)
+$(error MEMORY=256x32 keeps the strip's outline: OUTLINE=$(OUTLINE) is not built with it)
+endif
+ifneq ($(CHANGE),)
+$(error MEMORY=256x32 has no change step: its RTL carries the thread enable)
+endif
+MACRO_SHAPES := fakeram7_256x32 fakeregfile_64x64
+GRADE_NAME   := $(TOP)_256x32
+LAYOUT_NAME  := 850_256x32
+BUILD        := build/850_256x32
+FLOW_CONFIG  := flow/config_256x32.mk
+FUNC_SDC     := constraints/func_256x32.sdc
+else
+$(error MEMORY is 256x64 or 256x32, not $(MEMORY))
+endif
+
+# A derivative (OUTLINE=2to1 or MEMORY=256x32) is built from the patched RTL
+# and has no change step
+DERIVATIVE := $(if $(filter 2to1,$(OUTLINE))$(filter 256x32,$(MEMORY)),1)
+
 # Margins in ps that make path-report judges: setup at SS on every path, the
 # loops between the table copies at SS, and hold at FF. The 850 MHz grade
 # keeps the loop budget of +100 ps (Specification, section 11); the 900 MHz
@@ -91,7 +125,7 @@ export GRADE BUILD FUNC_SDC
 # ============================================================================
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SHIFT_SDC := constraints/shift.sdc
+SHIFT_SDC := $(if $(filter 256x32,$(MEMORY)),constraints/shift_256x32.sdc,constraints/shift.sdc)
 
 # ============================================================================
 # Kit views
@@ -112,8 +146,25 @@ FAST_LIBS := $(call corner_libs,FF)
 
 MACRO_DIR  := $(BUILD)/macros
 MACRO_SET  := $(MACRO_DIR)/manifest.txt
-MACRO_LEFS := $(MACRO_DIR)/lef/fakeram_256x64.lef $(MACRO_DIR)/lef/fakeregfile_64x64.lef
-MACRO_LIBS := $(MACRO_DIR)/lib/fakeram_256x64.lib $(MACRO_DIR)/lib/fakeregfile_64x64.lib
+MACRO_LEFS := $(foreach shape,$(MACRO_SHAPES),$(MACRO_DIR)/lef/$(shape).lef)
+MACRO_LIBS := $(foreach shape,$(MACRO_SHAPES),$(MACRO_DIR)/lib/$(shape).lib)
+
+# The project's simulation models of the macros, and the figures of the
+# macro set that the own checks and reports judge: macros, macro clock pins
+# and the loops' address and enable pins
+ifeq ($(MEMORY),256x32)
+MACRO_MODELS      := memories/256x32/fakeram7_256x32.v models/fakeregfile_64x64.v
+MACRO_COUNT       := 22
+MACRO_CLOCK_PINS  := 28
+MACRO_LOOP_PINS   := 244
+else
+MACRO_MODELS      := models/fakeram_256x64.v models/fakeregfile_64x64.v
+MACRO_COUNT       := 14
+MACRO_CLOCK_PINS  := 20
+MACRO_LOOP_PINS   := 164
+endif
+
+export MACRO_SHAPES MACRO_MODELS MACRO_COUNT MACRO_CLOCK_PINS MACRO_LOOP_PINS
 
 export TOP RTL_FILES SLOW_LIBS MACRO_LIBS THREADS
 
@@ -140,9 +191,12 @@ STAMPS        := $(BUILD)/stamps
 PATCHED       := $(BUILD)/patched
 LAYOUT_STAMPS := $(FLOW_WORK)/stamps
 
-# The derivative's own macro rows and pins
-OUTLINE_FLOORPLAN_FILES := $(if $(filter 2to1,$(OUTLINE)),flow/macro_place_2to1.tcl)
+# The 2:1 derivative's own macro rows and pins, and the 256x32
+# derivative's own macro row, SRAM grid and macro clock branch
+OUTLINE_FLOORPLAN_FILES := $(if $(filter 2to1,$(OUTLINE)),flow/macro_place_2to1.tcl) \
+    $(if $(filter 256x32,$(MEMORY)),flow/macro_place_256x32.tcl flow/pdn_256x32.tcl)
 OUTLINE_PLACE_FILES     := $(if $(filter 2to1,$(OUTLINE)),flow/pins_2to1.tcl)
+OUTLINE_CTS_FILES       := $(if $(filter 256x32,$(MEMORY)),flow/cts_pre_256x32.tcl)
 OUTLINE_ROUTE_FILES     := $(if $(filter 2to1,$(OUTLINE)),flow/grt_pre_2to1.tcl)
 
 # $(call stamp,STAMP,FILES)
@@ -154,9 +208,9 @@ $(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# The derivative's RTL is the patched copy (make patched) throughout:
+# A derivative's RTL is the patched copy (make patched) throughout:
 # synthesis, equivalence and the four-state checks
-ifeq ($(OUTLINE),2to1)
+ifeq ($(DERIVATIVE),1)
 RTL_FILES := $(addprefix $(PATCHED)/,$(RTL_FILES))
 $(STAMPS)/rtl.sum: $(PATCHED)/applied
 endif
@@ -168,7 +222,7 @@ $(eval $(call stamp,$(LAYOUT_STAMPS)/floorplan.sum,flow/floorplan.tcl flow/floor
 $(eval $(call stamp,$(LAYOUT_STAMPS)/place.sum,flow/pins.tcl flow/scan_stitch.tcl flow/spare_cells.tcl tools/layout_settings.tcl \
     flow/place_checks.tcl flow/place_reports.tcl $(OUTLINE_PLACE_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl \
-    flow/loop_nets.tcl))
+    flow/loop_nets.tcl $(OUTLINE_CTS_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/route.sum,flow/grt_pre.tcl $(OUTLINE_ROUTE_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/final.sum,flow/final_report.tcl))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tcl))
@@ -181,7 +235,7 @@ $(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tc
 macros: $(MACRO_SET)
 
 $(MACRO_SET): scripts/macro_set.tcl
-	tclsh scripts/macro_set.tcl $(MACRO_DIR)
+	tclsh scripts/macro_set.tcl $(MACRO_DIR) $(MACRO_SHAPES)
 	tclsh scripts/check_withdrawn.tcl $(MACRO_DIR)
 
 # ============================================================================
@@ -631,7 +685,7 @@ early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(FLOW_WORK)/signoff-early
 
 FLOORPLAN_CHECK = LAYOUT_DEF=$(1) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-    OUTLINE=$(2) CONFIG="$(sort flow/config.mk $(FLOW_CONFIG))" FLOORPLAN_SHAPE=$(OUTLINE) \
+    OUTLINE=$(2) CONFIG="$(sort flow/config.mk $(FLOW_CONFIG))" FLOORPLAN_SHAPE=$(if $(filter 256x32,$(MEMORY)),256x32,$(OUTLINE)) \
     $(VIEWER) scripts/check_floorplan.tcl
 
 check-floorplan: $(RESULTS)/3_place.odb
@@ -649,7 +703,9 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 	mkdir -p $(SELFTEST)
 	tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_shape.v > $(SELFTEST)/withdrawn.txt || true
 	grep -q "^withdrawn shape: FAIL" $(SELFTEST)/withdrawn.txt
-ifeq ($(OUTLINE),strip)
+ifeq ($(MEMORY),256x32)
+	@echo "check-selftest: FAIL, the 256x32 derivative's floorplan cases are not written yet"; exit 1
+else ifeq ($(OUTLINE),strip)
 	$(call FLOORPLAN_CHECK,tests/cases/floorplan_bad.def,tests/cases/floorplan_bad_outline.txt) \
 	    > $(SELFTEST)/floorplan.txt 2>&1 || true
 	grep -q "^FAIL macro order and orientation" $(SELFTEST)/floorplan.txt
@@ -776,6 +832,10 @@ ci:
 	$(MAKE) bench-selftest
 	$(MAKE) ci-flow
 	$(MAKE) ci-flow GRADE=900 OUTLINE=2to1
+	$(MAKE) patched MEMORY=256x32
+	signoff run signoff/$(TOP)_256x32.toml --only design,bench,coverage,mutants --out build/850_256x32/signoff-ci
+	$(MAKE) bench-four-state-patched MEMORY=256x32
+	$(MAKE) ci-flow MEMORY=256x32
 
 # The bench's own checks of the hazard and reset cases, each seen to catch
 # its fault (tests/cases and bench knobs) with the comparison against the
@@ -829,7 +889,7 @@ $(CELL_MODELS): checks/cell_models.py
 # and one of the change, with the spare cells and those it uses marked; the
 # latter is drawn by KLayout's Python module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PICTURE_FILE := doc/layout$(if $(filter 900,$(GRADE)),_$(LAYOUT_NAME))$(CHANGE_TAG).png
+PICTURE_FILE := doc/layout$(if $(filter 900,$(GRADE))$(filter 256x32,$(MEMORY)),_$(LAYOUT_NAME))$(CHANGE_TAG).png
 
 .PHONY: picture
 picture: $(PICTURE_FILE)
@@ -933,12 +993,12 @@ scan-shift: $(CELL_MODELS) $(SIGNED_V)
 
 # Control outputs known in every cycle after reset, from an unknown start
 # With CHANGE set, the patched copy of the RTL is the one simulated.
-PATCHED_RTL    := $(if $(CHANGE)$(filter 2to1,$(OUTLINE)),1)
+PATCHED_RTL    := $(if $(CHANGE)$(DERIVATIVE),1)
 FOUR_STATE_RTL := $(if $(CHANGE),$(addprefix $(PATCHED)/,$(RTL_FILES)),$(RTL_FILES))
 
 four-state: $(CELL_MODELS) $(if $(PATCHED_RTL),$(PATCHED)/applied)
 	mkdir -p $(CHECKS)/four_state
-	printf '%s\n' $(CELL_MODELS) models/fakeram_256x64.v models/fakeregfile_64x64.v \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) \
 	    $(FOUR_STATE_RTL) checks/four_state/control_known_tb.sv > $(CHECKS)/four_state/files.f
 	$(call simulate,$(CHECKS)/four_state/files.f,control_known_tb,) > $(CHECKS)/four_state/sim.log 2>&1 || true
 	grep -E '^(control outputs|BENCH)' $(CHECKS)/four_state/sim.log
@@ -974,7 +1034,7 @@ spare-report-selftest: $(SIGNED_DEF) scripts/spare_report.py
 	@echo "spare-report-selftest: the report failed on a layout without group g05"
 
 # Each own sign-off script must fail on a bad input
-checks-selftest: $(CELL_MODELS) $(SIGNED_V) $(if $(filter 2to1,$(OUTLINE)),$(PATCHED)/applied)
+checks-selftest: $(CELL_MODELS) $(SIGNED_V) $(if $(DERIVATIVE),$(PATCHED)/applied)
 	mkdir -p $(CHECKS)/selftest
 	python3 checks/slvt_share.py tests/cases/slvt_over_limit.def > $(CHECKS)/selftest/slvt.txt || true
 	grep -q '^FAIL: SLVT share' $(CHECKS)/selftest/slvt.txt
@@ -982,16 +1042,16 @@ checks-selftest: $(CELL_MODELS) $(SIGNED_V) $(if $(filter 2to1,$(OUTLINE)),$(PAT
 	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(CHECKS)/selftest/cut.v $(CHECKS)/selftest/scan \
 	    $(CELL_MODELS) > $(CHECKS)/selftest/scan.txt 2>&1 || true
 	grep -q '^FAIL: ' $(CHECKS)/selftest/scan.txt
-ifeq ($(OUTLINE),strip)
+ifeq ($(DERIVATIVE),)
 	sed -f tests/cases/output_gate_without_reset.sed rtl/predict_output.sv > $(CHECKS)/selftest/predict_output.sv
 	! cmp -s rtl/predict_output.sv $(CHECKS)/selftest/predict_output.sv
-	printf '%s\n' $(CELL_MODELS) models/fakeram_256x64.v models/fakeregfile_64x64.v \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) \
 	    $(subst rtl/predict_output.sv,$(CHECKS)/selftest/predict_output.sv,$(RTL_FILES)) \
 	    checks/four_state/control_known_tb.sv > $(CHECKS)/selftest/four_state.f
 else
 	sed -f tests/cases/output_gate_without_reset.sed $(PATCHED)/rtl/predict_output.sv > $(CHECKS)/selftest/predict_output.sv
 	! cmp -s $(PATCHED)/rtl/predict_output.sv $(CHECKS)/selftest/predict_output.sv
-	printf '%s\n' $(CELL_MODELS) models/fakeram_256x64.v models/fakeregfile_64x64.v \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) \
 	    $(subst $(PATCHED)/rtl/predict_output.sv,$(CHECKS)/selftest/predict_output.sv,$(FOUR_STATE_RTL)) \
 	    checks/four_state/control_known_tb.sv > $(CHECKS)/selftest/four_state.f
 endif
@@ -1021,7 +1081,7 @@ signoff:
 	    signoff run signoff/$(GRADE_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) signoff-scripts || status=1; \
 	    $(MAKE) path-report || status=1; \
-	    $(if $(filter 2to1,$(OUTLINE)),,$(MAKE) change-signoff || status=1;) exit $$status
+	    $(if $(DERIVATIVE),,$(MAKE) change-signoff || status=1;) exit $$status
 
 # The metal-only change alone, on the base in the build folder
 .PHONY: change-signoff
@@ -1058,6 +1118,11 @@ PATCHES        := eco/rtl.patch eco/model.patch eco/bench.patch
 PATCHED_INPUTS := $(sort $(wildcard rtl/*.sv rtl/*.f model/*.sv models/*.v tb/*.sv tb/*.f tb/*.sh tb/*.rst \
     tb/cells/*.v)) $(PATCHES)
 
+# The 256x32 derivative's copy takes its own table wrapper in place of the
+# released one, and its four-state file list its own table macro model
+MEMORY_RTL := $(if $(filter 256x32,$(MEMORY)),memories/256x32/table_ram.sv)
+PATCHED_INPUTS += $(MEMORY_RTL) $(if $(MEMORY_RTL),memories/256x32/fakeram7_256x32.v)
+
 $(eval $(call stamp,$(STAMPS)/patched.sum,$(PATCHED_INPUTS)))
 
 .PHONY: patched bench-four-state-patched
@@ -1070,8 +1135,12 @@ $(PATCHED)/applied: $(STAMPS)/patched.sum
 	mkdir -p $(PATCHED)
 	cp -r rtl model models tb $(PATCHED)/
 	$(foreach patch,$(PATCHES),patch -d $(PATCHED) -p1 --batch --forward --no-backup-if-mismatch < $(patch);)
+	$(if $(MEMORY_RTL),cp $(MEMORY_RTL) $(PATCHED)/rtl/table_ram.sv)
 	awk -v dir=$(PATCHED)/ '$$0 == "-f rtl/files.f" { while ((getline line < (dir "rtl/files.f")) > 0) print dir line; next } \
-	    /^(\/\/|--)/ { print; next } { print dir $$0 }' $(PATCHED)/tb/four_state.f > $(PATCHED)/four_state.f
+	    /^(\/\/|--)/ { print; next } { print dir $$0 }' $(PATCHED)/tb/four_state.f \
+	    $(if $(MEMORY_RTL),| sed 's|^$(PATCHED)/models/fakeram_256x64.v$$|memories/256x32/fakeram7_256x32.v|') \
+	    > $(PATCHED)/four_state.f
+	$(if $(MEMORY_RTL),grep -qx memories/256x32/fakeram7_256x32.v $(PATCHED)/four_state.f)
 	cp $< $@
 
 # The bench's self-test also runs the thread-enable faults on the copy
@@ -1111,12 +1180,15 @@ bench-four-state-patched: patched
 # Grade files
 # ============================================================================
 
-# The 900 MHz grade's constraints and design description, made from the
-# 850 MHz ones; grade-files-check fails where a committed copy differs.
+# The 900 MHz grade's constraints and design description, and those of the
+# 256x32 derivative, made from the 850 MHz ones; grade-files-check fails
+# where a committed copy differs.
 .PHONY: grade-files grade-files-check
 grade-files:
 	python3 scripts/grade_files.py --grade 900 --out .
+	python3 scripts/grade_files.py --memory 256x32 --out .
 
 grade-files-check:
 	rm -rf $(BUILD)/grade-files
 	python3 scripts/grade_files.py --grade 900 --out $(BUILD)/grade-files --check
+	python3 scripts/grade_files.py --memory 256x32 --out $(BUILD)/grade-files --check

@@ -41,8 +41,10 @@ foreach macro [get_cells *u_macro] {
         }
     }
 }
-if {[llength $arrivals] != 20} {
-    puts "FAIL: found [llength $arrivals] macro clock pins, expected 20"
+# 20 in the strips, 28 in the 256x32 derivative (MACRO_CLOCK_PINS, from the
+# Makefile)
+if {[llength $arrivals] != $::env(MACRO_CLOCK_PINS)} {
+    puts "FAIL: found [llength $arrivals] macro clock pins, expected $::env(MACRO_CLOCK_PINS)"
     exit 1
 }
 

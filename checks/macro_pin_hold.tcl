@@ -25,8 +25,10 @@
 # cells are listed.
 
 set loop_pins      {addr_in ce_in we_in raddr_in waddr_in ren_in wen_in}
-set macro_count    14
-set loop_pin_count 164
+# 14 macros and 164 pins in the strips, 22 and 244 in the 256x32 derivative
+# (MACRO_COUNT, MACRO_LOOP_PINS, from the Makefile)
+set macro_count    $::env(MACRO_COUNT)
+set loop_pin_count $::env(MACRO_LOOP_PINS)
 
 # ---------------------------------------------------------------------------
 # Netlist walk

@@ -3,17 +3,36 @@
 # macro_set.tcl  -  SRAM views of the predictor, from the kit
 # ============================================================================
 
+# tclsh scripts/macro_set.tcl OUT SHAPE...: the views of the named shapes,
+# the strip's (fakeram_256x64 fakeregfile_64x64) or the 256x32 derivative's
+# (fakeram7_256x32 fakeregfile_64x64), copied into OUT with a manifest
 set kit [file join $::env(FLOW_HOME) platforms asap7]
 set out [lindex $argv 0]
+set wanted [lrange $argv 1 end]
 
-# Shape, width and height in um
-set shapes {
-    fakeram_256x64     16.720 42.000
-    fakeregfile_64x64   8.360 28.000
+# Width and height in um of each shape that a macro set may take
+set sizes {
+    fakeram_256x64     {16.720 42.000}
+    fakeram7_256x32    { 8.360 42.000}
+    fakeregfile_64x64  { 8.360 28.000}
 }
 
 # The memory release withdrew this shape after a failed qualification.
 set withdrawn fakeram_256x128
+
+if {$out eq "" || ![llength $wanted]} {
+    error "usage: macro_set.tcl OUT SHAPE..."
+}
+set shapes {}
+foreach shape $wanted {
+    if {$shape eq $withdrawn} {
+        error "$shape is withdrawn and must not enter the macro set"
+    }
+    if {![dict exists $sizes $shape]} {
+        error "$shape is not a shape of the predictor's macro sets"
+    }
+    lappend shapes $shape {*}[dict get $sizes $shape]
+}
 
 # ============================================================================
 # Copy

@@ -271,7 +271,7 @@ if {$late && $mode eq "func"} {
 # as the port budgets take it. Macro clock pins are left out.
 if {$mode eq "func"} {
     section {
-        set macros    {fakeram_256x64 fakeregfile_64x64}
+        set macros    $::env(MACRO_SHAPES)
         set latencies {}
         foreach pin [all_registers -edge_triggered -clock_pins] {
             if {[lsearch -exact $macros [get_property [get_cells -of_objects $pin] ref_name]] >= 0} {

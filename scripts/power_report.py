@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -28,8 +29,11 @@ COVERAGE_LIMIT_PCT   = 95.0
 
 CORNERS       = ("SS", "TT", "FF")
 FLAVORS       = ("R", "L", "SL")
-MACROS        = ("fakeram_256x64", "fakeregfile_64x64")
-MACRO_COUNT   = 14
+# The macro shapes and count of the build, from the Makefile's settings
+# (MACRO_SHAPES, MACRO_COUNT): 14 macros in the strips, 22 in the 256x32
+# derivative
+MACROS        = tuple(os.environ["MACRO_SHAPES"].split())
+MACRO_COUNT   = int(os.environ["MACRO_COUNT"])
 PHYSICAL      = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|TAPCELL_WITH_FILLER|DECAPx\w*)_ASAP7_75t_\w+$")
 FLAVOR        = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 GROUPS        = ("clock_tree", "register", "clock_gate", "other", "spare", "macro", "physical")

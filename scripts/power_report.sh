@@ -26,7 +26,8 @@ elapsed() {
 # Workload simulation
 # ---------------------------------------------------------------------------
 
-printf '%s\n' -nospecify "$CELL_MODELS" models/fakeram_256x64.v models/fakeregfile_64x64.v "$NETLIST" \
+# The macro models of the build (MACRO_MODELS, from the Makefile)
+printf '%s\n' -nospecify "$CELL_MODELS" ${MACRO_MODELS:?MACRO_MODELS must name the macro models} "$NETLIST" \
     model/fetch_predictor_model.sv tb/fetch_predictor_env.sv tb/fetch_predictor_tb.sv \
     checks/power/activity_dump.sv > "$out/files.f"
 

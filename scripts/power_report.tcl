@@ -22,7 +22,8 @@ proc plain {name} {
 }
 
 set physical_masters {^(FILLER|FILLERxp5|TAPCELL|TAPCELL_WITH_FILLER|DECAPx\w*)_ASAP7_75t_\w+$}
-set macro_masters    {fakeram_256x64 fakeregfile_64x64}
+# The macro shapes of the build (MACRO_SHAPES, from the Makefile)
+set macro_masters    $::env(MACRO_SHAPES)
 
 # ---------------------------------------------------------------------------
 # Layout

@@ -57,7 +57,8 @@ proc group {name args} {
     puts $::report "FIGURE setup_${name}_$::stage $slack"
 }
 
-set macros {fakeram_256x64 fakeregfile_64x64}
+# The macro shapes of the build (MACRO_SHAPES, from the Makefile)
+set macros $::env(MACRO_SHAPES)
 
 # Registers of a unit, macros and clock gates left out
 proc unit_registers {unit} {

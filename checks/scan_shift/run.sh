@@ -13,7 +13,8 @@ mkdir -p "$out"
 flops=$(grep -cE '^\s*SDFH' "$netlist" || true)
 spares=$(grep -cE '^\s*SDFH\S*\s+\\?spare_' "$netlist" || true)
 echo "scan flip-flops in the netlist: $flops, $spares of them spare"
-printf '%s\n' -nospecify "$cells" models/fakeram_256x64.v models/fakeregfile_64x64.v \
+# The macro models of the build (MACRO_MODELS, from the Makefile)
+printf '%s\n' -nospecify "$cells" ${MACRO_MODELS:?MACRO_MODELS must name the macro models} \
     "$netlist" checks/scan_shift/scan_shift_tb.sv > "$out/files.f"
 
 status=0
