@@ -154,11 +154,13 @@ MACRO_LIBS := $(foreach shape,$(MACRO_SHAPES),$(MACRO_DIR)/lib/$(shape).lib)
 # and the loops' address and enable pins
 ifeq ($(MEMORY),256x32)
 MACRO_MODELS      := memories/256x32/fakeram7_256x32.v models/fakeregfile_64x64.v
+MACRO_EXPECTED    := fakeram7_256x32=16 fakeregfile_64x64=6
 MACRO_COUNT       := 22
 MACRO_CLOCK_PINS  := 28
 MACRO_LOOP_PINS   := 244
 else
 MACRO_MODELS      := models/fakeram_256x64.v models/fakeregfile_64x64.v
+MACRO_EXPECTED    := fakeram_256x64=8 fakeregfile_64x64=6
 MACRO_COUNT       := 14
 MACRO_CLOCK_PINS  := 20
 MACRO_LOOP_PINS   := 164
@@ -410,7 +412,8 @@ BASE_TEST   := $(FLOW_WORK)/checks/base_digest
 
 .PHONY: base-digest base-digest-check base-digest-selftest
 base-digest: $(FINAL_DEF) scripts/base_digest.py
-	python3 scripts/base_digest.py write $(FINAL_DEF) --grade $(GRADE) --outline $(OUTLINE) --out $(BASE_DIGEST) --cells $(BASE_CELLS)
+	python3 scripts/base_digest.py write $(FINAL_DEF) --grade $(GRADE) --outline $(OUTLINE) --memory $(MEMORY) \
+	    --out $(BASE_DIGEST) --cells $(BASE_CELLS)
 
 base-digest-check: $(FINAL_DEF) scripts/base_digest.py
 	python3 scripts/base_digest.py check $(FINAL_DEF) --digest $(BASE_DIGEST) --cells $(BASE_CELLS)
@@ -704,7 +707,16 @@ check-selftest: $(MACRO_SET) $(RESULTS)/3_place.odb
 	tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_shape.v > $(SELFTEST)/withdrawn.txt || true
 	grep -q "^withdrawn shape: FAIL" $(SELFTEST)/withdrawn.txt
 ifeq ($(MEMORY),256x32)
-	@echo "check-selftest: FAIL, the 256x32 derivative's floorplan cases are not written yet"; exit 1
+	LAYOUT_DEF=$(RESULTS)/3_place.def BAD_DEF=$(SELFTEST)/floorplan_bad_256x32.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    $(VIEWER) tests/cases/floorplan_bad_256x32.tcl > $(SELFTEST)/floorplan_bad_256x32_def.txt 2>&1
+	grep '^floorplan_bad_256x32:' $(SELFTEST)/floorplan_bad_256x32_def.txt
+	$(call FLOORPLAN_CHECK,$(SELFTEST)/floorplan_bad_256x32.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/floorplan.txt 2>&1 || true
+	grep '^FAIL' $(SELFTEST)/floorplan.txt
+	grep -qE '^FAIL eleven pin channels +widths ([0-9.]+ ){4}5\.00 ' $(SELFTEST)/floorplan.txt
+	grep -q '^floorplan check: FAIL' $(SELFTEST)/floorplan.txt
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 321408 84240 ) ;/' $(RESULTS)/3_place.def > $(SELFTEST)/die_382.def
+	$(call FLOORPLAN_CHECK,$(SELFTEST)/die_382.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/die_382.txt 2>&1 || true
+	grep -q "^FAIL die aspect .* 3.815:1" $(SELFTEST)/die_382.txt
 else ifeq ($(OUTLINE),strip)
 	$(call FLOORPLAN_CHECK,tests/cases/floorplan_bad.def,tests/cases/floorplan_bad_outline.txt) \
 	    > $(SELFTEST)/floorplan.txt 2>&1 || true
@@ -875,8 +887,8 @@ ci-flow: place
 
 # Targets that the sign-off command does not measure, each judged by its own
 # verdict line. Every script also runs once on a bad input (checks-selftest).
-SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final macro-skew macro-pin-hold pins-check power-report \
-    spare-report base-digest-check
+SIGNOFF_SCRIPTS := scan-shift four-state slvt-share withdrawn-final macro-set-final macro-skew macro-pin-hold pins-check \
+    power-report spare-report base-digest-check
 
 CHECKS      := $(FLOW_WORK)/checks$(CHANGE_TAG)
 CELL_MODELS := $(CHECKS)/cells.v
@@ -1012,6 +1024,14 @@ withdrawn-final: $(SIGNED_V)
 	tclsh scripts/check_withdrawn.tcl $(SIGNED_V)
 	tclsh scripts/check_withdrawn.tcl $(SIGNED_DEF)
 
+# The final layout and netlist hold the build's macro set and no other
+# macro: 8 x 256x64 and 6 x 64x64, or 16 x 256x32 and 6 x 64x64
+.PHONY: macro-set-final
+macro_count = python3 scripts/macro_count.py $(1) $(2) $(foreach shape,$(MACRO_EXPECTED),--expect $(shape))
+
+macro-set-final: $(SIGNED_DEF) $(SIGNED_V) scripts/macro_count.py
+	$(call macro_count,$(SIGNED_DEF),$(SIGNED_V))
+
 # Spare cells by type and group with their places, and the farthest logic
 # cell from a spare gate group, for the run record
 .PHONY: spare-report spare-report-selftest
@@ -1033,11 +1053,25 @@ spare-report-selftest: $(SIGNED_DEF) scripts/spare_report.py
 	rm $(CHECKS)/selftest/spare_group_removed.def
 	@echo "spare-report-selftest: the report failed on a layout without group g05"
 
-# Each own sign-off script must fail on a bad input
+# Each own sign-off script must fail on a bad input. The faults of the macro
+# checks stand at these table macros (word 0 of each in the 256x32
+# derivative).
+FAULT_MACRO_A := u_copy_a.u_table.way0_half0$(if $(filter 256x32,$(MEMORY)),.word0).u_macro
+FAULT_MACRO_B := u_copy_b.u_table.way1_half0$(if $(filter 256x32,$(MEMORY)),.word0).u_macro
+# The macro set's fault: that table macro of the other table shape
+FAULT_SHAPE_FROM := $(if $(filter 256x32,$(MEMORY)),fakeram7_256x32,fakeram_256x64)
+FAULT_SHAPE_TO   := $(if $(filter 256x32,$(MEMORY)),fakeram_256x64,fakeram7_256x32)
+
 checks-selftest: $(CELL_MODELS) $(SIGNED_V) $(if $(DERIVATIVE),$(PATCHED)/applied)
 	mkdir -p $(CHECKS)/selftest
 	python3 checks/slvt_share.py tests/cases/slvt_over_limit.def > $(CHECKS)/selftest/slvt.txt || true
 	grep -q '^FAIL: SLVT share' $(CHECKS)/selftest/slvt.txt
+	sed -E 's/^( *- $(subst .,\.,$(FAULT_MACRO_A))) $(FAULT_SHAPE_FROM) /\1 $(FAULT_SHAPE_TO) /' $(SIGNED_DEF) \
+	    > $(CHECKS)/selftest/macro_shape.def
+	! cmp -s $(SIGNED_DEF) $(CHECKS)/selftest/macro_shape.def
+	$(call macro_count,$(CHECKS)/selftest/macro_shape.def,$(SIGNED_V)) > $(CHECKS)/selftest/macro_set.txt 2>&1 || true
+	grep -q '^FAIL final layout .*1 x $(FAULT_SHAPE_TO), a shape outside the set' $(CHECKS)/selftest/macro_set.txt
+	grep -q '^macro set: FAIL' $(CHECKS)/selftest/macro_set.txt
 	sed -f tests/cases/scan_chain_cut.sed $(SIGNED_V) > $(CHECKS)/selftest/cut.v
 	SIMULATE="$(simulator)" bash checks/scan_shift/run.sh $(CHECKS)/selftest/cut.v $(CHECKS)/selftest/scan \
 	    $(CELL_MODELS) > $(CHECKS)/selftest/scan.txt 2>&1 || true
@@ -1057,15 +1091,15 @@ else
 endif
 	$(call simulate,$(CHECKS)/selftest/four_state.f,control_known_tb,) > $(CHECKS)/selftest/four_state.log 2>&1 || true
 	grep -qx 'BENCH FAIL' $(CHECKS)/selftest/four_state.log
-	$(call macro_skew,tests/cases/macro_clock_late.tcl) > $(CHECKS)/selftest/macro_skew.log 2>&1 || true
+	FAULT_MACRO=$(FAULT_MACRO_B) $(call macro_skew,tests/cases/macro_clock_late.tcl) > $(CHECKS)/selftest/macro_skew.log 2>&1 || true
 	grep -q '^FAIL: ' $(CHECKS)/selftest/macro_skew.log
-	$(call macro_pin_hold,tests/cases/hold_buffer_on_macro_pin.tcl,$(RESULTS)/3_place.def) \
+	FAULT_MACRO=$(FAULT_MACRO_A) $(call macro_pin_hold,tests/cases/hold_buffer_on_macro_pin.tcl,$(RESULTS)/3_place.def) \
 	    > $(CHECKS)/selftest/macro_pin_hold.log 2>&1 || true
-	grep -q '^hold buffer at u_copy_a.u_table.way0_half0.u_macro/addr_in\[3\]: u_copy_a.u_table._9813_ BUF ' $(CHECKS)/selftest/macro_pin_hold.log
+	grep -qF 'hold buffer at $(FAULT_MACRO_A)/addr_in[3]: u_copy_a.u_table._9813_ BUF' $(CHECKS)/selftest/macro_pin_hold.log
 	grep -q '^FAIL: 1 macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_hold.log
-	$(call macro_pin_hold,tests/cases/delay_cell_on_macro_pin.tcl,$(RESULTS)/3_place.def) \
+	FAULT_MACRO=$(FAULT_MACRO_B) $(call macro_pin_hold,tests/cases/delay_cell_on_macro_pin.tcl,$(RESULTS)/3_place.def) \
 	    > $(CHECKS)/selftest/macro_pin_delay.log 2>&1 || true
-	grep -q '^hold buffer at u_copy_b.u_table.way1_half0.u_macro/ce_in: .* u_copy_b._9686_ HB1 ' $(CHECKS)/selftest/macro_pin_delay.log
+	grep -qE '^hold buffer at $(subst .,\.,$(FAULT_MACRO_B))/ce_in: .* u_copy_b\._9686_ HB1 ' $(CHECKS)/selftest/macro_pin_delay.log
 	grep -q '^FAIL: 1 macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_delay.log
 	@echo "checks-selftest: every own sign-off script failed on its bad input" 
 

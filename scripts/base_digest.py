@@ -189,11 +189,15 @@ def digest_def(path):
 def write(arguments):
     design, parts, groups, cells = digest_def(arguments.def_file)
     name = arguments.out.name
-    # The strip's digests carry no outline line; the 2:1 derivative's does.
+    # The strip's digests carry no outline or memory line; the 2:1
+    # derivative's carries its outline, the 256x32 derivative's its memory.
     derivative = arguments.outline != "strip"
+    memory = arguments.memory != "256x64"
     title = f"frozen base layout of the {arguments.grade} MHz grade"
     if derivative:
         title = f"frozen base layout of the {arguments.grade} MHz grade's {arguments.outline} derivative"
+    if memory:
+        title = f"frozen base layout of the {arguments.grade} MHz grade's {arguments.memory} derivative"
     lines = [
         "# " + "=" * 75,
         f"# {name}  -  {title}",
@@ -206,6 +210,8 @@ def write(arguments):
     ]
     if derivative:
         lines.append(f"outline      {arguments.outline}")
+    if memory:
+        lines.append(f"memory       {arguments.memory}")
     for part, unit, title in PARTS:
         count, value = parts[part]
         lines.append(f"{part:<12} {count:>8} {unit:<8} {value}")
@@ -227,7 +233,7 @@ def read_digest(path):
     groups = {}
     for number, text in enumerate(path.read_text().splitlines(), start=1):
         fields = text.split()
-        if not fields or fields[0].startswith("#") or fields[0] in ("design", "grade", "outline"):
+        if not fields or fields[0].startswith("#") or fields[0] in ("design", "grade", "outline", "memory"):
             continue
         if fields[0] == "group" and len(fields) == 4:
             groups[fields[2]] = (int(fields[1]), fields[3])
@@ -312,6 +318,7 @@ def main():
     writer.add_argument("def_file", type=Path, metavar="DEF")
     writer.add_argument("--grade", required=True)
     writer.add_argument("--outline", default="strip", help="strip, or the derivative's outline (2to1)")
+    writer.add_argument("--memory", default="256x64", help="256x64, or the derivative's table macros (256x32)")
     writer.add_argument("--out", type=Path, required=True)
     writer.add_argument("--cells", type=Path, help="also write the sorted component lines here (gzip)")
     checker = commands.add_parser("check", help="compare a base's final DEF with a digest")

@@ -38,8 +38,9 @@ set chain_count        8
 set signal_layers      {M2 M7}
 set supply_pin_layer   M9
 
-# FLOORPLAN_SHAPE is strip (the 4:1 strip with one row of 14 macros) or
-# 2to1 (the derivative with a table row and a bank row)
+# FLOORPLAN_SHAPE is strip (the 4:1 strip with one row of 14 macros), 2to1
+# (the derivative with a table row and a bank row) or 256x32 (the strip's
+# derivative with one row of 22 macros on 256x32 table macros)
 set shape [expr {[info exists ::env(FLOORPLAN_SHAPE)] ? $::env(FLOORPLAN_SHAPE) : ""}]
 switch -- $shape {
     strip {
@@ -47,6 +48,16 @@ switch -- $shape {
         set macro_row_width 240.0
         set channel_count   7
         set channel_title   "seven pin channels"
+    }
+    256x32 {
+        # Eight table channels of about 5 um between the 256x32 macros, and
+        # the three channels between counter banks at the strip's 8 um
+        # (Specification, section 16)
+        set target_aspect   4.0
+        set macro_row_width 248.0
+        set channel_count   11
+        set channel_title   "eleven pin channels"
+        set table_channel_width {4.5 5.6}
     }
     2to1 {
         set target_aspect   2.0
@@ -58,7 +69,7 @@ switch -- $shape {
         set corridor_width  {10.0 14.0}
     }
     default {
-        verdict "floorplan shape" 0 "\"$shape\" is neither strip nor 2to1"
+        verdict "floorplan shape" 0 "\"$shape\" is neither strip, 2to1 nor 256x32"
         puts "floorplan check: FAIL, $failed checks"
         exit 1
     }
@@ -171,7 +182,17 @@ verdict "placed utilization" [expr {$placed <= $placed_limit}] \
 # Macro rows
 # ============================================================================
 
-set counts {fakeram_256x64 0 fakeregfile_64x64 0}
+# The strip and the 2:1 derivative hold 8 table macros of 256x64, the
+# 256x32 derivative 16 of 256x32; each holds six counter banks of 64x64 and
+# no macro of any other shape.
+if {$shape eq "256x32"} {
+    set table_master fakeram7_256x32
+    set table_count  16
+} else {
+    set table_master fakeram_256x64
+    set table_count  8
+}
+set counts [dict create $table_master 0 fakeregfile_64x64 0]
 set others {}
 set row {}
 foreach inst [$block getInsts] {
@@ -187,14 +208,18 @@ foreach inst [$block getInsts] {
     lappend row [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getOrient] [$inst getName] $name]
 }
 set row [lsort -integer -index 0 $row]
-verdict "macro set" [expr {[dict get $counts fakeram_256x64] == 8
+verdict "macro set" [expr {[dict get $counts $table_master] == $table_count
     && [dict get $counts fakeregfile_64x64] == 6 && ![llength $others]}] \
-    "[dict get $counts fakeram_256x64] x 256x64, [dict get $counts fakeregfile_64x64] x 64x64, others: [llength $others]"
+    "[dict get $counts $table_master] x $table_master, [dict get $counts fakeregfile_64x64] x 64x64, others: [llength $others] [lrange $others 0 2]"
 
 set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
 
-# Copy and role of a macro, as a.way0_half0 or b.bank2
+# Copy and role of a macro, as a.way0_half0, a.way0_half0.word1 (256x32) or
+# b.bank2
 proc role_of {name} {
+    if {[regexp {u_copy_([ab])[./].*(way[01]_half[01])[./](word[01])[./]u_macro$} $name -> copy table word]} {
+        return $copy.$table.$word
+    }
     if {[regexp {u_copy_([ab])[./].*(way[01]_half[01]|bank[012])[./]u_macro$} $name -> copy role]} {
         return $copy.$role
     }
@@ -244,6 +269,59 @@ if {$shape eq "strip"} {
 
     set mirror_ok [expr {[llength $row] == 14}]
     for {set index 0} {$index < 7 && $mirror_ok} {incr index} {
+        set west [lindex $row $index]
+        set east [lindex $row end-$index]
+        if {abs([um [expr {($centre - [lindex $west 0]) - ([lindex $east 1] - $centre)}]]) > 0.5} {
+            set mirror_ok 0
+        }
+    }
+    verdict "copies mirrored about the centre" $mirror_ok "within 0.5 um"
+
+    if {[llength $row]} {
+        set width [um [expr {[lindex $row end 1] - [lindex $row 0 0]}]]
+        verdict "row width" [expr {abs($width - $macro_row_width) < 5}] [format "%.2f um" $width]
+    }
+} elseif {$shape eq "256x32"} {
+    set flush 1
+    foreach macro $row {
+        if {[um [expr {[$core yMax] - [lindex $macro 3]}]] > 0.05} {
+            set flush 0
+        }
+    }
+    verdict "row on the north core edge" [expr {$flush && [llength $row]}] "tops within 50 nm of the core edge"
+
+    # Reading west to east: east-facing (MY) and west-facing (R0) macros
+    # alternate. The table pairs of copy A follow the setting MACRO_FACING:
+    # the two words of one wrapper (words) or the same word of both ways of
+    # one index half (ways); then the banks, and copy B mirrored.
+    switch -- [setting MACRO_FACING] {
+        words {
+            set tables_a {
+                a way0_half0.word0 MY  a way0_half0.word1 R0  a way1_half0.word0 MY  a way1_half0.word1 R0
+                a way0_half1.word0 MY  a way0_half1.word1 R0  a way1_half1.word0 MY  a way1_half1.word1 R0
+            }
+        }
+        ways {
+            set tables_a {
+                a way0_half0.word0 MY  a way1_half0.word0 R0  a way0_half0.word1 MY  a way1_half0.word1 R0
+                a way0_half1.word0 MY  a way1_half1.word0 R0  a way0_half1.word1 MY  a way1_half1.word1 R0
+            }
+        }
+        default {
+            set tables_a {}
+        }
+    }
+    set expected [concat $tables_a {a bank0 MY  a bank1 R0  a bank2 MY}]
+    set mirrored {}
+    foreach {copy role orient} $expected {
+        set mirrored [linsert $mirrored 0 b $role [expr {$orient eq "MY" ? "R0" : "MY"}]]
+    }
+    lassign [row_order $row [concat $expected $mirrored]] ok listed
+    verdict "macro order and orientation" [expr {$ok && [llength $tables_a]}] \
+        "facing [setting MACRO_FACING]: $listed"
+
+    set mirror_ok [expr {[llength $row] == 22}]
+    for {set index 0} {$index < 11 && $mirror_ok} {incr index} {
         set west [lindex $row $index]
         set east [lindex $row end-$index]
         if {abs([um [expr {($centre - [lindex $west 0]) - ([lindex $east 1] - $centre)}]]) > 0.5} {
@@ -364,11 +442,12 @@ foreach blockage [$block getBlockages] {
 # A channel of the derivative runs between two tables from the foot of the
 # bank row to the core top.
 set gaps {}
-if {$shape eq "strip"} {
+if {$shape in {strip 256x32}} {
     foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
         if {[lindex $left 4] eq "MY" && [lindex $right 4] eq "R0"} {
             lappend gaps [list [lindex $left 1] [lindex $right 0] \
-                [expr {max([lindex $left 2], [lindex $right 2])}] [lindex $left 3]]
+                [expr {max([lindex $left 2], [lindex $right 2])}] [lindex $left 3] \
+                [expr {[lindex $left 6] eq "fakeregfile_64x64" || [lindex $right 6] eq "fakeregfile_64x64"}]]
         }
     }
 } else {
@@ -395,8 +474,14 @@ foreach gap $gaps {
     }
 }
 set widths_ok [expr {[llength $gaps] == $channel_count}]
-foreach width $widths {
-    if {$width < [lindex $channel_width 0] || $width > [lindex $channel_width 1]} {
+foreach width $widths gap $gaps {
+    # In the 256x32 derivative a channel between two table macros has the
+    # table channels' width, one beside a counter bank the strip's.
+    set range $channel_width
+    if {$shape eq "256x32" && ![lindex $gap 4]} {
+        set range $table_channel_width
+    }
+    if {$width < [lindex $range 0] || $width > [lindex $range 1]} {
         set widths_ok 0
     }
 }

@@ -241,8 +241,13 @@ if {$late && $mode eq "func"} {
             foreach pin $loop_pins {
                 lappend ends {*}[get_pins $to.*u_macro/$pin]
             }
-            if {[llength $starts] != 7 || [llength $ends] != 82} {
-                gap "loop $name: [llength $starts] macros and [llength $ends] pins, expected 7 and 82"
+            # Each copy holds half the build's macros and loop pins (MACRO_COUNT,
+            # MACRO_LOOP_PINS, from the Makefile): 7 and 82 in the strips, 11
+            # and 122 in the 256x32 derivative.
+            set macros_per_copy [expr {$::env(MACRO_COUNT) / 2}]
+            set pins_per_copy   [expr {$::env(MACRO_LOOP_PINS) / 2}]
+            if {[llength $starts] != $macros_per_copy || [llength $ends] != $pins_per_copy} {
+                gap "loop $name: [llength $starts] macros and [llength $ends] pins, expected $macros_per_copy and $pins_per_copy"
             }
 
             # Endpoints that the loop reaches, by pin

@@ -2,9 +2,13 @@
 # of a synthesized logic cell is put in front of the cell that drives one
 # table macro's enable pin where that cell is a repeater, so that it stands
 # behind the repeater, and in front of the pin itself where the mux drives
-# it.
+# it. FAULT_MACRO names the macro: copy B's way1_half0, or its word 0 in the
+# 256x32 derivative.
 set block  $::layout_block
-set macro  [$block findInst u_copy_b.u_table.way1_half0.u_macro]
+set macro  [$block findInst $::env(FAULT_MACRO)]
+if {$macro eq "NULL"} {
+    error "no macro $::env(FAULT_MACRO) in this layout"
+}
 set driver NULL
 foreach iterm [[[$macro findITerm ce_in] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
