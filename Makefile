@@ -198,7 +198,8 @@ LAYOUT_STAMPS := $(FLOW_WORK)/stamps
 OUTLINE_FLOORPLAN_FILES := $(if $(filter 2to1,$(OUTLINE)),flow/macro_place_2to1.tcl) \
     $(if $(filter 256x32,$(MEMORY)),flow/macro_place_256x32.tcl flow/pdn_256x32.tcl)
 OUTLINE_PLACE_FILES     := $(if $(filter 2to1,$(OUTLINE)),flow/pins_2to1.tcl)
-OUTLINE_CTS_FILES       := $(if $(filter 256x32,$(MEMORY)),flow/cts_pre_256x32.tcl)
+OUTLINE_CTS_FILES       := $(if $(filter 256x32,$(MEMORY)),flow/cts_pre_256x32.tcl constraints/repair_256x32.sdc)
+OUTLINE_ECO_FILES       := $(if $(filter 256x32,$(MEMORY)),constraints/repair_256x32.sdc)
 OUTLINE_ROUTE_FILES     := $(if $(filter 2to1,$(OUTLINE)),flow/grt_pre_2to1.tcl)
 
 # $(call stamp,STAMP,FILES)
@@ -227,7 +228,7 @@ $(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl 
     flow/loop_nets.tcl $(OUTLINE_CTS_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/route.sum,flow/grt_pre.tcl $(OUTLINE_ROUTE_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/final.sum,flow/final_report.tcl))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tcl))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tcl $(OUTLINE_ECO_FILES)))
 
 # ============================================================================
 # Macro set
@@ -755,7 +756,15 @@ endif
 	$(call FLOORPLAN_CHECK,$(SELFTEST)/chain_unbalanced.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/chain_unbalanced.txt 2>&1 || true
 	grep -q "^FAIL chains balanced .* differ by [2-9]" $(SELFTEST)/chain_unbalanced.txt
 	grep -q "^ok   every flop on a chain" $(SELFTEST)/chain_unbalanced.txt
+ifeq ($(MEMORY),256x32)
+	awk 'FNR == NR { if ($$1 == "-" && $$2 == "u_copy_a.u_table.way0_half0.word0.u_macro") for (i = 1; i <= NF; i++) if ($$i == "(") { x = $$(i + 1); y = $$(i + 2) }; next } \
+	     $$1 == "-" && $$2 == "u_copy_a.u_table.way1_half0.word0.u_macro" { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) = x; $$(i + 2) = y } } { print }' \
+	    $(RESULTS)/3_place.def $(RESULTS)/3_place.def > $(SELFTEST)/macros_overlap.def
+	! cmp -s $(RESULTS)/3_place.def $(SELFTEST)/macros_overlap.def
+	$(call CHECK_SESSION,$(SELFTEST)/macros_overlap.def,flow/layout_checks.tcl) > $(SELFTEST)/layout.txt 2>&1 || true
+else
 	$(call CHECK_SESSION,tests/cases/floorplan_bad.def,flow/layout_checks.tcl) > $(SELFTEST)/layout.txt 2>&1 || true
+endif
 	grep -q "macros .* overlap" $(SELFTEST)/layout.txt
 	FLOW_SDC_FILE=tests/cases/unmatched_port.sdc $(call CHECK_SESSION,$(RESULTS)/3_place.odb,flow/place_checks.tcl) \
 	    > $(SELFTEST)/constraints.txt 2>&1 || true
