@@ -1067,6 +1067,9 @@ spare-report-selftest: $(SIGNED_DEF) scripts/spare_report.py
 # derivative).
 FAULT_MACRO_A := u_copy_a.u_table.way0_half0$(if $(filter 256x32,$(MEMORY)),.word0).u_macro
 FAULT_MACRO_B := u_copy_b.u_table.way1_half0$(if $(filter 256x32,$(MEMORY)),.word0).u_macro
+# The delay cell stands behind a repeater that drives the enable of both
+# words of the 256x32 derivative's wrapper, so it reaches two pins there
+FAULT_DELAY_PINS := $(if $(filter 256x32,$(MEMORY)),2,1)
 # The macro set's fault: that table macro of the other table shape
 FAULT_SHAPE_FROM := $(if $(filter 256x32,$(MEMORY)),fakeram7_256x32,fakeram_256x64)
 FAULT_SHAPE_TO   := $(if $(filter 256x32,$(MEMORY)),fakeram_256x64,fakeram7_256x32)
@@ -1109,7 +1112,7 @@ endif
 	FAULT_MACRO=$(FAULT_MACRO_B) $(call macro_pin_hold,tests/cases/delay_cell_on_macro_pin.tcl,$(RESULTS)/3_place.def) \
 	    > $(CHECKS)/selftest/macro_pin_delay.log 2>&1 || true
 	grep -qE '^hold buffer at $(subst .,\.,$(FAULT_MACRO_B))/ce_in: .* u_copy_b\._9686_ HB1 ' $(CHECKS)/selftest/macro_pin_delay.log
-	grep -q '^FAIL: 1 macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_delay.log
+	grep -q '^FAIL: $(FAULT_DELAY_PINS) macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_delay.log
 	@echo "checks-selftest: every own sign-off script failed on its bad input" 
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
