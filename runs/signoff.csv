@@ -13,6 +13,20 @@ fetch_predictor,setup_slack_ns,0.027026
 fetch_predictor,synth_cells,29456
 fetch_predictor,timed_endpoints,62501
 fetch_predictor,wire_length_um,516017
+fetch_predictor_256x32,bench_blocks_per_cycle,1.863
+fetch_predictor_256x32,bench_cycles,3643
+fetch_predictor_256x32,cell_area_um2,8122.87
+fetch_predictor_256x32,core_area_um2,25194.2
+fetch_predictor_256x32,die_area_um2,26948.5
+fetch_predictor_256x32,excepted_endpoints,0
+fetch_predictor_256x32,exceptions,3
+fetch_predictor_256x32,hold_slack_ns,0.014774
+fetch_predictor_256x32,period_ns,1.176
+fetch_predictor_256x32,power_mw,73.4731
+fetch_predictor_256x32,setup_slack_ns,0.027887
+fetch_predictor_256x32,synth_cells,29468
+fetch_predictor_256x32,timed_endpoints,62673
+fetch_predictor_256x32,wire_length_um,531543
 fetch_predictor_900,bench_blocks_per_cycle,1.863
 fetch_predictor_900,bench_cycles,3643
 fetch_predictor_900,cell_area_um2,8157.48
