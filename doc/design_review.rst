@@ -573,3 +573,95 @@ budgets, gave five faults, and the plan was fixed for each.
        arrangement to try next. It was not needed.
      - The port and loop lines of the placement trials (run 27) and of the
        release run's ``make path-report`` (run 29)
+
+8. Review of the plan of release 1.5
+====================================
+
+A reading of the plan for the derivative of the 850 MHz strip on 256x32
+table macros, looking for faults between the new memories and the existing
+design in ordinary operation, at limits and mode changes, and against the
+budgets, gave five faults, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 7 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - MD-01
+     - The constraints' typical-only macro derates (0.90 and 1.10 on cell
+       delay, 1.10 on the check) name the strip's 256x64 and 64x64 cells.
+       The derivative has no 256x64 macro, so its table macros would take
+       the general 1.05 on their 218 ps clock to output and nothing on
+       their 50 ps setup, and each loop would read about 16 ps too well.
+       Naming the new cell in the shared files would leave the strips'
+       constraints naming a cell that they lack.
+     - high
+     - The derivative has functional and shift constraints of its own
+       (``constraints/func_256x32.sdc``, ``constraints/shift_256x32.sdc``),
+       made by ``scripts/grade_files.py`` from the strip's with only the
+       list of macro cells changed, and compared with what the script makes
+       by ``make grade-files-check``. The strip's files are unchanged.
+     - The derivative's sign-off ``sdc`` check and ``make
+       grade-files-check`` in ``make ci``; the release run
+   * - MD-02
+     - The loops grow more than the first plan counted. Each copy's eight
+       table macros face in four channels about 66 um apart, its address
+       and write nets drive eight macro pins instead of four, and the read
+       data of the farthest channel starts 33 um from the copy's centre
+       instead of 21 um. The plan put the cost at 20 to 25 ps against the
+       strip's +119.7 and +126.0 ps, while the flow's repairs aim only at
+       +20 ps.
+     - high
+     - The plan budgeted the cost and gave three floorplan trials. As
+       built (run 30), the tree builder's copies of the macro clock branch
+       cost loop A to B 34 ps on their own; without them the words-facing
+       pairs met the loops and missed the power bar, and the ways-facing
+       pairs met the power bar with loop B to A at +88.8 ps. The kept
+       floorplan faces the ways and gives the flow's repairs the loop
+       budget as their target (``constraints/repair_256x32.sdc``); the
+       address muxes stay where the placer put them.
+     - The path report's loop lines of every trial (run 30) and of the
+       sign-off run (run 31)
+   * - MD-03
+     - The first plan gave the 5 um of a table channel to all 11 channels,
+       but three face two 64x64 register files with 2 x 210 pins, as in the
+       strip at 8 um. At 5 um about 180 nets would climb over the banks,
+       under the 46 redirect address pins, whose group had +31.0 ps against
+       +20 ps.
+     - high
+     - The eight table channels are 5 um and the three counter channels
+       8 um. The row is 249.56 um wide and each end about 4.4 um narrower
+       than the strip's; the floorplan check takes both widths and fails on
+       a counter channel of 5 um (``make check-selftest MEMORY=256x32``).
+     - Global-route overflow on seeds 1 to 3 and the redirect group's slack
+       in every trial (run 30)
+   * - MD-04
+     - The shared flow scripts are keyed to the strip's 14 macros: the
+       macro row (7 channels), the clock-tree script (20 macro clock pins),
+       the SRAM grid (256x64 and 64x64 cells), the settings and the
+       constraints. Generalising any of them in place can move a strip
+       macro by a grid step, which fails a frozen digest.
+     - high
+     - The derivative keeps its macro row, SRAM grid, macro clock branch,
+       settings and constraints in files of its own
+       (``flow/config_256x32.mk`` over the unchanged ``flow/config.mk``),
+       and the project's checks and reports take the macro shapes, models
+       and counts from the Makefile's memory settings.
+     - ``make base-digest-check`` of both strip bases and of the 2:1
+       derivative after the build changes (run 30) and in the release run
+   * - MD-05
+     - Every 256x32 view draws its clock energy in every cycle, so the
+       eight extra macros add about 19.4 mW, and the block draws about
+       73 mW against 53.95 mW through release 1.0's supply pins. The
+       block's own drop passes, but the parent's grid and share were sized
+       for the strip, and the drops of the levels add.
+     - medium
+     - The integration notes give the derivative's power and supply current
+       at SS beside the strip's (Integration Notes, section 13), and the
+       block's own drop is held to 3%.
+     - The sign-off IR and power figures of the sign-off run (run 31) and
+       the integration notes' table

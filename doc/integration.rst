@@ -1138,3 +1138,153 @@ Cells after synthesis                           29,510
 Standard cells placed                           38,437, the spare cells included
 Cell area (sign-off command)                    8,081.9 um2
 ==============================================  ====================================
+
+13. Release 1.5: the 256x32 derivative
+======================================
+
+Release 1.5 adds a derivative of the 850 MHz strip for a product whose
+memory set has a 256x32 single-port table macro and no 256x64 one
+(Specification, section 16). It is a drop-in for the strip's slot: the same
+outline of 328.320 x 82.080 um, the same 433 pins at the same places as
+release 1.0's abstract (section 2; ``make pins-check MEMORY=256x32``
+compares them), the same supply pins, the clock ``clk`` at 1176 ps with the
+uncertainties of section 3, the modes ``func`` and ``shift``, the port
+budgets of section 4, the reset of section 5 and the scan protocol of
+section 8.2. Its RTL is that of release 1.3 with the thread-enable change
+applied, so operation 3 (section 11.1) and the rule of section 11.2 are in
+its base layers, and it has no metal-only change step. It differs in its
+macros, its timing views, its clock insertion delay, its power and supply
+current, and in the figures of its own layout. The figures below are those
+of the layout of run 31 (commit 9a83a53), from the sign-off command and
+from ``make path-report``, ``make macro-skew`` and ``make power-report``
+with ``MEMORY=256x32``. The strips are unchanged.
+
+13.1 Macros
+-----------
+
+The derivative holds 22 macros in one row along the north edge of the
+core: 16 ``fakeram7_256x32`` (8.36 x 42.0 um), two for each table wrapper,
+and the six ``fakeregfile_64x64`` counter banks, in 11 pin channels. The
+row spans x 39.360 to 288.920 um against the strip's 43.776 to 284.512 um.
+The abstract, as the strip's, blocks M1 to M7 over the whole die and M8
+only under its straps, so the parent sees no difference in the macro row.
+No macro of the withdrawn 256x128 shape and none of 256x64 is in the
+layout (``make macro-set-final MEMORY=256x32``).
+
+13.2 Clock
+----------
+
+One tree serves the registers and the 28 macro clock pins, and the macro
+clock pins have a branch of their own that ends in one leaf buffer for each
+pin channel (Specification, section 16.5). The following table gives the
+register insertion delay, taken as in section 3.1, beside the strip's.
+
+====================================  ==========  ==========  ==========
+Figure (ps)                           SS          FF          Strip, SS
+====================================  ==========  ==========  ==========
+Register insertion delay, minimum     359.8       195.2       376.6
+Register insertion delay, mean        387.6       211.4       403.0
+Register insertion delay, maximum     424.1       225.0       424.9
+Register skew (maximum less minimum)  64.3        29.8        48.3
+====================================  ==========  ==========  ==========
+
+The mean insertion delay at SS is 15.4 ps below the strip's (section 3.1,
+on the layout of run 14), so a parent that balances its tree to the block
+takes the derivative's own figure. The 28 macro clock pins spread over 18.1 ps at SS, and the latest
+of them sees the clock 403.7 ps after ``clk``.
+
+13.3 Power and supply current
+-----------------------------
+
+Every 256x32 view draws its clock energy in every cycle, so the 16 table
+macros draw about twice the strip's eight, through the same supply pins.
+The following table gives the power on the bench's workload at SS (0.63 V,
+100 C) and the mean supply current that it draws at 0.63 V, beside the
+850 MHz strip base of release 1.3 (run 26). The parent's grid and its share
+of the drop were sized for the strip, and the drops of the levels add, so
+the parent checks its grid against the derivative's current.
+
+==========================================  ===================  ===================
+Figure                                      256x32 derivative    850 MHz strip base
+==========================================  ===================  ===================
+Power of the block (sign-off command)       73.47 mW             53.95 mW
+of it in the macros                         67.21 mW             47.81 mW
+Mean supply current at 0.63 V               116.6 mA             85.6 mA
+Standard-cell power (``make power-report``)  6.376 mW             6.241 mW
+Standard-cell leakage at SS                 0.160 mW             0.165 mW
+Static drop, worst rail (sign-off command)  0.77% (4.86 mV),     0.77% (4.86 mV)
+                                            VDD; VSS 0.66%
+==========================================  ===================  ===================
+
+The derivative draws 36% more current than the strip. The block's own worst
+static drop is that of the strip, at counter bank1 of copy B, since the
+drop that the sign-off command computes does not grow with the table
+macros' power (its limits file counts the macros at the drop limit's own
+assumption).
+
+13.4 Views
+----------
+
+The derivative has views of its own, written and read back as section 9
+gives, with the limits of section 9.2.
+
+============================  ================================================
+View                          256x32 derivative
+============================  ================================================
+Abstract                      ``views/fetch_predictor_256x32.lef``
+Timing, SS 0.63 V 100 C       ``views/fetch_predictor_256x32_SS.lib``
+Timing, TT                    ``views/fetch_predictor_256x32_TT.lib``
+Timing, FF                    ``views/fetch_predictor_256x32_FF.lib``
+Constraints                   ``constraints/func_256x32.sdc`` and
+                              ``constraints/shift_256x32.sdc``
+Netlist, GDS, SPEF            ``make views MEMORY=256x32`` into
+                              ``build/850_256x32/flow/views/``
+============================  ================================================
+
+The abstract's die and pins equal release 1.0's. The cell and library names
+inside the Liberty views are those of the strip, so a parent reads the
+views of one layout only.
+
+13.5 Scan chains
+----------------
+
+Eight chains as in section 8, from ``scan_in[i]`` to ``scan_out[i]``:
+chains 0, 1, 2, 4, 5 and 6 of 1,835 flip-flops each with ``scan_out``
+inverted, chains 3 and 7 of 1,836 each with ``scan_out`` true, 14,682 in
+all, eight of them spare flops. 1,836 rising edges load or unload every
+chain.
+
+13.6 Figures
+------------
+
+The following table gives the derivative's main figures on the layout of
+run 31. Port slacks are setup slacks at SS against the budget in brackets.
+
+==============================================  ====================================
+Figure                                          Value
+==============================================  ====================================
+Setup at SS (sign-off command)                  +27.9 ps
+Setup at TT (sign-off command)                  +197.9 ps
+Setup at FF (sign-off command)                  +291.1 ps
+Setup at SS, mode ``shift`` (sign-off command)  +6.32 ns
+Hold at FF, both modes (sign-off command)       +14.8 ps
+Worst setup at SS (path report)                 +24.5 ps
+Worst hold at FF (path report)                  +16.3 ps
+Redirect inputs (590 ps)                        +24.5 ps
+Reset (590 ps)                                  +28.5 ps
+Resolved-record inputs (530 ps)                 +117.1 ps
+``resolve_ready`` output (530 ps)               +76.3 ps
+Credit inputs (470 ps)                          +25.2 ps
+Prediction outputs (470 ps)                     +380.1 ps
+Loop from copy A to copy B at SS                +110.5 ps
+Loop from copy B to copy A at SS                +108.9 ps
+Macro clock spread at SS                        18.1 ps
+Standard-cell power, workload at SS             6.376 mW, 6.363 mW without the 820
+                                                spare cells
+Power of the spare cells, workload at SS        0.013 mW
+SLVT share of the standard cells                1.09%
+Throughput, both threads, training              1.863 blocks per cycle
+Cells after synthesis                           29,468
+Standard cells placed                           38,636, the spare cells included
+Cell area (sign-off command)                    8,122.9 um2
+==============================================  ====================================

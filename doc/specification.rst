@@ -708,3 +708,215 @@ Resolved-record inputs                    +110.5
 
 The other arrangement, with each copy's counter banks at the inner ends of
 the table row and narrower channels, was therefore not needed.
+
+16. Derivative on 256x32 table macros
+=====================================
+
+Release 1.5 adds a derivative of the 850 MHz strip for a product whose
+memory set has a 256x32 single-port shape for the table and no 256x64 one,
+while the counter banks stay on the 64x64 register file. The derivative is
+a drop-in for the strip's slot: the same outline (328.320 x 82.080 um), the
+same 433 pins at the same places as release 1.0's abstract, the same clock
+``clk``, modes ``func`` and ``shift``, port budgets and targets as the
+850 MHz strip base of release 1.3. Its RTL, reference model and testbench
+are those of release 1.3 with the change's patches applied (``make
+patched``), with the derivative's own table wrapper in place of the
+released one. It carries the thread enables of section 7.1 in its base
+layers and has no metal-only change step.
+
+The strips and the 2:1 derivative are still built exactly as released, so
+the derivative's macro row, SRAM grid, macro clock branch, settings and
+constraints are kept in files of its own, read over the strip's settings,
+which are not changed. It is built with ``GRADE=850 MEMORY=256x32`` in
+``build/850_256x32`` (``MEMORY=256x64`` is the default and builds what it
+built before); ``MEMORY=256x32`` with ``GRADE=900``, ``OUTLINE=2to1`` or
+``CHANGE`` stops with an error. None of its figures stands for the strip's.
+
+The following table gives what differs from the 850 MHz strip.
+
+========================  ================================  ==========================================
+Item                      850 MHz strip                     256x32 derivative
+========================  ================================  ==========================================
+Table macros              8 x 256x64 (16.72 x 42.0 um)      16 x 256x32 (8.36 x 42.0 um), two for each
+                                                            wrapper
+Macro row                 14 macros, seven 8 um channels    22 macros, eight 5 um table channels and
+                                                            three 8 um counter channels
+Macro clock branch        one buffer, the tree builder's    one buffer and a held leaf for each pin
+                          tree behind it                    channel (16.5)
+RTL                       release 1.2 function, thread      release 1.3 with the patches applied and
+                          enables as a metal-only change    ``memories/256x32/table_ram.sv``
+Constraints               ``func.sdc``, ``shift.sdc``       ``func_256x32.sdc``, ``shift_256x32.sdc``;
+                                                            the flow's repairs read
+                                                            ``repair_256x32.sdc`` (16.6)
+Build options             (none)                            ``MEMORY=256x32``
+Build folder              ``build/850``                     ``build/850_256x32``
+Sign-off configuration    ``fetch_predictor``, and          ``fetch_predictor_256x32``
+                          ``fetch_predictor_eco`` for the
+                          change
+Design description        ``design.json``                   ``design_256x32.json``
+Abstract                  ``fetch_predictor.lef``           ``fetch_predictor_256x32.lef``
+Timing views              ``fetch_predictor_*.lib``         ``fetch_predictor_256x32_*.lib``
+Pin reference             release 1.0 abstract              release 1.0 abstract
+Frozen base digest        ``signoff/base_850.digest``       ``signoff/base_850_256x32.digest``
+Layout picture            ``doc/layout.png``                ``doc/layout_850_256x32.png``
+========================  ================================  ==========================================
+
+16.1 Memories
+-------------
+
+Each ``table_ram`` wrapper (way x index half x copy) holds two 256x32
+macros: word 0 with descriptor bits 31..0 (target bits 31..2 and the
+replacement age) and word 1 with bits 63..32 (valid, tag, exit slot, exit
+type and target bits 39..32; section 6). Both take the
+wrapper's address, chip enable, write enable and clock, and the read data
+is the two words side by side, so no multiplexer and no cycle is added. The
+derivative's wrapper (``memories/256x32/table_ram.sv``) keeps the released
+module name and ports, and its build copies it over the patched copy's
+``rtl/table_ram.sv``; no released file changes. The two macros are
+``word0.u_macro`` and ``word1.u_macro`` under the wrapper, for instance
+``u_copy_a.u_table.way0_half0.word1.u_macro``.
+
+========================================  ==========================  =====  ===========================
+Macros                                    Shape                       Count  Use
+========================================  ==========================  =====  ===========================
+``u_copy_{a,b}.u_table.way{0,1}_half{0,1}  fakeram7_256x32, 8.36 x     16     word 0 and word 1 of one
+.word{0,1}.u_macro``                      42.0 um                            row
+``u_copy_{a,b}.u_counters.bank{0,1,2}     fakeregfile_64x64, 8.36 x   6      as in the strip
+.u_macro``                                28.0 um
+========================================  ==========================  =====  ===========================
+
+The project's simulation model of the 256x32 macro
+(``memories/256x32/fakeram7_256x32.v``) behaves as the 256x64 model does:
+one read or one write in each enabled cycle, the read data registered at
+the clock and unknown after a write or a disabled cycle. The bench, the
+four-state and scan-shift simulations, the power report's workload run and
+equivalence read it. The macro set is copied from the installed kit at
+build time with the 256x32 and 64x64 shapes only (``scripts/macro_set.tcl``),
+and ``make macro-set-final`` finds 16 x 256x32 and 6 x 64x64 in the final
+layout and netlist and no macro of any other shape.
+
+16.2 Constraints
+----------------
+
+The SRAM views are typical only, so the constraints give the macros twice
+the general cell derate and their setup times the late one (section 11).
+The strip's files name the 256x64 and 64x64 cells, and the derivative has
+no 256x64 macro: its table macros would take the general 1.05 on their
+218 ps clock to output and nothing on their 50 ps setup, and each loop
+would read about 16 ps too well. The derivative's functional and shift
+constraints are therefore made by ``scripts/grade_files.py`` from the
+strip's with only the list of typical-only macro cells changed to the
+256x32 and 64x64 shapes, and ``make grade-files-check`` compares them with
+what the script makes. The strip's files are unchanged.
+
+16.3 Floorplan
+--------------
+
+The 22 macros stand in one row flush with the north core edge, copy A to
+the west and copy B to the east as mirror images, the counter banks at the
+inner ends as in the strip. A 256x32 macro has 75 signal pins on its edge
+against the 256x64's 139, so the eight channels between table macros are
+5 um wide; the three channels between counter banks face 2 x 210 pins and
+keep the strip's 8 um. Each copy's table macros face in pairs of the same
+word of both ways of one index half, so that both ways' tags (word 1) come
+down one channel and the tag compare stands under it. The following table gives copy
+A's macros from the west. Copy B is their mirror image about the core's
+centre line (x 164.160 um).
+
+===========================  ======  ===================  ===================
+Item                         Faces   x (um)               y (um)
+===========================  ======  ===================  ===================
+``way0_half0.word0``         east    39.360 to 47.720     37.920 to 79.920
+Table channel                \-      47.720 to 52.752     37.920 to 79.920
+``way1_half0.word0``         west    52.752 to 61.112     37.920 to 79.920
+``way0_half0.word1``         east    61.248 to 69.608     37.920 to 79.920
+Table channel                \-      69.608 to 74.640     37.920 to 79.920
+``way1_half0.word1``         west    74.640 to 83.000     37.920 to 79.920
+``way0_half1.word0``         east    83.136 to 91.496     37.920 to 79.920
+Table channel                \-      91.496 to 96.528     37.920 to 79.920
+``way1_half1.word0``         west    96.528 to 104.888    37.920 to 79.920
+``way0_half1.word1``         east    105.024 to 113.384   37.920 to 79.920
+Table channel                \-      113.384 to 118.416   37.920 to 79.920
+``way1_half1.word1``         west    118.416 to 126.776   37.920 to 79.920
+``bank0``                    east    126.912 to 135.272   51.888 to 79.888
+Counter channel              \-      135.272 to 143.280   51.888 to 79.920
+``bank1``                    west    143.280 to 151.640   51.888 to 79.888
+``bank2``                    east    151.776 to 160.136   51.888 to 79.888
+Centre channel               \-      160.136 to 168.144   51.888 to 79.920
+===========================  ======  ===================  ===================
+
+The row is 249.560 um wide against the strip's 240 um, so each end beside
+it is about 4.4 um narrower. The row height stays 42 um, so the band under
+it keeps the strip's height, and the return-stack regions keep their
+density of 0.45. The floorplan check (``make check-floorplan
+MEMORY=256x32``) takes the two channel widths and the facing of the
+settings, and fails on a counter channel of 5 um (``make check-selftest
+MEMORY=256x32``).
+
+16.4 Floorplan trials
+---------------------
+
+The plan's first trial faced the two words of one wrapper, its second the
+same word of both ways; run 30 gives the ten trials on the routed layout.
+Facing the two words kept both loops above +120 ps but drew 6.706 mW of
+standard-cell power on the workload against the bar of 6.5 mW: each way's
+tag came down another channel, and the compare's wires and the repairs'
+buffers between the channels cost 0.3 mW. Facing the same word of both
+ways drew 6.409 mW and left loop B to A at +88.8 ps, until the repairs were
+given the loop budget as their target (section 16.6). The plan's third
+trial, narrower table channels, was not needed.
+
+16.5 Macro clock branch
+-----------------------
+
+One clock branch serves the 28 macro clock pins (16 table clocks and the
+six counter banks' read and write clocks), as in section 10, so that the
+loops see only the skew inside it. Two things differ from the strip. The
+tree builder may not copy the branch buffer (``-no_gate_clones``): over 28
+pins it made five copies, each behind another leaf of the register tree,
+and loop A to B lost 34 ps to the skew between them. And the branch ends
+in one leaf buffer (BUFx16f) at the foot of each of the 11 pin channels,
+driving the two or four clock pins that face it, built by
+``flow/cts_pre_256x32.tcl`` and held with its net, so that the tree builder
+balances 11 sinks behind the branch. Left to itself it built the branch
+five and six levels deep with a BUFx24 at every pin: the macro clocks
+spread 47.6 ps against the budget's 40 ps, and the whole tree grew a level
+deeper than the strip's, with 17% more clock wire and 415 more hold
+buffers.
+
+16.6 Loop budget
+----------------
+
+The loop budget of section 11 holds: each loop keeps +100 ps at SS. The
+derivative's loops are longer than the strip's: each copy's address and
+write nets reach four channels about 22 um apart and drive eight macro pins
+instead of four, and the read data come from four channels. The flow's
+repairs aim at +20 ps on every path, and in the strip the floorplan alone
+left the loops at +119.7 and +126.0 ps. In the derivative it left loop B to
+A at +88.8 ps, so the repairs behind the clock tree, at global routing and
+in the ECO read the functional constraints with each loop under a maximum
+delay of the period less 80 ps (``constraints/repair_256x32.sdc``, the
+flow's ``FLOW_SDC_FILE``), which reads a loop at +100 ps as +20 ps. That
+maximum delay counts clock latency, uncertainty and the macros' setup as
+the clock's own check does. The ECO's power recovery keeps loop cells at
+30 ps there, which is the strip's 110 ps on the clock's own check.
+Sign-off, the views and the path report read ``func_256x32.sdc`` alone.
+Each copy's address multiplexer and its buffer tree stand where the placer
+put them; the plan's placement of them at the centre of their four table
+channels was not made.
+
+The loop's address and enable pins number 244 (16 table macros with eight
+address pins, chip and write enable, and six banks with six read and six
+write address pins and two enables), and none carries a hold buffer after
+the address mux (``make macro-pin-hold MEMORY=256x32``).
+
+16.7 Power
+----------
+
+The 256x32 view has the 256x64 view's timing, clock energy and leakage, and
+it draws its clock energy in every cycle. The 16 table macros therefore
+draw about twice the strip's eight, and the block's power on the workload
+at SS rises from about 54 mW to about 74 mW through the same supply pins
+(Integration Notes, section 13). The standard cells are held to 6.5 mW as
+in the strip; the macro clock branch's buffer and its eleven channel
+leaves draw about 0.32 mW of it.
