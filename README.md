@@ -10,7 +10,9 @@ macros: eight 256x64 single-port table macros and six 64x64 register files
 for the counters. It comes in two speed grades from one RTL, outline and
 set of pins: 850 MHz (1176 ps) and 900 MHz (1111 ps). Release 1.4 adds a
 derivative of the 900 MHz grade on a 2:1 outline of 231.984 x 116.640 um
-for a core whose front end is laid out in two columns (Release 1.4 below).
+for a core whose front end is laid out in two columns (Release 1.4 below),
+and release 1.5 a derivative of the 850 MHz strip on 256x32 table macros
+for a memory set without the 256x64 shape (Release 1.5 below).
 
 ![Routed layout, 900 MHz grade](doc/layout_900.png)
 
@@ -27,6 +29,155 @@ The second picture shows the 900 MHz change of release 1.3 (run 25, commit
 0bf8582), drawn by `make picture GRADE=900 CHANGE=thread_enable`: the
 standard cells in green, the 45 spare gate groups and the spare flops in
 blue, and the 31 spare cells that the change uses in red.
+
+## Release 1.5
+
+Release 1.5 adds a second derivative: the 850 MHz strip on a memory set
+that has a 256x32 single-port table macro and no 256x64 one, for the same
+slot as the strip (Specification, section 16; Integration Notes, section
+13). It keeps the strip's outline of 328.320 x 82.080 um, release 1.0's
+433 pins at their places, the clock, modes, port budgets and targets of the
+850 MHz strip base of release 1.3. Each table wrapper holds two 256x32
+macros, word 0 and word 1 of one row, so the derivative has 22 macros: 16
+table macros of 256x32 and the six 64x64 counter banks. Its RTL, model and
+bench are release 1.3's with the patches of `eco/` applied and its own
+table wrapper (`memories/256x32/table_ram.sv`), so it carries the
+per-thread prediction enable in its base layers and has no metal-only
+change step. Both strip grades and the 2:1 derivative build exactly as
+before.
+
+![Routed layout, 256x32 derivative](doc/layout_850_256x32.png)
+
+The picture shows the derivative's routed layout (run 31, commit 9a83a53),
+drawn by `make picture MEMORY=256x32`: the 22 macros in one row along the
+north edge, copy A to the west and copy B to the east as mirror images, the
+table macros in pairs of the same word of both ways facing across 5 um pin
+channels, the counter banks at the inner ends across 8 um channels, the
+logic band below, and each thread's return stack in its region at its own
+end.
+
+The derivative builds beside the strips and the 2:1 derivative:
+
+```
+make signoff MEMORY=256x32 THREADS=8 SIGNOFF_FLAGS=--release   # 256x32 derivative, build/850_256x32
+```
+
+`MEMORY=256x64` is the default and builds what it built before;
+`MEMORY=256x32` with `GRADE=900`, `OUTLINE=2to1` or `CHANGE` stops with an
+error. With `MEMORY=256x32`, `make signoff` empties `build/850_256x32`,
+copies the kit's 256x32 and 64x64 views into its macro set, synthesizes the
+patched RTL with the derivative's wrapper (`make patched`), builds the
+layout with the derivative's settings over the strip's
+(`flow/config_256x32.mk`: `flow/macro_place_256x32.tcl`,
+`flow/pdn_256x32.tcl`, `flow/cts_pre_256x32.tcl`, and
+`constraints/repair_256x32.sdc` as the repairs' constraints), its views and
+their read-back, runs `signoff/fetch_predictor_256x32.toml` (the locked
+`signoff/fetch_predictor_256x32.limits.toml` with `design_256x32.json`),
+the project's own sign-off scripts and the path report. Its functional and
+shift constraints are made from the strip's by `make grade-files`, with
+only the typical-only macro derates naming the 256x32 and 64x64 cells. The
+project's own checks and reports take the macro shapes, models and counts
+(22 macros, 28 macro clock pins, 244 loop pins) from the Makefile's memory
+settings. Every file that the derivative writes or compares carries its
+own name: views `views/fetch_predictor_256x32*`, frozen digest
+`signoff/base_850_256x32.digest`, spare-cell list
+`runs/spares-850_256x32.txt`, picture `doc/layout_850_256x32.png` and the
+rows `fetch_predictor_256x32` of `runs/signoff.csv`. Its pin reference is
+release 1.0's abstract. After the build changes, and before the first
+floorplan trial, both strip bases and the 2:1 derivative were rebuilt from
+empty build folders and each equals its frozen digest (run 30).
+
+The floorplan and the macro clock branch were decided by ten trials on the
+routed layout (run 30). Facing the two words of one wrapper kept the loops
+above +120 ps but drew 6.706 mW of standard-cell power against 6.5 mW;
+facing the same word of both ways drew 6.409 mW with loop B to A at
++88.8 ps. The tree builder's copies of the macro clock branch cost a loop
+34 ps, and its own branch over the 28 pins spread the macro clocks 47.6 ps
+and deepened the whole tree, so the branch ends in a held leaf buffer for
+each pin channel. The kept layout faces the ways and gives the repairs the
+loop budget as their target: loops +110.5 and +108.9 ps, 6.376 mW, spread
+18.1 ps, and no overflow on placer seeds 1, 2 and 3.
+
+A clean `make signoff MEMORY=256x32 THREADS=8 SIGNOFF_FLAGS=--record` from
+a fresh clone of commit 9a83a53 with an empty home folder (run 31) passed
+28 checks of the sign-off command and failed `rebuilt` only, since the
+derivative's views were not committed yet; every own sign-off script but
+`base-digest-check`, which had no digest yet, and the path report's margins
+passed. The views, the digest, the picture and the records of that build
+were then committed (commit 4daee4d). The release runs of the derivative,
+both strips and the 2:1 derivative from one checkout are still to be made
+(see the open items).
+
+### Targets of the 256x32 derivative, release 1.5
+
+Figures of the derivative come from run 31 (commit 9a83a53). The last
+column gives the 850 MHz strip's base of release 1.3 (run 26). A dash is a
+figure that does not apply.
+
+| Target | Limit | 256x32 derivative | 850 MHz strip base, release 1.3 |
+|---|---|---|---|
+| Core clock, setup at SS (func) | 1176 ps, slack >= +20 ps | +27.9 ps (command); +24.5 ps (path report's worst, `redirect_valid` to the output register's clock-gate enable) | +27.0 ps; +25.2 ps |
+| Setup at TT and FF (func) | slack >= 0 | +197.9 ps, +291.1 ps | +195.9 ps, +274.9 ps |
+| Hold at FF (func and shift) | >= +13 ps | +14.8 ps in both modes (SS +46.5, TT +27.9) | +15.4 ps |
+| Hold buffers on the 244 address and enable pins of the loops | 0 | 0 (`make macro-pin-hold`) | 0 of 164 |
+| Scan shift (shift, SS) | 10 ns, slack >= 0 | +6.32 ns | +6.32 ns |
+| Table-copy loops at SS (`make path-report`) | >= +100 ps | +110.5 ps (A to B), +108.9 ps (B to A) | +119.7 ps, +126.0 ps |
+| Port budgets (`make path-report`, setup at SS) | 590, 530, 470 ps | met: redirect +24.5, reset +28.5, credits +25.2, records in +117.1, ready out +76.3, predictions out +380.1 ps | met: +31.0, +36.6, +25.6, +82.1, +88.1, +354.6 ps |
+| Macro clock spread (loop budget) | <= 40 ps | 18.1 ps over 28 pins | 14.6 ps over 20 |
+| Standard-cell power on the workload at SS (`make power-report`) | <= 6.5 mW | 6.376 mW; 6.363 mW without the spare cells | 6.241 mW; 6.227 mW |
+| Spare cells' power on the workload at SS | <= 50 uW | 13.0 uW | 13.3 uW |
+| Standard-cell leakage at SS, workload states | <= 0.30 mW | 0.160 mW | 0.165 mW |
+| SLVT share of placed standard cells, spare cells apart | <= 3.0% | 1.09% | 1.30% |
+| Power on the workload at SS, macros included (sign-off) | - | 73.47 mW, macros 67.21 mW; 116.6 mA at 0.63 V | 53.95 mW, macros 47.81 mW |
+| Static IR drop per rail at SS | <= 3% | 0.77% (4.86 mV) VDD, 0.66% VSS | 0.77% (4.86 mV) |
+| Global routing overflow, seeds 1, 2 and 3, after the repairs | 0 | 0, 0, 0 (first route 0, 0, 0; run 30) | 0, 0, 0 |
+| Die and pins | release 1.0's abstract (`make pins-check`) | 328.320 x 82.080 um, 26,948.5 um2 (goal at most 27,100); 433 of 433 pins equal | 328.320 x 82.080 um; 433 of 433 |
+| Macros | 16 x 256x32, 6 x 64x64; no 256x64, no 256x128 | 22 as specified (`make macro-set-final`), 0 withdrawn | 8 x 256x64, 6 x 64x64 |
+| Routing layers | signals M2 to M7 | 0 signal wires above M7 | the same |
+| Throughput, both threads, training | >= 1.8 blocks per cycle | 1.863 | 1.863 |
+| Scan chains | 8, balanced, every flip-flop | 8 chains of 1,835 and 1,836; 14,682 flip-flops shifted, 8 spare among them | 8 chains; 14,679 |
+| Cells | <= 100,000 synthesized | 29,468 synthesized from the patched RTL; 37,816 placed, and 820 spare cells apart | 29,456; 36,901 |
+| Spare cells | every logic cell within 20 um of a group, eight spare flops | 45 groups and 8 flops; farthest 17.84 um (`make spare-report`) | 47 groups; 17.85 um |
+| Mutants caught | >= 85% and >= 70% in control | 30 of 30, 20 of 20 (the derivative's RTL) | 30 of 30, 20 of 20 |
+| Coverage | >= 90% lines and branches | 100%, 99.2% (the derivative's RTL) | 100%, 99.2% |
+| Equivalence and RTL | the layout against the derivative's RTL | `equiv` and `rtl` pass | against the released RTL |
+| Hand-off views against the flat block | within 5 ps | largest 0.2 ps | largest 0.2 ps |
+| Frozen base | rebuilt equal to its digest | `signoff/base_850_256x32.digest` written from run 31's build | PASS against `signoff/base_850.digest` |
+
+### Open items of release 1.5
+
+- The release runs of release 1.5 are not made yet: `make signoff
+  MEMORY=256x32 SIGNOFF_FLAGS=--release` and `make signoff` of each strip
+  grade and of the 2:1 derivative from one fresh checkout, with the
+  digests compared. Run 31 is a sign-off of the derivative before its
+  views were committed; the strip and 2:1 bases were rebuilt equal to
+  their digests after the build changes (run 30), not signed off again.
+- Hold at FF is +14.8 ps, 1.8 ps above the +13 ps reserve for a later
+  metal-only change (run 31).
+- The loops keep +110.5 and +108.9 ps against the strip's +119.7 and
+  +126.0 ps, because the repairs hold them to the budget rather than the
+  floorplan leaving them above it. The flow's own constraints
+  (`constraints/repair_256x32.sdc`) carry the budget as a maximum delay on
+  each loop; sign-off and the views read `constraints/func_256x32.sdc`
+  alone.
+- Each copy's address multiplexer and its buffer tree stand where the
+  placer put them: the plan's placement at the centre of the copy's four
+  table channels with equal branches was not made, and their places were
+  not measured.
+- The plan's third floorplan trial, narrower table channels, was not run,
+  since the kept layout met the loops at 5 um (run 30).
+- The macro clock branch's channel leaves drive the clock pins 26 to 42 um
+  up the channels, and at the tree's stage the estimated slew at the
+  macro clock pins reached 288 ps; the sign-off command's `clocks` and
+  `electrical` checks pass on the routed layout.
+- The figures of trials 2 and 4 that run 30 leaves out were lost when their
+  work folder was used again.
+- The derivative's standard-cell power stands 0.124 mW under its 6.5 mW
+  bar, of which the macro clock branch's buffer and channel leaves draw
+  about 0.32 mW.
+- The integration notes give the derivative's supply current beside the
+  strip's (MD-05); the parent's check of its grid against it is the
+  parent's.
 
 ## Release 1.4
 
@@ -682,13 +833,14 @@ abstract), and its RTL is that of commit 331f00f.
 
 Every command below takes `GRADE=850` (the default) or `GRADE=900`, and
 works in `build/GRADE`. With `GRADE=900 OUTLINE=2to1` it works on the 2:1
-derivative in `build/900_2to1`, which has no change step, so
+derivative in `build/900_2to1`, and with `MEMORY=256x32` on the 256x32
+derivative in `build/850_256x32`; neither has a change step, so
 `CHANGE=thread_enable`, `make enable-eco` and `make change-signoff` do not
-apply to it.
+apply to them.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the grade files against their source, sign-off checks of the bench, coverage and mutants for the released and the patched RTL, both benches in four states, the bench's self-test (the thread-enable faults on the patched copy among them), the flow through placement, equivalence, the early sign-off and the floorplan check, for the 850 MHz strip and the 2:1 derivative |
+| `make ci` | the test command: the grade files against their source, sign-off checks of the bench, coverage and mutants for the released and the patched RTL, both benches in four states, the bench's self-test (the thread-enable faults on the patched copy among them), the flow through placement, equivalence, the early sign-off and the floorplan check, for the 850 MHz strip and both derivatives; the bench, coverage and mutants and the four-state bench on the 256x32 derivative's RTL |
 | `make final` | RTL to GDS under `build/GRADE/` |
 | `make global-route` | the layout through global routing, for seed and congestion trials |
 | `make eco` | the ECO stage on the routed layout |
@@ -711,10 +863,11 @@ apply to it.
 | `make changed-layers CHANGE=thread_enable` | the routing and cut layers whose signal wiring the change alters, as the change's mask count |
 | `CHANGE=thread_enable` | given to `views`, `views-update`, `signoff-scripts`, `path-report`, `power-report` and `picture`, judges the change in place of the base, in folders of its own |
 | `make bench-four-state-patched` | every listed run of the patched bench in the simulator, four-state |
-| `make grade-files`, `make grade-files-check` | write, or compare, the 900 MHz constraints and design description made from the 850 MHz ones |
-| `make picture` | the layout picture of the README (`doc/layout.png`, `doc/layout_900.png` for the 900 MHz grade, `doc/layout_900_2to1.png` for the derivative) |
+| `make grade-files`, `make grade-files-check` | write, or compare, the 900 MHz constraints and design descriptions and the 256x32 derivative's constraints and design description, made from the 850 MHz ones |
+| `make macro-set-final` | the final layout and netlist hold the build's macro set and no other macro (8 x 256x64 and 6 x 64x64, or 16 x 256x32 and 6 x 64x64) |
+| `make picture` | the layout picture of the README (`doc/layout.png`, `doc/layout_900.png` for the 900 MHz grade, `doc/layout_900_2to1.png` and `doc/layout_850_256x32.png` for the derivatives) |
 | `make checks-selftest` | every own sign-off script on its bad input |
-| `make check-floorplan`, `make check-selftest` | the placed layout against the floorplan and scan targets of its outline (4:1 strip or 2:1 derivative), and each own check on its bad inputs (for the derivative, bad macro rows, a 2.3:1 and a 27,210 um2 outline and a north pin moved south) |
+| `make check-floorplan`, `make check-selftest` | the placed layout against the floorplan and scan targets of its outline (4:1 strip, 2:1 derivative or the 256x32 derivative's 22-macro row), and each own check on its bad inputs (for the 2:1 derivative, bad macro rows, a 2.3:1 and a 27,210 um2 outline and a north pin moved south; for the 256x32 derivative, a counter channel of 5 um and two overlapping macros) |
 | `make bench-selftest` | the hazard and reset runs with the model comparison off, once for each fault |
 | `make bench-four-state` | every listed bench run in the project's simulator, four-state |
 
