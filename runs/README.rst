@@ -49,6 +49,7 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 29    66983a2   GDS, release     +28.6    0      +14.4    0         0      8,082       29-release-1.4.rst
 30    cc09a0c   GDS, trials      -        -      -        0 to 6    -      -           30-256x32-floorplan.rst
 31    9a83a53   GDS, sign-off    +27.9    0      +14.8    0         0      8,123       31-256x32-closure.rst
+32    9edcd01   GDS, release     +27.9    0      +14.8    0         0      8,123       32-release-1.5.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
 Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
@@ -79,7 +80,10 @@ derivative's). Runs 30 and 31 are of release 1.5, the 256x32 derivative
 of the 850 MHz grade: run 30 the overflow of its ten floorplan and clock
 trials after the repairs, from six tracks to none with the kept floorplan
 on seeds 1 to 3; run 31 its sign-off before the freeze, with the spare
-cells in the area. A dash is a figure that the run did not report.
+cells in the area; run 32 the release runs of both derivatives and both
+strip grades, base and change, whose figures equal runs 31, 26 and 28 (the
+row gives the 256x32 derivative's). A dash is a figure that the run did
+not report.
 Overflow is the global router's overflow in tracks before detailed routing
 (up to run 08 where its first route ends, from run 09 on after its last
 incremental route).

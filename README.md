@@ -104,15 +104,38 @@ a fresh clone of commit 9a83a53 with an empty home folder (run 31) passed
 derivative's views were not committed yet; every own sign-off script but
 `base-digest-check`, which had no digest yet, and the path report's margins
 passed. The views, the digest, the picture and the records of that build
-were then committed (commit 4daee4d). The release runs of the derivative,
-both strips and the 2:1 derivative from one checkout are still to be made
-(see the open items).
+were then committed (commit 4daee4d).
+
+The release runs (run 32), from one fresh checkout of commit 9edcd01 with
+an empty home folder, built the 256x32 derivative, both strip grades and
+the 2:1 derivative from synthesis: `make signoff MEMORY=256x32 THREADS=8
+SIGNOFF_FLAGS=--release`, `make signoff` of each strip grade and `make
+signoff GRADE=900 OUTLINE=2to1` with `--release`, with no more than two
+sign-off commands at once. Every configuration ended in `SIGNOFF PASS`:
+the 256x32 derivative (30 checks), each strip's base (30) and change (31)
+and the 2:1 derivative (30), with the lock, the committed views, the goals
+and the records compared. `base-digest-check` found the 256x32 derivative
+equal to `signoff/base_850_256x32.digest`, each strip base equal to its
+frozen digest of release 1.3 and the 2:1 derivative equal to its digest of
+release 1.4; `pins-check` found the 256x32 derivative's and each strip's
+pins equal to release 1.0's and the 2:1 derivative's equal to its own
+release 1.4 abstract; every other own sign-off script, `macro-set-final`
+among them, and the path report's margins passed for each configuration.
+Every figure of the 256x32 derivative equals run 31's, and those of the
+strips and of the 2:1 derivative equal runs 26 and 28, so the release 1.3
+and 1.4 tables below stand. `.ci/run` passed on a fresh clone of commit
+9edcd01 with an empty home folder (12 minutes); `make ci` now also checks
+the 256x32 derivative's constraints, runs its bench, coverage and mutants
+and its four-state bench, and takes it through placement, its floorplan
+check and self-tests, equivalence and the early sign-off. The commits after
+9edcd01 change only documents.
 
 ### Targets of the 256x32 derivative, release 1.5
 
-Figures of the derivative come from run 31 (commit 9a83a53). The last
-column gives the 850 MHz strip's base of release 1.3 (run 26). A dash is a
-figure that does not apply.
+Figures of the derivative come from run 32 (commit 9edcd01) and equal
+those of run 31 (commit 9a83a53), whose build was frozen. The last column
+gives the 850 MHz strip's base of release 1.3 (run 26). A dash is a figure
+that does not apply.
 
 | Target | Limit | 256x32 derivative | 850 MHz strip base, release 1.3 |
 |---|---|---|---|
@@ -142,18 +165,12 @@ figure that does not apply.
 | Coverage | >= 90% lines and branches | 100%, 99.2% (the derivative's RTL) | 100%, 99.2% |
 | Equivalence and RTL | the layout against the derivative's RTL | `equiv` and `rtl` pass | against the released RTL |
 | Hand-off views against the flat block | within 5 ps | largest 0.2 ps | largest 0.2 ps |
-| Frozen base | rebuilt equal to its digest | `signoff/base_850_256x32.digest` written from run 31's build | PASS against `signoff/base_850.digest` |
+| Frozen base | rebuilt equal to its digest | `base-digest-check` PASS against `signoff/base_850_256x32.digest` (run 32) | PASS against `signoff/base_850.digest` |
 
 ### Open items of release 1.5
 
-- The release runs of release 1.5 are not made yet: `make signoff
-  MEMORY=256x32 SIGNOFF_FLAGS=--release` and `make signoff` of each strip
-  grade and of the 2:1 derivative from one fresh checkout, with the
-  digests compared. Run 31 is a sign-off of the derivative before its
-  views were committed; the strip and 2:1 bases were rebuilt equal to
-  their digests after the build changes (run 30), not signed off again.
 - Hold at FF is +14.8 ps, 1.8 ps above the +13 ps reserve for a later
-  metal-only change (run 31).
+  metal-only change (runs 31 and 32).
 - The loops keep +110.5 and +108.9 ps against the strip's +119.7 and
   +126.0 ps, because the repairs hold them to the budget rather than the
   floorplan leaving them above it. The flow's own constraints
