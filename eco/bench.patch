@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 --- a/tb/fetch_predictor_env.sv
 +++ b/tb/fetch_predictor_env.sv
-@@ -171,6 +171,7 @@
+@@ -172,6 +172,7 @@
      longint    redirects;
      longint    records_taken;
      longint    write_records;
@@ -11,7 +11,7 @@
      longint    packets_taken;
      longint    ready_low_cycles;
      longint    window_start;
-@@ -810,6 +811,8 @@
+@@ -826,6 +827,8 @@
        redirects        = 0;
        records_taken    = 0;
        write_records    = 0;
@@ -20,7 +20,7 @@
        packets_taken    = 0;
        ready_low_cycles = 0;
        for (int index = 0; index < 6; index++)
-@@ -868,6 +871,11 @@
+@@ -890,6 +893,11 @@
      endfunction
  
      function void commit();
@@ -32,7 +32,7 @@
        model.step(drive);
  
        if (model.last_record_taken) begin
-@@ -931,6 +939,15 @@
+@@ -953,6 +961,15 @@
        push_record(make_packet(operation, enable, hash_seed));
      endfunction
  
@@ -58,7 +58,7 @@
        env.commit();
        ->cycle_end;
      end
-@@ -514,8 +515,10 @@
+@@ -603,8 +604,10 @@
          env.send_packet(2'd2, 1'b0, env.random_word());
        else if (forbidden)
          queue_record(env.random_record());
@@ -70,7 +70,7 @@
        step();
      end
      env.send_packet(2'd0, 1'b1, '0);
-@@ -746,10 +749,10 @@
+@@ -835,10 +838,10 @@
      wait_records(60);
      run(20);
  
@@ -83,7 +83,7 @@
      run(10);
      env.send_packet(2'd0, 1'b1, '0);
      run(30);
-@@ -1051,7 +1054,10 @@
+@@ -1140,7 +1143,10 @@
            operation = 2'(env.below(4));
            enable    = env.chance(700);
            hash_seed = env.chance(500) ? env.random_word() : model.seed;
@@ -95,7 +95,7 @@
          end
          env.credit_hold[0] = env.chance(50) ? !env.credit_hold[0] : env.credit_hold[0];
          step();
-@@ -1059,6 +1065,11 @@
+@@ -1148,6 +1154,11 @@
        env.credit_hold[0] = 1'b0;
      end
      env.expect_event(env.rule_count[1], "redirected pass selected");
@@ -107,7 +107,7 @@
    endtask
  
    // ==========================================================================
-@@ -1359,6 +1370,425 @@
+@@ -1448,6 +1459,425 @@
    endtask
  
    // ==========================================================================
@@ -533,7 +533,7 @@
    // Short run for the four-state simulator
    // ==========================================================================
  
-@@ -1434,6 +1864,7 @@
+@@ -1523,6 +1953,7 @@
        "random":           test_random();
        "forbidden_inputs": test_forbidden_inputs();
        "hazards":          test_hazards();

@@ -15,20 +15,21 @@
      bit [31:0]   seed_before;
      bit          reset_before;
  
-@@ -247,10 +248,11 @@
+@@ -248,11 +249,12 @@
        enable               = 1'b1;
        seed                 = '0;
        sweep_left           = 0;
 -      read_before          = 1'b0;
        seed_before          = '0;
        reset_before         = 1'b1;
+       newest_redirect      = 1'b0;
        for (int t = 0; t < 2; t++) begin
 +        thread_enable[t]   = 1'b1;
 +        read_before[t]     = 1'b0;
          running[t]         = 1'b0;
          waiting[t]         = 1'b0;
          selected_before[t] = 1'b0;
-@@ -325,7 +327,7 @@
+@@ -327,7 +329,7 @@
        block.exit_type = EXIT_NONE;
        block.successor = address + 46'd16;
  
@@ -37,7 +38,7 @@
          way0 = descriptors[0][set_of(address, seed_before)];
          way1 = descriptors[1][set_of(address, seed_before)];
          tag  = tag_of(address, seed_before);
-@@ -471,6 +473,7 @@
+@@ -473,6 +475,7 @@
        block_t       block1;
        bit           start_sweep;
        bit           enable_next;
@@ -45,7 +46,7 @@
        bit [31:0]    seed_next;
        bit           write_made;
        table_write_t new_write;
-@@ -537,6 +540,7 @@
+@@ -539,6 +542,7 @@
        // training cycle
        start_sweep = 1'b0;
        enable_next = enable;
@@ -53,7 +54,7 @@
        seed_next   = seed;
        write_made  = 1'b0;
        new_write   = '0;
-@@ -549,9 +553,12 @@
+@@ -551,9 +555,12 @@
                seed_next   = train_data[112:81];
                start_sweep = 1'b1;
              end
@@ -68,7 +69,7 @@
            if (train_data[12:10] == EXIT_CONDITIONAL)
              train_counters(train_data, train_path);
            if (makes_table_write(train_data)) begin
-@@ -589,8 +596,10 @@
+@@ -591,8 +598,10 @@
  
        // Sweep and configuration. A lookup in the cycle after a packet's
        // training cycle still reads the old tables, since no sweep was active
@@ -81,7 +82,7 @@
        seed_before = seed;
        if (sweep_now) begin
          sweep_left--;
-@@ -600,6 +609,7 @@
+@@ -602,6 +611,7 @@
        if (start_sweep || reset_before)
          sweep_left = SWEEP_CYCLES;
        enable = enable_next;

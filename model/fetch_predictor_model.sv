@@ -181,6 +181,7 @@ package fetch_predictor_model_pkg;
     // thread state
     bit          running [2];
     bit          waiting [2];
+    bit          newest_redirect;       // thread of the latest redirect taken
     bit          selected_before [2];
     bit [45:0]   next_start [2];
     bit [15:0]   history [2];
@@ -250,6 +251,7 @@ package fetch_predictor_model_pkg;
       read_before          = 1'b0;
       seed_before          = '0;
       reset_before         = 1'b1;
+      newest_redirect      = 1'b0;
       for (int t = 0; t < 2; t++) begin
         running[t]         = 1'b0;
         waiting[t]         = 1'b0;
@@ -509,7 +511,7 @@ package fetch_predictor_model_pkg;
       if (candidate[0] || candidate[1]) begin
         last_rule = 1;
         selected.valid  = 1'b1;
-        selected.thread = candidate[0] && candidate[1] ? credits[1] > credits[0] : candidate[1];
+        selected.thread = candidate[0] && candidate[1] ? !newest_redirect : candidate[1];
       end else if (urgent) begin
         last_rule = 2;
         write_selected = 1'b1;
@@ -639,6 +641,7 @@ package fetch_predictor_model_pkg;
         restore_address[redirect_thread] = in.redirect_address;
         restore_tag[redirect_thread]     = in.redirect_checkpoint;
         running[redirect_thread]         = 1'b1;
+        newest_redirect                  = redirect_thread;
       end
 
       // credits

@@ -108,6 +108,8 @@ module thread_select (
   logic [1:0] redirect_ready;
   logic [1:0] pass_ready;
   logic       prefer_thread1;
+  logic       newest_redirect;
+  logic       newest_redirect_q;
 
   always_comb begin
     for (int thread = 0; thread < 2; thread++) begin
@@ -119,7 +121,19 @@ module thread_select (
     end
   end
 
-  // Larger credit count first, thread 0 on a tie
+  // Thread of the latest redirect taken. redirect_pending marks a redirect
+  // taken in the previous cycle, and the port takes one redirect a cycle.
+  assign newest_redirect = redirect_pending[1] | (~redirect_pending[0] & newest_redirect_q);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      newest_redirect_q <= 1'b0;
+    end else begin
+      newest_redirect_q <= newest_redirect;
+    end
+  end
+
+  // Passes: larger credit count first, thread 0 on a tie
   assign prefer_thread1 = (credits[1] > credits[0]);
 
   always_comb begin
@@ -128,7 +142,8 @@ module thread_select (
     select_write  = 1'b0;
     if (|redirect_ready) begin
       select_pass   = 1'b1;
-      select_thread = redirect_ready[1] & (~redirect_ready[0] | prefer_thread1);
+      // Redirected passes: the thread whose latest redirect came first
+      select_thread = redirect_ready[1] & (~redirect_ready[0] | ~newest_redirect);
     end else if (queue_urgent) begin
       select_write  = 1'b1;
     end else if (|pass_ready) begin

@@ -89,6 +89,7 @@ package fetch_predictor_env_pkg;
     bit        random_records;
     int        write_one_in;
     bit        credit_hold [2];
+    bit        fetch_hold [2];
 
     // Self-test knobs, off in every listed run. judge_ports at 0 leaves the
     // cycle-by-cycle comparison out, so that a directed case's own checks
@@ -181,6 +182,8 @@ package fetch_predictor_env_pkg;
     longint    redirect_cycle [2];
     bit        redirect_open [2];
     bit        latency_exempt [2];
+    bit        credits_by_r2 [2];
+    int        bounded_held_passes;
     longint    last_delivery [2];
     bit        delivered_before [2];
     int        rule_count [6];
@@ -333,6 +336,11 @@ package fetch_predictor_env_pkg;
           worst_latency = latency;
         if (!latency_exempt[seen_thread] && latency > 6)
           fail($sformatf("first pass of thread %0d on the port %0d cycles after its redirect", seen_thread, latency));
+        if (credits_by_r2[seen_thread] && latency > 6)
+          fail($sformatf("first pass of thread %0d on the port %0d cycles after its redirect, with two credits by cycle r+2",
+                         seen_thread, latency));
+        if (credits_by_r2[seen_thread] && latency_exempt[seen_thread])
+          bounded_held_passes++;
         redirect_open[seen_thread] = 1'b0;
       end
 
@@ -583,6 +591,7 @@ package fetch_predictor_env_pkg;
         want_redirect[t]   = 1'b0;
         redirect_open[t]   = 1'b0;
         latency_exempt[t]  = 1'b0;
+        credits_by_r2[t]   = 1'b0;
         delivered_before[t] = 1'b0;
         last_of_valid[t]   = 1'b0;
         phantom[t]         = 0;
@@ -704,6 +713,11 @@ package fetch_predictor_env_pkg;
         order[0] = 1;
         order[1] = 0;
       end
+      // a thread whose fetch is held leaves the fetch unit to the other one
+      if (fetch_hold[order[0]]) begin
+        order[1] = order[0];
+        order[0] = 1 - order[1];
+      end
       thread = 1'(order[0]);
       taken  = 0;
       while (taken < fetch_width && may_fetch(thread)) begin
@@ -751,6 +765,7 @@ package fetch_predictor_env_pkg;
         redirect_open[thread]  = 1'b1;
         redirect_cycle[thread] = cycle;
         latency_exempt[thread] = credit_hold[thread] || credit_held[thread] > 0;
+        credits_by_r2[thread]  = 1'b0;
         redirects++;
       end
 
@@ -803,6 +818,7 @@ package fetch_predictor_env_pkg;
       directed_count    = 0;
       window_open       = 1'b0;
       worst_latency     = 0;
+      bounded_held_passes = 0;
       passes           = 0;
       blocks           = 0;
       one_block_passes = 0;
@@ -858,6 +874,12 @@ package fetch_predictor_env_pkg;
       if (checking && $isunknown({ports.predict_valid, ports.resolve_ready, ports.predict_thread,
                                   ports.predict_block1_valid}))
         fail("control output unknown");
+      // the bound of r+6 holds for a thread with two credits by cycle r+2,
+      // held credits or not (interface, section 7); the model's state is
+      // that of the start of this cycle
+      for (int t = 0; t < 2; t++)
+        if (redirect_open[t] && cycle == redirect_cycle[t] + 2)
+          credits_by_r2[t] = model.credits[t] >= 2 || !model.waiting[t];
       observe_outputs();
     endfunction
 
@@ -970,6 +992,7 @@ package fetch_predictor_env_pkg;
         pipe_limit[t]     = 40;
         resolve_enable[t] = 1'b1;
         credit_hold[t]    = 1'b0;
+        fetch_hold[t]     = 1'b0;
       end
       fetch_width          = 2;
       resolve_latency_min  = 6;

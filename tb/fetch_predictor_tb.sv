@@ -375,6 +375,86 @@ module fetch_predictor_tb;
     run(12);
   endtask
 
+  // Thread `late` is redirected in cycle r while the core holds back the
+  // credits of `held` or more of its fetched blocks and its fetch is held
+  // with the rest of its 16 blocks in the FTQ, so that its credits come
+  // back only with the flush in cycle r+1. The other thread is then
+  // redirected in each of the `others` cycles from r+1 on, every one of
+  // them redirect-waiting with more credits (or as many, for thread 0)
+  // than the late thread. The late thread has two credits by cycle r+2, so
+  // its first pass must be on the port by cycle r+6, and the other
+  // thread's by six cycles after its last redirect (interface, section 7).
+  // Judged on the design's own ports.
+  task automatic redirect_against_newer(bit late, int held, int others);
+    int     waited;
+    longint r;
+    longint last;
+    longint late_seen;
+    longint other_seen;
+    int     late_credits;
+    int     other_credits;
+
+    env.redirect_per_mille = 0;
+    run(20);
+    env.credit_hold[late] = 1'b1;
+    waited = 0;
+    while (env.credit_held[late] < held) begin
+      step();
+      if (++waited > 300)
+        env.fail($sformatf("%0d credits of thread %0d not held back", held, late));
+    end
+    env.fetch_hold[late] = 1'b1;
+    waited = 0;
+    while (model.credits[late] != 0 || model.refund[late] != 0
+           || (model.stage0.valid && model.stage0.thread == late)
+           || (model.stage1.valid && model.stage1.thread == late)) begin
+      step();
+      if (++waited > 100)
+        env.fail($sformatf("thread %0d kept credits with its fetch stopped", late));
+    end
+    env.expect_true(env.ftq_count[late] >= 2,
+                    $sformatf("thread %0d has %0d FTQ entries to flush", late, env.ftq_count[late]));
+
+    redirect(late, env.home_address(late), env.last_of[late].checkpoint);
+    r          = env.cycle;
+    last       = r;
+    late_seen  = 0;
+    other_seen = 0;
+    for (int offset = 1; offset <= others + 8; offset++) begin
+      if (offset <= others)
+        request_home(!late);
+      step();
+      if (offset <= others)
+        last = env.cycle;
+      // the model's credits at the start of cycle r+2
+      if (offset == 1) begin
+        late_credits  = model.credits[late];
+        other_credits = model.credits[!late];
+      end
+      if (env.port_valid && env.port_thread == late && late_seen == 0)
+        late_seen = env.cycle;
+      if (env.port_valid && env.port_thread == !late && env.cycle > last && other_seen == 0)
+        other_seen = env.cycle;
+    end
+    $display("redirect order: late %0d held %0d others %0d: credits %0d / %0d, late r+%0d, other last+%0d", late, held, others, late_credits, other_credits, late_seen - r, other_seen - last);
+    env.expect_true(late_credits >= 2,
+                    $sformatf("thread %0d has %0d credits in cycle r+2", late, late_credits));
+    env.expect_true(late ? other_credits >= late_credits : other_credits > late_credits,
+                    $sformatf("thread %0d has %0d credits in cycle r+2 against the late thread's %0d",
+                              !late, other_credits, late_credits));
+    env.expect_true(late_seen != 0 && late_seen <= r + 6,
+                    $sformatf("first pass of thread %0d on the port in cycle r+%0d, %0d redirects of thread %0d after it",
+                              late, late_seen == 0 ? -1 : late_seen - r, others, !late));
+    env.expect_true(other_seen != 0 && other_seen <= last + 6,
+                    $sformatf("first pass of thread %0d on the port %0d cycles after its last redirect",
+                              !late, other_seen == 0 ? -1 : other_seen - last));
+
+    env.fetch_hold[late]   = 1'b0;
+    env.credit_hold[late]  = 1'b0;
+    env.redirect_per_mille = 8;
+    run(20);
+  endtask
+
   task automatic test_redirects();
     block_t found;
     bit [45:0] call_site;
@@ -484,6 +564,15 @@ module fetch_predictor_tb;
     env.redirect_per_mille = 60;
     run(500);
     env.expect_event(env.rule_count[1], "redirected pass selected");
+
+    // a redirected thread with held-back credits against two to four
+    // back-to-back redirects of the other thread
+    for (int late = 1; late >= 0; late--)
+      for (int others = 2; others <= 4; others++) begin
+        redirect_against_newer(1'(late), 6, others);
+        redirect_against_newer(1'(late), 12, others);
+      end
+    env.expect_event(env.bounded_held_passes, "bound of r+6 applied with held credits");
   endtask
 
   // ==========================================================================

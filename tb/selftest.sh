@@ -33,6 +33,7 @@ faults=(
   "predict_valid_in_reset|predict_output.sv|+test=reset|mismatch on predict_valid in reset cycle"
   "reset_one_cycle|+reset=one_cycle|+test=reset|rst_n low for 1 cycle"
   "credit_without_entry|+credits=unowned|+test=reset|credits driven for thread . against 0 FTQ entries"
+  "redirect_order_by_credits|thread_select.sv|+test=redirects +judge=directed|first pass of thread . on the port in cycle r\\+[0-9]+, [0-9] redirects"
   "thread_enable_late|patched/thread_select.sv|$thread_enable|block of disabled thread . reads the tables"
   "sweep_skips_row_0|patched/train_pipeline.sv|$thread_enable|block in table row 0 misses after the sweep of an invalidate"
   "discard_wrong_thread|patched/train_pipeline.sv|$thread_enable|record trained while its thread is disabled is discarded"
