@@ -451,7 +451,7 @@ written.
      - medium
      - Both edges are stated in the Interface Definition (section 8.4 and
        the hazard table), and the integration notes tell the core to
-       enable a thread again only once it has no such block unresolved.
+       send no record of a block predicted while its thread was disabled.
        A metal-only change cannot mark those records.
      - Bench cases for a disable with writes queued and a re-enable with
        no-read blocks unresolved (``test=thread_enable``)

@@ -350,7 +350,8 @@ Interface Definition, section 9).
 
 ========================  =====================  =================  ==========================
 Cycle                     ``predict_valid`` and  ``resolve_ready``  Inputs taken
-                          ``predict_*`` data
+                          every other
+                          ``predict_*`` output
 ========================  =====================  =================  ==========================
 First with ``rst_n`` low  as registered at the   as registered at   none
                           end of the cycle       the end of the
@@ -368,8 +369,7 @@ the fetch target queue ignores ``predict_valid`` in every cycle with
 ``rst_n`` low. At the end of every such cycle both credit counts are set to
 16. After the reset both threads are idle, all checkpoints are empty, the
 prediction enable is 1 and the hash seed is 0. A redirect taken in cycle z
-puts its first pass on the port in cycle z+4, unless the other thread's
-redirect delays it. Because the macros power up
+puts its first pass on the port in cycle z+4. Because the macros power up
 with random contents, a sweep runs in cycles z+1 to z+256, passes in that
 time predict full blocks, and records trained in it are discarded.
 
@@ -858,9 +858,9 @@ A record of a block that was predicted while its thread was disabled, and
 that trains after the thread is enabled again, trains as a miss to way 0
 with counters 0, as a record of a block predicted during a sweep does. It
 can evict a descriptor of the other thread and move shared counters. The
-core must therefore enable a thread again only once no block of that
-thread that was predicted while it was disabled is unresolved: each has
-been resolved, or flushed by a redirect, so that its record is never sent.
+core therefore sends no record of a block that was predicted while its
+thread was disabled, the blocks looked up in the enable packet's training
+cycle t and in t+1 included (Interface Definition, section 8.4).
 
 11.3 Spare cells
 ----------------

@@ -78,10 +78,12 @@ A redirect is taken in every cycle in which ``redirect_valid`` is high and
 ``resolve_valid``, ``resolve_ready`` and ``rst_n`` are all high. Credits are
 taken in every cycle in which ``rst_n`` is high. There is no handshake on the
 prediction link: a pass is delivered in every cycle with ``predict_valid``
-high, and the FTQ must have room for it, which the credits guarantee.
+high, and the FTQ must have room for it, which the credits guarantee. The
+sender may change or withdraw a record or packet that was not taken.
 
-While ``predict_valid`` is low, the ``predict_*`` data outputs keep the values
-of the last delivered pass (all zero after reset). In a delivered pass with
+While ``predict_valid`` is low, every ``predict_*`` output other than
+``predict_valid`` keeps the values of the last delivered pass (all zero
+after reset). In a delivered pass with
 ``predict_block1_valid`` low, every ``predict_block1_*`` data output is zero.
 In functional mode ``scan_enable`` is low and ``scan_in`` is not used.
 ``scan_out`` is tied low in the RTL and shows the last flip-flop of each scan
@@ -225,8 +227,9 @@ at the set, and ``c0``, ``c1``, ``c2`` the counters at the three indices.
   hit, way 0 is used, for the successor, the exit fields and the reported
   way. Both ways can hold one block, because a table write goes to the way
   that its record names without reading the table (section 8.3): a block
-  predicted twice as a miss before its first record lands names a
-  different victim way each time.
+  predicted twice as a miss before its first record lands can name a
+  different victim way each time, when another record fills a way of the
+  set in between.
 - The vote is taken when at least two of the three counters are 2 or 3.
 - The victim way on a miss is way 0 if ``d0`` is invalid, else way 1 if
   ``d1`` is invalid, else way 1 if ``d1.replacement < d0.replacement``, else
@@ -349,10 +352,11 @@ following definitions hold in cycle c.
 The slot is given by the first rule that applies.
 
 1. A redirect-waiting thread with ``C_T`` of 2 or more. When both threads
-   qualify, the one with the larger ``C_T``, and thread 0 on a tie.
+   qualify, the one whose latest redirect was taken first.
 2. An urgent table write that is not held.
 3. A ready thread. When both are ready, the one with the larger ``C_T``
-   (fewer FTQ entries), and thread 0 on a tie.
+   (fewer FTQ entries, passes in flight and credits not yet returned), and
+   thread 0 on a tie.
 4. The table write at the head of the queue, unless held.
 5. Nothing.
 
@@ -421,8 +425,11 @@ handled as above. Redirects of both threads can be waiting in the same
 cycle, and rule 1 of section 6.2 then orders them.
 
 With an FTQ that meets section 11, the first two blocks after a redirect
-taken in cycle r are on the port in cycle r+4, and no later than cycle r+6
-when credits or the other thread's redirect delay the pass.
+of T taken in cycle r are on the port in cycle r+4, and no later than cycle
+r+6 when T has two credits by cycle r+2. A redirected pass reserves two
+credits and waits for them. The other thread's redirect delays T's pass by
+one cycle at most: a redirect of it taken after T's is served after T's
+(rule 1 of section 6.2).
 
 8. Training and configuration
 =============================
@@ -435,7 +442,7 @@ cycle. In the training cycle a packet is applied, and a record is either
 discarded (a sweep is active in that cycle, or the record's thread is
 disabled in it) or used as the following sections give. Its path history
 is read from thread ``thread``'s checkpoint ``checkpoint``, as written up to
-the end of the cycle before the training cycle.
+the end of the cycle before the training cycle. A block needs no record.
 
 ``resolve_ready`` is high in cycle c unless ``rst_n`` was low in cycle c-1
 or ``Q + W`` is more than 3. It comes from registers, so it falls only in the
@@ -540,7 +547,7 @@ hash seed           0      ``s`` of section 4
 ``rst_n`` high after it was low.
 
 - In cycle z every output is at its reset value: ``predict_valid``,
-  ``resolve_ready`` and every ``predict_*`` data output are 0. Every credit
+  ``resolve_ready`` and every other ``predict_*`` output are 0. Every credit
   count is 16, both threads are idle, all checkpoints are empty, the
   prediction enable and both thread enables are 1, and the seed is 0.
 - A redirect or credits on the port in cycle z are taken. A redirect taken
@@ -578,7 +585,9 @@ Redirect and a pass of its thread          Section 7: passes that would reach
 selected two cycles, one cycle or in the   the port after the redirect cycle
 redirect cycle                             are dropped and refunded.
 Redirect and a pass on the port in the     That pass is delivered. The FTQ
-same cycle                                 flushes it with the rest.
+same cycle                                 flushes it with the rest. It may
+                                           hold the block that the redirect
+                                           names.
 Redirect and a table write slot            A redirected thread is served ahead
                                            of every table write, urgent ones
                                            too.
@@ -634,7 +643,8 @@ The predictor relies on the following behavior of its neighbors.
   predicted one, together with the blocks that its unused credits allow,
   number at most 64. The core keeps this by holding back credits. Every
   redirect and record then names a checkpoint that has not been reused. A
-  redirect before the thread's first prediction may name any checkpoint.
+  redirect of a thread that has had no block looked up since reset may
+  name any checkpoint.
 - ``rst_n`` is held low for at least two cycles.
 
 12. Known limits
@@ -642,5 +652,8 @@ The predictor relies on the following behavior of its neighbors.
 
 A redirect carries no exit type. A call or return in a block that the table
 did not know is therefore not repaired, and the next return of that thread
-can mispredict. Blocks whose target differs from the start address in bits
-47..40 are never written into the table.
+can mispredict. A redirect restores only the stack's pointer, count and
+top (section 7, item 3), so an entry below the top that a wrong path
+overwrote (two pops, then a push) stays overwritten, and a later return of
+a block that the table knew can mispredict. Blocks whose target differs
+from the start address in bits 47..40 are never written into the table.

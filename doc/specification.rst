@@ -41,8 +41,9 @@ Clock                                ``clk``, 1176 ps (850 MHz), one domain
 Scan shift clock                     10 ns (100 MHz), mode ``shift`` only
 Throughput, both threads active      1.8 blocks per cycle or more, training
                                      included
-Lookup spacing per thread            2 cycles
-Redirect to first two blocks         4 cycles, at most 6
+Lookup spacing per thread            2 cycles at least
+Redirect to first two blocks         4 cycles, at most 6 when the thread
+                                     has two credits by cycle r+2
 Fetch-block table                    1024 descriptors, two ways, per copy
 Direction counters                   3 banks of 2048 two-bit counters per copy
 Return stack                         RETURN_STACK_DEPTH entries per thread
@@ -78,7 +79,12 @@ A redirect on the port in cycle r is registered at the end of cycle r. In
 cycle r+1 its checkpoint is restored and copy A's indices are hashed, copy A
 is read in r+2, copy B in r+3, and both blocks are on the port in r+4. The
 limit of 6 cycles leaves one cycle for a late credit return and one for the
-other thread's redirect.
+other thread's redirect. Of two redirect-waiting threads the selector
+serves the one whose latest redirect was taken first, so the other
+thread's redirect costs one cycle at most, however many follow it; one
+register bit holds the thread of the latest redirect. A redirected pass
+reserves two credits, so the limit holds when the thread has two credits
+by cycle r+2.
 
 4. Units
 ========
@@ -182,8 +188,8 @@ the Interface Definition, sections 3 to 8. The choices behind them are these.
   changes a descriptor also enters a table-write queue of four entries, and
   a queued write takes one pass slot, ahead of a new pass once it has waited
   8 cycles, but never ahead of a redirected thread. ``resolve_ready`` drops
-  only in reset and while the queue could overflow, so the link takes one
-  record in every cycle.
+  only in reset and while the queue could overflow, so the link takes a
+  record in every cycle while few records write the table.
 - Each table write takes one copy A slot, which is one pass of two blocks,
   so with w table writes per cycle the block delivers 2(1 - w) blocks per
   cycle. The throughput of 1.8 blocks per cycle therefore holds while at
@@ -451,8 +457,12 @@ A redirect carries no exit type, so a call or return in a block that the
 table did not know leaves the return stack as predicted, and the next return
 of that thread can mispredict. A target whose bits 47..40 differ from its
 block's start address cannot be held in the table, so such blocks are never
-written. ``resolve_ready`` comes from registers, so it falls only in the
-second cycle of a reset. No record is taken while ``rst_n`` is low.
+written. A redirect restores only the stack's pointer, count and top
+(Interface Definition, section 7, item 3), so an entry below the top that
+a wrong path overwrote (two pops, then a push) stays overwritten, and a
+later return of a block that the table knew can mispredict.
+``resolve_ready`` comes from registers, so it falls only in the second
+cycle of a reset. No record is taken while ``rst_n`` is low.
 
 A block predicted while its thread was disabled is a no-read block, and its
 record carries hit 0, way 0 and counters 0. If that record trains after the
@@ -776,14 +786,14 @@ module name and ports, and its build copies it over the patched copy's
 ``word0.u_macro`` and ``word1.u_macro`` under the wrapper, for instance
 ``u_copy_a.u_table.way0_half0.word1.u_macro``.
 
-========================================  ==========================  =====  ===========================
-Macros                                    Shape                       Count  Use
-========================================  ==========================  =====  ===========================
-``u_copy_{a,b}.u_table.way{0,1}_half{0,1}  fakeram7_256x32, 8.36 x     16     word 0 and word 1 of one
-.word{0,1}.u_macro``                      42.0 um                            row
-``u_copy_{a,b}.u_counters.bank{0,1,2}     fakeregfile_64x64, 8.36 x   6      as in the strip
-.u_macro``                                28.0 um
-========================================  ==========================  =====  ===========================
+============================================  ==========================  =====  ===========================
+Macros                                        Shape                       Count  Use
+============================================  ==========================  =====  ===========================
+``u_copy_{a,b}.u_table.way{0,1}_half{0,1}``   fakeram7_256x32, 8.36 x     16     word 0 and word 1 of one
+``.word{0,1}.u_macro``                        42.0 um                            row
+``u_copy_{a,b}.u_counters.bank{0,1,2}``       fakeregfile_64x64, 8.36 x   6      as in the strip
+``.u_macro``                                  28.0 um
+============================================  ==========================  =====  ===========================
 
 The project's simulation model of the 256x32 macro
 (``memories/256x32/fakeram7_256x32.v``) behaves as the 256x64 model does:

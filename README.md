@@ -487,7 +487,7 @@ unless the row says otherwise, and equal those of run 25.
 | Macros | 8 x 256x64, 6 x 64x64; no withdrawn 256x128 | 14 as specified, 0 withdrawn | the same |
 | Routing layers | signals M2 to M7 | 0 signal wires above M7 | 0 signal wires above M7 |
 | Throughput, both threads, training | >= 1.8 blocks per cycle | 1.863 | 1.863 |
-| Redirect to first two blocks, lookup spacing | <= 6 cycles; 2 cycles a thread | asserted in every bench run | asserted in every run of the patched bench |
+| Redirect to first two blocks, lookup spacing | <= 6 cycles when the thread has two credits by cycle r+2; 2 cycles a thread at least | asserted in every bench run where credits were returned; missed by this release's selection rule with held credits and back-to-back redirects of the other thread (Release 1.6) | the same, patched bench |
 | Scan chains | 8, every flip-flop | 8 chains of 1,834 and 1,835; 14,679 flip-flops shifted, 8 spare among them | the same |
 | Cells | <= 100,000 synthesized | 29,456 synthesized; 36,901 placed, and 856 spare cells apart | 29,533 synthesized from the patched RTL; the base's cells |
 | Spare cells | every logic cell within 20 um of a group | 47 groups and 8 flops; farthest 17.85 um (`make spare-report`) | 32 used: 3 flops, 18 gates, 11 buffers |
@@ -613,8 +613,8 @@ figures equal those of run 16.
 | Macro clock spread (loop budget) | <= 40 ps | 20.7 ps | 21 |
 | Global routing overflow | 0 at its end | 0 (seed 1; seeds 2 and 3 in open items) | 21 |
 | Throughput, both threads, training | >= 1.8 blocks per cycle | 1.863 | 21 |
-| Redirect to first two blocks | <= 6 cycles | 4 to 5 cycles (asserted in every run) | 21 |
-| Lookup spacing per thread | 2 cycles | asserted in every run | 21 |
+| Redirect to first two blocks | <= 6 cycles when the thread has two credits by cycle r+2 | 4 to 5 cycles where credits were returned (asserted in every run); missed by this release's selection rule with held credits and back-to-back redirects of the other thread (Release 1.6) | 21 |
+| Lookup spacing per thread | 2 cycles at least | asserted in every run | 21 |
 | SLVT share | <= 35% of instances (specification), <= 3.0% (release 1.1) | 0.84% | 21 |
 | Standard-cell leakage at SS, workload states | <= 0.30 mW (release 1.1) | 0.144 mW | 21 (`make power-report`) |
 | Standard-cell power on the workload at SS | <= 6.5 mW (release 1.1) | 6.377 mW | 21 (`make power-report`) |
@@ -689,8 +689,8 @@ Each figure names the run in `runs/` and the commit that gave it.
 | Macro clock spread (loop budget) | <= 40 ps | 20.7 ps | 16, 6805365 |
 | Global routing overflow | 0 at its end | 0 (seed 1; seeds 2 and 3 in open items) | 16, 6805365 |
 | Throughput, both threads, training | >= 1.8 blocks per cycle | 1.863 | 16, 6805365 |
-| Redirect to first two blocks | <= 6 cycles | 4 to 5 cycles (asserted in every run) | 16, 6805365 |
-| Lookup spacing per thread | 2 cycles | asserted in every run | 16, 6805365 |
+| Redirect to first two blocks | <= 6 cycles when the thread has two credits by cycle r+2 | 4 to 5 cycles where credits were returned (asserted in every run); missed by this release's selection rule with held credits and back-to-back redirects of the other thread (Release 1.6) | 16, 6805365 |
+| Lookup spacing per thread | 2 cycles at least | asserted in every run | 16, 6805365 |
 | SLVT share | <= 35% of instances (specification), <= 3.0% (release 1.1) | 0.84% | 16, 6805365 |
 | Static IR drop per rail at SS | <= 3% | 0.77% (4.9 mV) | 16, 6805365 |
 | Withdrawn 256x128 instances | 0 | 0 | 16, 6805365 |
