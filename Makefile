@@ -1113,6 +1113,10 @@ endif
 	    > $(CHECKS)/selftest/macro_pin_delay.log 2>&1 || true
 	grep -qE '^hold buffer at $(subst .,\.,$(FAULT_MACRO_B))/ce_in: .* u_copy_b\._9686_ HB1 ' $(CHECKS)/selftest/macro_pin_delay.log
 	grep -q '^FAIL: $(FAULT_DELAY_PINS) macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_delay.log
+	$(call macro_pin_hold,tests/cases/mux_inverter_into_buffer.tcl) > $(CHECKS)/selftest/macro_pin_mux_cell.log 2>&1 || true
+	grep -E '^fault: ' $(CHECKS)/selftest/macro_pin_mux_cell.log
+	grep -qE '^hold buffer at .* BUF <- ' $(CHECKS)/selftest/macro_pin_mux_cell.log
+	grep -qE '^FAIL: [0-9]+ macro address or enable pins have a hold buffer' $(CHECKS)/selftest/macro_pin_mux_cell.log
 	@echo "checks-selftest: every own sign-off script failed on its bad input" 
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves

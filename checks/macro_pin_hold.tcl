@@ -22,7 +22,9 @@
 # cell, is therefore counted as a hold buffer. A cell of the placed path is
 # found again by its name, since the repairs may resize it into another
 # family of the same function (an inverter into a clock inverter); such
-# cells are listed.
+# cells are listed. A cell of the synthesized mux is likewise found by its
+# name when the repairs have resized it into a family of the same function;
+# it is listed as a resized mux cell and is not counted.
 
 set loop_pins      {addr_in ce_in we_in raddr_in waddr_in ren_in wen_in}
 # 14 macros and 164 pins in the strips, 22 and 244 in the 256x32 derivative
@@ -75,6 +77,33 @@ proc family {master} {
 
 proc label {cell} {
     return [list [$cell getName] [family [[$cell getMaster] getName]]]
+}
+
+# Families of one function, into which the repairs may resize a cell
+set same_function {{INV CKINVDC}}
+
+proc same_function {a b} {
+    if {$a eq $b} {
+        return 1
+    }
+    foreach group $::same_function {
+        if {[lsearch -exact $group $a] >= 0 && [lsearch -exact $group $b] >= 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Index in a list of labels of the cell of that name and of the same
+# function, or -1
+proc find_label {labels cell} {
+    lassign $cell name kind
+    foreach index [lsearch -all -index 0 -exact $labels $name] {
+        if {[same_function [lindex $labels $index 1] $kind]} {
+            return $index
+        }
+    }
+    return -1
 }
 
 # Cells from the pin back to the first one with other than one data input
@@ -154,7 +183,9 @@ puts "synthesized netlist: [dict size $mux] address and enable pins"
 
 # {after rebuilt missing}: the cells between each pin and its mux
 # ({pin {cells}}), the mux of each pin whose mux the repairs have rebuilt,
-# and the path of each pin that reaches no mux
+# and the path of each pin that reaches no mux. Cells of the synthesized
+# mux that the repairs resized into a family of the same function go to
+# ::mux_resized.
 proc cells_after_mux {block} {
     set after   {}
     set rebuilt {}
@@ -174,9 +205,15 @@ proc cells_after_mux {block} {
         }
         dict set after $pin {}
         foreach cell [lrange $path 0 end-1] {
-            if {[lsearch -exact $own $cell] < 0} {
-                dict lappend after $pin $cell
+            if {[lsearch -exact $own $cell] >= 0} {
+                continue
             }
+            set index [find_label $own $cell]
+            if {$index >= 0 && ![string match HB* [lindex $cell 1]]} {
+                dict set ::mux_resized [lindex $cell 0] "[lindex $own $index 1] to [lindex $cell 1]"
+                continue
+            }
+            dict lappend after $pin $cell
         }
     }
     return [list $after $rebuilt $missing]
@@ -186,6 +223,7 @@ proc chain {cells} {
     return [join [lmap cell $cells {join $cell " "}] " <- "]
 }
 
+set mux_resized {}
 lassign [cells_after_mux [read_layout $::env(PLACED_DEF)]] placed rebuilt missing
 if {[dict size $missing]} {
     puts "FAIL: [dict size $missing] address and enable pins of the placed layout reach no mux"
@@ -201,6 +239,7 @@ if {[info exists ::env(EXTRA)] && $::env(EXTRA) ne ""} {
     }
 }
 
+set mux_resized {}
 lassign [cells_after_mux $layout_block] final rebuilt missing
 
 # ---------------------------------------------------------------------------
@@ -255,8 +294,12 @@ puts "FIGURE macro_loop_cells_after_mux [dict size $repeaters]"
 dict for {name change} $resized {
     puts "resized into another family on a loop path: $name, $change"
 }
+dict for {name change} $mux_resized {
+    puts "mux cell resized into another family of its function: $name, $change"
+}
 puts "FIGURE macro_loop_cells_added_after_placement [dict size $added]"
 puts "FIGURE macro_loop_cells_resized_to_other_family [dict size $resized]"
+puts "FIGURE macro_loop_mux_cells_resized [dict size $mux_resized]"
 puts "FIGURE macro_loop_pins_mux_rebuilt [dict size $rebuilt]"
 puts "FIGURE macro_loop_pins_without_mux [dict size $missing]"
 puts "FIGURE macro_loop_pins_with_hold_buffer $flagged"
