@@ -228,7 +228,7 @@ $(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl 
     flow/loop_nets.tcl $(OUTLINE_CTS_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/route.sum,flow/grt_pre.tcl $(OUTLINE_ROUTE_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/final.sum,flow/final_report.tcl))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tcl $(OUTLINE_ECO_FILES)))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tcl constraints/repair.sdc $(OUTLINE_ECO_FILES)))
 
 # ============================================================================
 # Macro set
@@ -392,7 +392,7 @@ eco-selftest: $(RESULTS)/6_final.gds
 	{ echo "source $(CURDIR)/$(FUNC_SDC)"; \
 	  echo "set_clock_uncertainty -setup 120 [get_clocks clk]"; \
 	  echo "set_clock_uncertainty -hold 24 [get_clocks clk]"; } > $(ECO_TEST)/tight.sdc
-	$(MAKE) --no-print-directory eco ECO_VARIANT=eco_selftest FLOW_SDC_FILE=$(ECO_TEST)/tight.sdc \
+	$(MAKE) --no-print-directory eco ECO_VARIANT=eco_selftest FLOW_SDC_FILE=$(ECO_TEST)/tight.sdc ECO_SDC_FILE=$(ECO_TEST)/tight.sdc \
 	    > $(ECO_TEST)/eco.log 2>&1 || { tail -20 $(ECO_TEST)/eco.log; exit 1; }
 	grep -E '^(eco:|  [a-z]+ +-?[0-9])' $(ECO_TEST)/eco.log
 	grep -qE '^eco: done, [1-9][0-9]* cells added' $(ECO_TEST)/eco.log

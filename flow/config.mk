@@ -199,6 +199,21 @@ ifeq ($(GRADE),900)
 export RECOVERY_LOOP_MARGIN  = $(RECOVERY_SETUP_MARGIN)
 endif
 
+# The ECO reads ECO_SDC_FILE. In the 850 MHz strip that is the functional
+# constraints with the loop budget (+100 ps) as a maximum delay on each loop
+# (constraints/repair.sdc), so that the ECO repairs a loop under its budget
+# as it repairs any path under its margin. After the selection change the
+# routed strip came out with loop B to A at +98.1 ps, its last stage an
+# INVx1 driving 10.8 fF at 118 ps of slew, and the ECO, blind to the
+# budget, left it at +97.7 ps (run 33). A loop cell reads 80 ps less slack
+# under those constraints, so the power recovery keeps it at 30 ps, which
+# is the 110 ps above on the clock's own check.
+export ECO_SDC_FILE          = $(FLOW_SDC_FILE)
+ifeq ($(GRADE),850)
+export ECO_SDC_FILE          = $(PROJECT_DIR)/constraints/repair.sdc
+export RECOVERY_LOOP_MARGIN  = 30
+endif
+
 # Slack beyond the repairs' target goes back for power. Without it, the
 # 900 MHz grade drew 7.03 mW on the workload against its 6.90 mW, most of
 # the rise in the buffers of the placement repair (run 18), and the 850 MHz

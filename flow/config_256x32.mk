@@ -61,4 +61,5 @@ export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -no_gate_clones
 # 80 ps less slack there, so the ECO's power recovery keeps it at 30 ps,
 # which is the strip's 110 ps on the clock's own check.
 export FLOW_SDC_FILE         = $(PROJECT_DIR)/constraints/repair_256x32.sdc
+export ECO_SDC_FILE          = $(FLOW_SDC_FILE)
 export RECOVERY_LOOP_MARGIN  = 30

@@ -17,7 +17,7 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
+read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -255,7 +255,7 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $out/eco.spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
+read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[census after "checks after the repair"]} {
     puts "eco: violations remain after the repair"
