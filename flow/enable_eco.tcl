@@ -465,6 +465,26 @@ proc thread_pair {members x y {filter {}}} {
             puts [format "enable eco: thread net %s, slack %.1f ps" [$net getName] [net_slack $net]]
         }
     }
+
+    # So does a polarity whose best net has less setup slack than
+    # ENABLE_ECO_SLACK_FLOOR where the other has that much: a buffer beside
+    # a driver still loads the net. On the 900 MHz base of the selection
+    # change, the inverted record thread (28.1 ps, an SDFHx1 at 120 ps of
+    # slew) lost 37.5 ps to its spare buffer and missed setup at SS by
+    # 9.4 ps on its way to copy A's counter bank, while the other polarity
+    # kept 379 ps.
+    set floor $::env(ENABLE_ECO_SLACK_FLOOR)
+    if {$positive ne "NULL" && $negative ne "NULL"} {
+        if {[net_slack $negative] < $floor && [net_slack $positive] >= $floor} {
+            puts [format "enable eco: thread net %s under the floor, inverted from %s" \
+                [$negative getName] [$positive getName]]
+            set negative NULL
+        } elseif {[net_slack $positive] < $floor && [net_slack $negative] >= $floor} {
+            puts [format "enable eco: thread net %s under the floor, inverted from %s" \
+                [$positive getName] [$negative getName]]
+            set positive NULL
+        }
+    }
     if {$positive eq "NULL"} {
         set positive [gate INV $x $y eco_[$negative getName]_n [list A [tap $negative $x $y]]]
     }
