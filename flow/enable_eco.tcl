@@ -397,11 +397,29 @@ proc tap {net x y} {
 }
 
 # A register's output with the given polarity (1 as its QN) for a load at a
-# place, from the member of its family that pick chooses
+# place, from the member of its family that pick chooses. Where that member
+# keeps less setup slack than ENABLE_ECO_SLACK_FLOOR and the other polarity
+# has that much, the output comes from the other through a spare inverter,
+# as for the thread signal: on the 900 MHz base of the selection change,
+# the buffer on packet bit 112's net at 29.4 ps took the worst path at SS
+# from +27.3 to +11.8 ps. One inverter serves every such load of a net.
+set ::inverted {}
 proc register_out {inst polarity x y} {
-    set net [pick [family [pin_net $inst QN]] $polarity $x $y]
+    set members [family [pin_net $inst QN]]
+    set net [pick $members $polarity $x $y]
     if {$net eq "NULL"} {
         error "enable eco: no net of [$inst getName]'s output with polarity $polarity"
+    }
+    if {[net_slack $net] < $::env(ENABLE_ECO_SLACK_FLOOR)} {
+        set other [pick $members [expr {!$polarity}] $x $y]
+        if {$other ne "NULL" && [net_slack $other] >= $::env(ENABLE_ECO_SLACK_FLOOR)} {
+            set name [$other getName]
+            if {![dict exists $::inverted $name]} {
+                puts [format "enable eco: %s under the floor, inverted from %s" [$net getName] $name]
+                dict set ::inverted $name [gate INV $x $y eco_${name}_inv [list A [tap $other $x $y]]]
+            }
+            return [dict get $::inverted $name]
+        }
     }
     tap $net $x $y
 }
