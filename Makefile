@@ -197,7 +197,7 @@ LAYOUT_STAMPS := $(FLOW_WORK)/stamps
 # derivative's own macro row, SRAM grid and macro clock branch
 OUTLINE_FLOORPLAN_FILES := $(if $(filter 2to1,$(OUTLINE)),flow/macro_place_2to1.tcl) \
     $(if $(filter 256x32,$(MEMORY)),flow/macro_place_256x32.tcl flow/pdn_256x32.tcl)
-OUTLINE_PLACE_FILES     := $(if $(filter 2to1,$(OUTLINE)),flow/pins_2to1.tcl)
+OUTLINE_PLACE_FILES     := $(if $(filter 2to1,$(OUTLINE)),views/release-1.4/fetch_predictor_900_2to1.lef)
 OUTLINE_CTS_FILES       := $(if $(filter 256x32,$(MEMORY)),flow/cts_pre_256x32.tcl constraints/repair_256x32.sdc)
 OUTLINE_ECO_FILES       := $(if $(filter 256x32,$(MEMORY)),constraints/repair_256x32.sdc)
 OUTLINE_ROUTE_FILES     := $(if $(filter 2to1,$(OUTLINE)),flow/grt_pre_2to1.tcl)

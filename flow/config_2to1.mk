@@ -39,11 +39,15 @@ export MACRO_ROW_GAP         = 2.16
 # Pins
 # ============================================================================
 
-# Each signal pin keeps its edge and layers of the strip, and is placed
-# next to the logic that drives or first registers it, after the first
-# global placement. The clock stands at the middle of the west edge.
-export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins_2to1.tcl
-export PIN_REFERENCE_LEF     =
+# Integrators have placed the derivative's abstract of release 1.4, so
+# every signal pin keeps the layer and shape that it has there
+# (views/release-1.4/), as the strip's pins keep release 1.0's. Release 1.4
+# placed them with flow/pins_2to1.tcl, which gives each pin its edge and
+# layers and lets the pin placer put it next to its logic; on the netlist
+# of the selection change that script moved 424 of the 433 pins (run 33),
+# so the build no longer runs it.
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
+export PIN_REFERENCE_LEF     = $(PROJECT_DIR)/views/release-1.4/fetch_predictor_900_2to1.lef
 
 # ============================================================================
 # Routing

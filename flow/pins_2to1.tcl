@@ -10,6 +10,11 @@
 # pin placer of the flow then puts every other pin along its edge next to
 # the logic that drives or first registers it, from the first global
 # placement.
+#
+# Release 1.4 placed the derivative's pins with this script (commit
+# 8dcd237), and integrators have placed the abstract it gave
+# (views/release-1.4/). The build now keeps every pin as in that abstract
+# with flow/pins.tcl (flow/config_2to1.mk) and no longer runs this script.
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set die   [$block getDieArea]
