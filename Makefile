@@ -228,7 +228,7 @@ $(eval $(call stamp,$(LAYOUT_STAMPS)/cts.sum,flow/cts_pre.tcl flow/cts_post.tcl 
     flow/loop_nets.tcl $(OUTLINE_CTS_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/route.sum,flow/grt_pre.tcl $(OUTLINE_ROUTE_FILES)))
 $(eval $(call stamp,$(LAYOUT_STAMPS)/final.sum,flow/final_report.tcl))
-$(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tcl constraints/repair.sdc $(OUTLINE_ECO_FILES)))
+$(eval $(call stamp,$(LAYOUT_STAMPS)/eco.sum,flow/eco.tcl flow/power_recovery.tcl constraints/repair.sdc constraints/repair_900.sdc $(OUTLINE_ECO_FILES)))
 
 # ============================================================================
 # Macro set

@@ -214,6 +214,13 @@ export ECO_SDC_FILE          = $(PROJECT_DIR)/constraints/repair.sdc
 export RECOVERY_LOOP_MARGIN  = 30
 endif
 
+# In the 900 MHz strip the ECO keeps 40 ps more on the paths from the
+# packet's thread-enable bits, which the metal-only change loads
+# (constraints/repair_900.sdc).
+ifeq ($(GRADE),900)
+export ECO_SDC_FILE          = $(PROJECT_DIR)/constraints/repair_900.sdc
+endif
+
 # Slack beyond the repairs' target goes back for power. Without it, the
 # 900 MHz grade drew 7.03 mW on the workload against its 6.90 mW, most of
 # the rise in the buffers of the placement repair (run 18), and the 850 MHz

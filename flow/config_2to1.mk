@@ -49,6 +49,10 @@ export MACRO_ROW_GAP         = 2.16
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
 export PIN_REFERENCE_LEF     = $(PROJECT_DIR)/views/release-1.4/fetch_predictor_900_2to1.lef
 
+# The derivative carries the thread enables in its base layers, so its ECO
+# reads the functional constraints alone
+export ECO_SDC_FILE          = $(FLOW_SDC_FILE)
+
 # ============================================================================
 # Routing
 # ============================================================================
