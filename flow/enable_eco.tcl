@@ -673,24 +673,47 @@ if {[llength $write_parity] != 1} {
 }
 puts "enable eco: table write [$table_write getName] is the [expr {$write_parity ? {inverted} : {true}}] write"
 
-# Queue: every load of the table write but resolve_ready's gate, which takes
-# the write of a kept record: write & enable, or ~write | ~enable where the
-# net is the inverted write
-set write_loads {}
-foreach pin [$table_write getITerms] {
-    if {[$pin isInputSignal] && [$pin getInst] ne $ready_gate} {
-        lappend write_loads $pin
+# Queue: every load of the table write but resolve_ready's gate takes the
+# write of a kept record: write & enable, or ~write | ~enable where the net
+# is the inverted write. Synthesis may spread the write over nets joined by
+# buffers and inverters: on the 850 MHz base of the selection change the
+# queue count and the entries' ages read the true write, and only the
+# inverted copy behind it reached resolve_ready's gate (run 33). Each net of
+# the write's family with loads outside the family therefore gets a gated
+# copy of its own.
+set r_disable NULL
+set index 0
+foreach member [family $table_write] {
+    lassign $member net sign depth
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set cell [$pin getInst]
+        if {$cell eq $ready_gate} continue
+        if {[is_kind $cell BUF] || [is_kind $cell INV]} {
+            set output [[$cell findITerm Y] getNet]
+            if {$output ne "NULL" && [lsearch -exact [lmap item [family $table_write] {lindex $item 0}] $output] >= 0} {
+                continue
+            }
+        }
+        lappend loads $pin
     }
-}
-lassign [centre [[$table_write getFirstOutput] getInst]] wx wy
-if {$write_parity} {
-    set r_disable [gate INV $wx $wy eco_record_disable [list A $r_enable]]
-    set queued [gate OR2 $wx $wy eco_table_write_n [list A $table_write B $r_disable]]
-} else {
-    set queued [gate AND2 $wx $wy eco_table_write [list A $table_write B $r_enable]]
-}
-foreach load $write_loads {
-    attach $load $queued
+    if {![llength $loads]} continue
+    set inverted [expr {$sign ? $write_parity : !$write_parity}]
+    lassign [centre [[$net getFirstOutput] getInst]] wx wy
+    if {$inverted} {
+        if {$r_disable eq "NULL"} {
+            set r_disable [gate INV $wx $wy eco_record_disable [list A $r_enable]]
+        }
+        set queued [gate OR2 $wx $wy eco_table_write_n$index [list A $net B $r_disable]]
+    } else {
+        set queued [gate AND2 $wx $wy eco_table_write$index [list A $net B $r_enable]]
+    }
+    puts "enable eco: [llength $loads] loads of [$net getName] take the [expr {$inverted ? {inverted} : {true}}] write of a kept record"
+    foreach load $loads {
+        attach $load $queued
+    }
+    incr index
 }
 
 # ============================================================================
