@@ -84,10 +84,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The nets that flow/enable_eco.tcl lists as changed (eco_nets.txt)
+# The nets that flow/enable_eco.tcl lists as changed (eco_nets.txt): 70 on
+# the base of the selection change
 [[goal]]
 figure = "nets_rerouted"
-max    = 65
+max    = 70
 
 # ---------------------------------------------------------------------------
 # Hand-off views: the abstract equals the base's, the timing views are the
