@@ -967,10 +967,11 @@ Ports                                                      Pins  Edge   Layers
 =========================================================  ====  =====  ======
 
 Each pin is a rectangle that touches the die edge, with the sizes of section
-2.1, ``rst_n`` included. The flow places every pin other than ``clk`` and
-``rst_n`` next to the logic that drives or first registers it, so the
-positions differ from the strip's and the bits of a port are not in index
-order, apart from the scan ports. The north pins lie between x = 16.044 and 132.396 um, and the south pins
+2.1, ``rst_n`` included. In release 1.4 the flow placed every pin other than
+``clk`` and ``rst_n`` next to the logic that drives or first registers it,
+so the positions differ from the strip's and the bits of a port are not in
+index order, apart from the scan ports; every later build keeps each pin
+where release 1.4's abstract has it. The north pins lie between x = 16.044 and 132.396 um, and the south pins
 between x = 99.216 and 139.692 um.
 
 The following table gives each port of the derivative's abstract, with the

@@ -598,12 +598,12 @@ Ports                                                    Pins   Edge   Layers
 ``clk`` stands on M4 at the middle of the west edge (y 58.32 um), and
 ``rst_n`` on M6 2 um above it. The strip's pins keep their places in the
 release 1.0 abstract, whose north pins reach x 239.888 um and do not fit a
-232 um edge. In the derivative the flow's pin placer sets every other pin
-along its edge next to the logic that drives or first registers it, from the
-first global placement. The positions of the first release are frozen in the
-derivative's own abstract (``views/release-1.4/fetch_predictor_900_2to1.lef``),
-with which ``make pins-check GRADE=900 OUTLINE=2to1`` compares every later
-build. The supply pins are on M9, as in the strip.
+232 um edge. In the derivative's first release the flow's pin placer set
+every other pin along its edge next to the logic that drives or first
+registers it, from the first global placement. Those positions are frozen in
+the derivative's own abstract (``views/release-1.4/fetch_predictor_900_2to1.lef``):
+every build places each pin as there, and ``make pins-check GRADE=900
+OUTLINE=2to1`` compares every build with it. The supply pins are on M9, as in the strip.
 
 15.3 Floorplan
 --------------

@@ -228,8 +228,8 @@ make signoff GRADE=900 THREADS=8 SIGNOFF_FLAGS=--release                # 900 MH
 `OUTLINE=strip` is the default. With `OUTLINE=2to1`, `make signoff`
 empties `build/900_2to1`, synthesizes the patched RTL (`make patched`),
 builds the layout with the derivative's own settings over the strip's
-(`flow/config_2to1.mk`: outline, `flow/macro_place_2to1.tcl`,
-`flow/pins_2to1.tcl`, `flow/grt_pre_2to1.tcl`), its views and their
+(`flow/config_2to1.mk`: outline, `flow/macro_place_2to1.tcl`, the pins of
+its release 1.4 abstract, `flow/grt_pre_2to1.tcl`), its views and their
 read-back, runs `signoff/fetch_predictor_900_2to1.toml` (the locked
 `signoff/fetch_predictor_900_2to1.limits.toml` with `design_900_2to1.json`),
 the project's own sign-off scripts and the path report. Every file that the
