@@ -1,18 +1,18 @@
 name,figure,value
 fetch_predictor,bench_blocks_per_cycle,1.863
 fetch_predictor,bench_cycles,3643
-fetch_predictor,cell_area_um2,8052.8
+fetch_predictor,cell_area_um2,8025.77
 fetch_predictor,core_area_um2,25194.2
 fetch_predictor,die_area_um2,26948.5
 fetch_predictor,excepted_endpoints,0
 fetch_predictor,exceptions,3
-fetch_predictor,hold_slack_ns,0.015435
+fetch_predictor,hold_slack_ns,0.015754
 fetch_predictor,period_ns,1.176
-fetch_predictor,power_mw,53.951
-fetch_predictor,setup_slack_ns,0.027026
-fetch_predictor,synth_cells,29456
-fetch_predictor,timed_endpoints,62501
-fetch_predictor,wire_length_um,516017
+fetch_predictor,power_mw,53.9139
+fetch_predictor,setup_slack_ns,0.03264
+fetch_predictor,synth_cells,29393
+fetch_predictor,timed_endpoints,62505
+fetch_predictor,wire_length_um,516317
 fetch_predictor_256x32,bench_blocks_per_cycle,1.863
 fetch_predictor_256x32,bench_cycles,3643
 fetch_predictor_256x32,cell_area_um2,8090.5
