@@ -71,15 +71,15 @@ fetch_predictor_900_eco,timed_endpoints,62511
 fetch_predictor_900_eco,wire_length_um,521005
 fetch_predictor_eco,bench_blocks_per_cycle,1.863
 fetch_predictor_eco,bench_cycles,3643
-fetch_predictor_eco,cell_area_um2,8052.8
+fetch_predictor_eco,cell_area_um2,8025.77
 fetch_predictor_eco,core_area_um2,25194.2
 fetch_predictor_eco,die_area_um2,26948.5
 fetch_predictor_eco,excepted_endpoints,0
 fetch_predictor_eco,exceptions,3
-fetch_predictor_eco,hold_slack_ns,0.015435
+fetch_predictor_eco,hold_slack_ns,0.015754
 fetch_predictor_eco,period_ns,1.176
-fetch_predictor_eco,power_mw,53.967
-fetch_predictor_eco,setup_slack_ns,0.026858
-fetch_predictor_eco,synth_cells,29533
-fetch_predictor_eco,timed_endpoints,62507
-fetch_predictor_eco,wire_length_um,516992
+fetch_predictor_eco,power_mw,53.9313
+fetch_predictor_eco,setup_slack_ns,0.032391
+fetch_predictor_eco,synth_cells,29396
+fetch_predictor_eco,timed_endpoints,62511
+fetch_predictor_eco,wire_length_um,517259
