@@ -744,7 +744,7 @@ else
 	$(call FLOORPLAN_CHECK,$(SELFTEST)/die_27210.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/die_27210.txt 2>&1 || true
 	grep -q "^FAIL die area .* 27209.8 um2" $(SELFTEST)/die_27210.txt
 	grep -q "^floorplan check: FAIL" $(SELFTEST)/die_27210.txt
-	sed '/^ *- redirect_valid + NET/,/PLACED/s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 42 )/' \
+	sed -E '/^ *- redirect_valid \+ NET/,/(PLACED|FIXED)/s/(PLACED|FIXED) \( ([0-9]*) [0-9]* \)/\1 ( \2 42 )/' \
 	    $(RESULTS)/3_place.def > $(SELFTEST)/redirect_south.def
 	! cmp -s $(RESULTS)/3_place.def $(SELFTEST)/redirect_south.def
 	$(call FLOORPLAN_CHECK,$(SELFTEST)/redirect_south.def,$(FLOW_WORK)/outline.txt) > $(SELFTEST)/redirect_south.txt 2>&1 || true
