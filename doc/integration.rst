@@ -1205,17 +1205,17 @@ The following table gives the power on the bench's workload at SS (0.63 V,
 of the drop were sized for the strip, and the drops of the levels add, so
 the parent checks its grid against the derivative's current.
 
-==========================================  ===================  ===================
-Figure                                      256x32 derivative    850 MHz strip base
-==========================================  ===================  ===================
-Power of the block (sign-off command)       73.47 mW             53.95 mW
-of it in the macros                         67.21 mW             47.81 mW
-Mean supply current at 0.63 V               116.6 mA             85.6 mA
-Standard-cell power (``make power-report``)  6.376 mW             6.241 mW
-Standard-cell leakage at SS                 0.160 mW             0.165 mW
-Static drop, worst rail (sign-off command)  0.77% (4.86 mV),     0.77% (4.86 mV)
-                                            VDD; VSS 0.66%
-==========================================  ===================  ===================
+=============================================  ===================  ===================
+Figure                                         256x32 derivative    850 MHz strip base
+=============================================  ===================  ===================
+Power of the block (sign-off command)          73.47 mW             53.95 mW
+of it in the macros                            67.21 mW             47.81 mW
+Mean supply current at 0.63 V                  116.6 mA             85.6 mA
+Standard-cell power (``make power-report``)    6.376 mW             6.241 mW
+Standard-cell leakage at SS                    0.160 mW             0.165 mW
+Static drop, worst rail (sign-off command)     0.77% (4.86 mV),     0.77% (4.86 mV)
+                                               VDD; VSS 0.66%
+=============================================  ===================  ===================
 
 The derivative draws 36% more current than the strip. The block's own worst
 static drop is that of the strip, at counter bank1 of copy B, since the
@@ -1289,3 +1289,119 @@ Cells after synthesis                           29,468
 Standard cells placed                           38,636, the spare cells included
 Cell area (sign-off command)                    8,122.9 um2
 ==============================================  ====================================
+
+14. Release 1.6: redirect selection
+===================================
+
+Release 1.6 changes one rule at the ports: of two threads that wait with a
+redirect, the predictor serves the one whose latest redirect was taken
+first (Fetch-Block Predictor Interface Definition, section 6.2, rule 1). A
+redirect's first two blocks are on the port in cycle r+4, and by cycle r+6
+whenever the thread has two credits by cycle r+2 (section 7), so a core
+that holds back credits of a thread delays that thread's redirected pass
+by as many cycles as the credits come late, and no more. Ports, pins,
+outlines, supply pins, clock, modes, port budgets, reset and the scan
+protocol are unchanged in every configuration.
+
+Every configuration has a new layout, and its views in ``views/`` are
+renewed under the same names: the strips' abstract equals release 1.0's
+and the 2:1 derivative's equals its release 1.4 abstract, while the
+timing views change by the figures below. The figures in sections 3 to 13
+are those of the layouts that they name; the following table gives the
+main figures of the layouts of release 1.6 (runs 33 and 34), port slacks
+being setup slacks at SS against the budgets of section 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps unless given)
+     - 850 MHz base
+     - 850 MHz change
+     - 900 MHz base
+     - 900 MHz change
+     - 2:1 derivative
+     - 256x32 derivative
+   * - Setup at SS, command (path report)
+     - +32.6 (+26.0)
+     - +32.4 (+23.1)
+     - +21.8 (+25.0)
+     - +21.8 (+21.7)
+     - +30.9 (+25.7)
+     - +28.5 (+22.1)
+   * - Hold at FF, both modes
+     - +15.8
+     - +15.8
+     - +14.8
+     - +14.8
+     - +15.0
+     - +13.1
+   * - Loop A to B, B to A at SS
+     - +116.2, +106.3
+     - +114.6, +106.2
+     - +41.8, +33.9
+     - +38.8, +33.8
+     - +43.5, +27.1
+     - +113.2, +111.0
+   * - Redirect inputs (590 ps)
+     - +44.7
+     - +43.2
+     - +30.8
+     - +30.8
+     - +28.1
+     - +31.2
+   * - Reset (590 ps)
+     - +28.7
+     - +27.2
+     - +33.8
+     - +33.4
+     - +29.9
+     - +30.4
+   * - Resolved-record inputs (530 ps)
+     - +216.8
+     - +210.2
+     - +40.0
+     - +40.0
+     - +117.8
+     - +96.0
+   * - resolve_ready output (530 ps)
+     - +71.1
+     - +70.4
+     - +86.5
+     - +77.7
+     - +83.9
+     - +80.8
+   * - Credit inputs (470 ps)
+     - +30.2
+     - +29.9
+     - +26.8
+     - +26.8
+     - +37.2
+     - +26.3
+   * - Prediction outputs (470 ps)
+     - +373.7
+     - +374.8
+     - +335.0
+     - +334.9
+     - +283.0
+     - +343.8
+   * - Macro clock spread at SS
+     - 22.7
+     - 22.7
+     - 16.2
+     - 16.2
+     - 25.4
+     - 19.2
+   * - Standard-cell power, workload at SS
+     - 6.207 mW
+     - 6.226 mW
+     - 6.651 mW
+     - 6.665 mW
+     - 6.409 mW
+     - 6.293 mW
+   * - Power with macros (command)
+     - 53.91 mW
+     - 53.93 mW
+     - 56.99 mW
+     - 57.01 mW
+     - 56.79 mW
+     - 73.40 mW

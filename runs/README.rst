@@ -50,6 +50,8 @@ Run   Commit    Stage reached    WNS ps   TNS    Hold ps  Overflow  DRC    Area 
 30    cc09a0c   GDS, trials      -        -      -        0 to 6    -      -           30-256x32-floorplan.rst
 31    9a83a53   GDS, sign-off    +27.9    0      +14.8    0         0      8,123       31-256x32-closure.rst
 32    9edcd01   GDS, release     +27.9    0      +14.8    0         0      8,123       32-release-1.5.rst
+33    6cc0937   GDS, sign-off    +32.6    0      +15.8    -         0      8,026       33-selection-rebuild.rst
+34    ce7396c   GDS, release     +32.6    0      +15.8    -         0      8,026       34-release-1.6.rst
 ====  ========  ===============  =======  =====  =======  ========  =====  ==========  =================================
 
 Area is the standard-cell area (synthesized in run 01, placed from run 03 on).
@@ -82,8 +84,12 @@ trials after the repairs, from six tracks to none with the kept floorplan
 on seeds 1 to 3; run 31 its sign-off before the freeze, with the spare
 cells in the area; run 32 the release runs of both derivatives and both
 strip grades, base and change, whose figures equal runs 31, 26 and 28 (the
-row gives the 256x32 derivative's). A dash is a figure that the run did
-not report.
+row gives the 256x32 derivative's). Runs 33 and 34 are of release 1.6,
+the redirect-selection change, and their rows give the 850 MHz strip's base:
+run 33 the rebuilds of every configuration from commit 6cc0937 on, with the
+four mends of the flow that they needed, up to the freeze (commits ce7396c
+and 3af7daf); run 34 the release runs from fresh clones of commits ce7396c
+and 3af7daf. A dash is a figure that the run did not report.
 Overflow is the global router's overflow in tracks before detailed routing
 (up to run 08 where its first route ends, from run 09 on after its last
 incremental route).

@@ -12,23 +12,145 @@ set of pins: 850 MHz (1176 ps) and 900 MHz (1111 ps). Release 1.4 adds a
 derivative of the 900 MHz grade on a 2:1 outline of 231.984 x 116.640 um
 for a core whose front end is laid out in two columns (Release 1.4 below),
 and release 1.5 a derivative of the 850 MHz strip on 256x32 table macros
-for a memory set without the 256x64 shape (Release 1.5 below).
+for a memory set without the 256x64 shape (Release 1.5 below). Release 1.6
+mends the order in which the two threads' redirected passes are served and
+lays every configuration out again (Release 1.6 below).
 
 ![Routed layout, 900 MHz grade](doc/layout_900.png)
 
-The picture shows the routed base of the 900 MHz grade of release 1.3 (run
-25, the frozen base of commit 0fba960), drawn by `make picture GRADE=900`:
-the macro row on the north edge, copy A to the west and copy B to the east,
-the logic band below it, and each thread's return stack in its region at
-its own end of the strip. The 850 MHz grade's base of release 1.3 has the
-same arrangement (`doc/layout.png`, `make picture`, run 25).
+The picture shows the routed base of the 900 MHz grade of release 1.6 (run
+33, frozen in commit ce7396c), drawn by `make picture GRADE=900`: the macro
+row on the north edge, copy A to the west and copy B to the east, the logic
+band below it, and each thread's return stack in its region at its own end
+of the strip. The 850 MHz grade's base of release 1.6 has the same
+arrangement (`doc/layout.png`, `make picture`, run 33, commit 3af7daf).
 
 ![Metal-only change, 900 MHz grade, spare cells marked](doc/layout_900_eco.png)
 
-The second picture shows the 900 MHz change of release 1.3 (run 25, commit
-0bf8582), drawn by `make picture GRADE=900 CHANGE=thread_enable`: the
-standard cells in green, the 45 spare gate groups and the spare flops in
-blue, and the 31 spare cells that the change uses in red.
+The second picture shows the 900 MHz change on that base (run 33, commit
+ce7396c), drawn by `make picture GRADE=900 CHANGE=thread_enable`: the
+standard cells in green, the 47 spare gate groups and the spare flops in
+blue, and the 32 spare cells that the change uses in red.
+
+## Release 1.6
+
+Release 1.6 mends the order of redirected passes. Of two threads that wait
+with a redirect, rule 1 of the selector now serves the one whose latest
+redirect was taken first, where it served the one with more credits, which
+let back-to-back redirects of one thread hold the other's redirected pass
+past six cycles (Interface Definition, sections 6.2 and 7; Specification,
+sections 2 and 3). One register bit in `thread_select` holds the thread of
+the latest redirect. The first two blocks after a redirect in cycle r are on
+the port in cycle r+4, and by cycle r+6 whenever the thread has two credits
+by cycle r+2; the bench asserts that bound for every redirect in every
+listed run, held credits included, and its redirect-order case in
+`test=redirects` (a thread with held credits against two to four
+back-to-back redirects of the other thread) fails the old rule. Ports,
+pins, outlines, modes, budgets and targets are unchanged; the model and the
+bench follow the RTL, and the release 1.3 patches of the model and bench
+are renewed against the changed files.
+
+Every configuration was laid out again from synthesis of the changed RTL
+(runs 33 and 34): both strip grades with the release 1.3 change made again
+on each new base by the same scripts, the 2:1 derivative and the 256x32
+derivative. Each base has a new frozen digest, and the views in `views/`,
+the pictures, the spare lists and the sign-off records are those of the new
+layouts. No script or patch of an earlier change became unneeded: the
+patches of `eco/` and the change's scripts (`flow/enable_eco*.tcl`) build
+each strip's change on its new base. `flow/pins_2to1.tcl`, which placed the
+2:1 derivative's pins in release 1.4 and last ran at commit 8dcd237, stays
+in the tree outside the build: the derivative now keeps every pin of its
+release 1.4 abstract, as the strips keep release 1.0's.
+
+The rebuilt layouts needed four mends of the flow (run 33):
+
+- The 850 MHz strip's ECO reads the loop budget as a target
+  (`constraints/repair.sdc`), since the new layout left loop B to A at
+  +97.7 ps behind a weak last stage.
+- Both strips' ECO keeps 40 ps more on the paths from packet bits 112 and
+  113, which the thread-enable change loads (`constraints/repair.sdc`,
+  `constraints/repair_900.sdc`), and the change takes a polarity whose net
+  has little slack from the other through a spare inverter; without them
+  the change missed setup at SS (-9.4 ps at 900 MHz) or the +20 ps target.
+- The change gates every net of the table write's buffer family, since on
+  the new 850 MHz netlist the queue read the true write and only its
+  inverted copy reached `resolve_ready`.
+- The macro pin check lists a mux inverter resized into a clock inverter
+  instead of counting it as an added cell (new self-test fault).
+
+The release runs (run 34) rebuilt every configuration from synthesis in
+fresh clones with an empty home folder: `make signoff GRADE=900
+SIGNOFF_FLAGS=--release`, `make signoff MEMORY=256x32
+SIGNOFF_FLAGS=--release` and `make signoff GRADE=900 OUTLINE=2to1
+SIGNOFF_FLAGS=--release` from commit ce7396c, and `make signoff
+SIGNOFF_FLAGS=--release` from commit 3af7daf (moved to b7a29d4 before its
+change step). The verdicts are in the first row of the table below; every
+rebuilt base equalled its frozen digest, and every own sign-off script and
+the path report's margins passed.
+
+### Targets of release 1.6
+
+Figures come from the release runs of run 34: the 900 MHz strip and both
+derivatives from a fresh clone of commit ce7396c, the 850 MHz strip from a
+fresh clone of commit 3af7daf moved to commit b7a29d4 before its change
+step (run 34, section 1). Each rebuilt base equals its digest frozen from
+run 33, so the figures equal run 33's. Setup and hold are the sign-off command's at SS and FF,
+with the path report's worst setup after it; loops and ports are the path
+report's at SS; power is `make power-report`'s.
+
+| Target | Limit | 850 MHz base | 850 MHz change | 900 MHz base | 900 MHz change | 2:1 derivative | 256x32 derivative |
+|---|---|---|---|---|---|---|---|
+| Sign-off command, run 34 | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (command run again, run 34) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (command run again, run 34) |
+| Core clock, setup at SS (func) | slack >= +20 ps | +32.6 ps; +26.0 ps (path report) | +32.4 ps; +23.1 ps (path report) | +21.8 ps; +25.0 ps (path report) | +21.8 ps; +21.7 ps (path report) | +30.9 ps; +25.7 ps (path report) | +28.5 ps; +22.1 ps (path report) |
+| Setup at TT and FF (func) | slack >= 0 | +196.5, +283.2 ps | +196.3, +283.8 ps | +181.0, +247.9 ps | +179.4, +248.5 ps | +176.7, +258.4 ps | +194.1, +288.0 ps |
+| Hold at FF (func and shift) | >= +13 ps | +15.8 ps, shift +15.8 ps | +15.8 ps, shift +15.8 ps | +14.8 ps, shift +14.8 ps | +14.8 ps, shift +14.8 ps | +15.0 ps, shift +15.0 ps | +13.1 ps, shift +13.1 ps |
+| Scan shift (shift, SS) | 10 ns, slack >= 0 | +6.33 ns | +6.33 ns | +6.39 ns | +6.39 ns | +6.40 ns | +6.32 ns |
+| Table-copy loops at SS (path report) | >= +100 ps (850 MHz), >= +20 ps (900 MHz) | +116.2, +106.3 ps | +114.6, +106.2 ps | +41.8, +33.9 ps | +38.8, +33.8 ps | +43.5, +27.1 ps | +113.2, +111.0 ps |
+| Port budgets at SS (path report) | 590, 530, 470 ps | met, worst +28.7 ps | met, worst +27.2 ps | met, worst +26.8 ps | met, worst +26.8 ps | met, worst +28.1 ps | met, worst +26.3 ps |
+| Macro clock spread | <= 40 ps | 22.7 ps | 22.7 ps | 16.2 ps | 16.2 ps | 25.4 ps | 19.2 ps |
+| Hold buffers on the loop pins | 0 | 0 of 164 | 0 of 164 | 0 of 164 | 0 of 164 | 0 of 164 | 0 of 244 |
+| Standard-cell power, workload at SS | <= 6.5 mW (850 MHz), <= 6.90 mW (900 MHz) | 6.207 mW (6.194 without spares) | 6.226 mW (6.203 without spares) | 6.651 mW (6.637 without spares) | 6.665 mW (6.645 without spares) | 6.409 mW (6.395 without spares) | 6.293 mW (6.280 without spares) |
+| Leakage at SS; SLVT share | <= 0.30 mW; <= 3.0% | 0.154 mW, SLVT 1.01% | 0.154 mW, SLVT 1.01% | 0.165 mW, SLVT 1.20% | 0.165 mW, SLVT 1.20% | 0.164 mW, SLVT 1.20% | 0.160 mW, SLVT 1.10% |
+| Power with macros (sign-off) | - | 53.91 mW, macros 47.81 | 53.93 mW, macros 47.81 | 56.99 mW, macros 50.46 | 57.01 mW, macros 50.46 | 56.79 mW, macros 50.48 | 73.40 mW, macros 67.20 |
+| Static IR drop at SS | <= 3% | 0.77% | 0.77% | 0.81% | 0.81% | 1.16% | 0.87% |
+| Spare cells, farthest logic cell | every cell within 20 um | 45 groups, 8 flops; 17.86 um | 45 groups, 8 flops; 17.86 um | 47 groups, 8 flops; 18.21 um | 47 groups, 8 flops; 18.21 um | 50 groups, 8 flops; 16.79 um | 44 groups, 8 flops; 17.85 um |
+| Cell area; cells | <= 100,000 synthesized | 8,025.8 um2; 29393 synthesized | 8,025.8 um2; 29396 synthesized | 8,101.9 um2; 29398 synthesized | 8,101.9 um2; 29434 synthesized | 8,043.0 um2; 29434 synthesized | 8,090.5 um2; 29970 synthesized |
+| Mutants; coverage | >= 85%, >= 70%; >= 90% | 100%, 100%; 100%, 99.2% | 100%, 100%; 100%, 99.3% | 100%, 100%; 100%, 99.2% | 100%, 100%; 100%, 99.3% | 100%, 100%; 100%, 99.3% | 100%, 100%; 100%, 99.3% |
+| Throughput, blocks per cycle | >= 1.8 | 1.863 | 1.863 | 1.863 | 1.863 | 1.863 | 1.863 |
+| Redirect to first two blocks | <= 6 cycles when the thread has two credits by cycle r+2 | asserted in every listed bench run, held credits included; worst 5 cycles where credits were returned | the same | the same | the same | the same | the same |
+| Lookup spacing per thread | 2 cycles at least | asserted in every run | the same | the same | the same | the same | the same |
+| Frozen base | rebuilt equal to its digest | `base-digest-check` PASS (run 34) | on that base | PASS | on that base | PASS | PASS |
+| Die and pins | release 1.0's abstract (strips), release 1.4's (2:1) | 433 of 433 equal | the same | 433 of 433 equal | the same | 433 of 433 equal to release 1.4's | 433 of 433 equal |
+
+### Open items of release 1.6
+
+- The 900 MHz base's setup at SS is +21.8 ps on the sign-off command,
+  1.8 ps above the +20 ps target (path report +25.0 ps); its change keeps
+  +21.7 ps on the path report.
+- The 256x32 derivative's hold at FF is +13.1 ps, 0.1 ps above the +13 ps
+  reserve (the derivative has no metal-only change step); the 900 MHz
+  grade's is +14.8 ps.
+- The reserve of 40 ps on the paths from packet bits 112 and 113 is the
+  smallest round figure that covered the change's spare buffer (17.6 ps)
+  with the +20 ps margin on both bases; no other figure was tried.
+- The 850 MHz change's release run came from a clone of commit 3af7daf
+  moved to commit b7a29d4, which adds only the change's views and record,
+  before its change step; the other configurations' release runs came from
+  one clone of commit ce7396c. Two of their sign-off commands were ended by
+  the machine running out of memory with four at once and were run again
+  on the same builds (run 34).
+- `.ci/run` on a fresh clone of commit b7a29d4 stopped at the 2:1
+  derivative's floorplan self-test, whose pin fault no longer changed the
+  DEF once the pins became FIXED; after the mend (commit d4cb180) the
+  remaining steps of `make ci` were run in that clone and passed, and no
+  complete `.ci/run` of the final commit was run here.
+- The integration notes' figures in sections 3 to 13 are those of the
+  layouts that they name; section 14 gives the figures of the layouts of
+  release 1.6.
+- The 256x32 derivative synthesizes to 29,970 cells against 29,468 in
+  release 1.5, for one register bit more in the RTL; the cause was not
+  looked into.
+- The figures of the two spoiled builds of run 33 were not kept.
 
 ## Release 1.5
 
@@ -48,7 +170,8 @@ before.
 
 ![Routed layout, 256x32 derivative](doc/layout_850_256x32.png)
 
-The picture shows the derivative's routed layout (run 31, commit 9a83a53),
+The picture shows the derivative's routed layout of release 1.6 (run 33,
+commit ce7396c),
 drawn by `make picture MEMORY=256x32`: the 22 macros in one row along the
 north edge, copy A to the west and copy B to the east as mirror images, the
 table macros in pairs of the same word of both ways facing across 5 um pin
@@ -209,7 +332,8 @@ exactly as in release 1.3 and are signed off again in this release.
 
 ![Routed layout, 2:1 derivative](doc/layout_900_2to1.png)
 
-The picture shows the derivative's routed layout (run 28, commit 8dcd237),
+The picture shows the derivative's routed layout of release 1.6 (run 33,
+commit ce7396c),
 drawn by `make picture GRADE=900 OUTLINE=2to1`: the die of 231.984 x 116.640
 um (27,058.6 um2, 1.989:1), the eight table macros along the north edge,
 copy A to the west and copy B to the east as mirror images, the six counter
