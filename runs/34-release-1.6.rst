@@ -59,8 +59,8 @@ build whose log is complete (section 3).
 
 The release runs did not all come from one checkout of one commit (section
 1), and the two sign-off commands that ran out of memory were run again on
-the same builds rather than in new clones. The 850 MHz change's own
-sign-off scripts and path report in this run are recorded in the README
-only if their log was complete when this record was written; run 33's
-build of the change passed them. No complete ``.ci/run`` of the final
+the same builds rather than in new clones. The 850 MHz strip's
+``make signoff`` ended with status 0: its change's own sign-off scripts
+and path report passed too (+23.1 ps, loops +114.6 and +106.2 ps, hold
++17.0 ps). No complete ``.ci/run`` of the final
 commit ran here (README, open items).
